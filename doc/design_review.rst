@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone by reviewers
+who had no part in it. Every finding was worked through as a concrete case,
+and the specification carries every fix. Rows R1 to R9 are that review's
+findings. Rows S1 to S4 come from a second review of the plan, which found
+its cases by reading and ran nothing. Tests are runs of the testbench, named
+by their ``+test=`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``dec_ready`` is low for one cycle. The gated address and capture registers hold, but the ungated sample macro reads the next address at the frozen edge, so one pair is lost and the next is captured twice, about 34 times a block at 15% ready low. The active bank does the same under ``eng_prod_ready``.
+     - high
+     - In a frozen cycle the read address presents the word in flight again, with the chip enable high. A sample slot is freed only when its last word has been captured.
+     - ``+test=workload``, ``+test=prod_stall``
+   * - R2
+     - Blocks with sets A and B arrive back to back. Switching the set at one instant mixes the sets on at least two symbols, which are decided on the wrong constellation if the modulation changed. A long ``dec_ready`` freeze also let the next solve overwrite set A under frozen pairs.
+     - high
+     - A set tag travels with every pair through every filter stage, and each stage reads its own pair's set. A solve writes a set only when no block with that tag remains in the equalizer.
+     - ``+test=swap_modulation``
+   * - R3
+     - ``rst_n`` is pulsed while the engine holds one block and 100 pairs of the next. Counting block starts leaves the feedforward and filter counts two apart, and every later swap lands two blocks early.
+     - high
+     - A one-bit tag per block in a four-entry queue, pushed with the first product and popped with the first time pair. The engine shares ``rst_n``. A time block that finds the queue empty is dropped, and a full queue holds ``eng_bin_ready`` low at the next first bin.
+     - ``+test=reset_compute``
+   * - R4
+     - With toggle crossings, ``rst_n`` alone after an even number of writes leaves the solves on BPSK while ``CONTROL`` reads QPSK. Status toggles one ``clk`` cycle apart were caught by the register side only about one time in five.
+     - high
+     - Four-phase handshakes with held data in both directions. The compute side asks for the settings after ``rst_n``, the register side sends its reset values after ``rst_reg_n``, and status is held until acknowledged.
+     - ``+test=reset_compute``, ``+test=reset_register``, ``+test=registers``
+   * - R5
+     - Noise variance 0 with a deep null (\|H\|^2 = 2 at one bin, 2^27 elsewhere). The first reflection coefficient exceeds one, the prediction error goes negative, and every coefficient is wrong until the next estimate. A fixed-point reciprocal underflows for the strong bins, and H = 0 with zero noise divides by zero.
+     - high
+     - The reciprocal has a mantissa and an exponent and saturates at a zero input. The noise variance is raised to a floor. The recursion stops at the last order with a prediction error above a floor and a reflection coefficient below one. The model defines all of it bit-exactly.
+     - ``+test=arithmetic_limits``
+   * - R6
+     - Precomputed candidate tables, 80 complex values a set, needed 5,760 to 7,680 flops outside every budget line, and more wires than the about 2,100 horizontal tracks across the middle section.
+     - high
+     - No tables. The loop adds the three newest terms in carry-save form and decides from sign bits, about 550 ps at SS. Older terms are summed a cycle ahead. The widest bus across the middle section is the tap set, 531 wires.
+     - trial-netlist run record in runs/ (loop slack, congestion of the middle section), floorplan check in CI
+   * - R7
+     - The core was sized from the placed cell count, while synthesis is expected to give about 38,000 cells. A 276 x 69 um core then starts at 44% utilization, not 52%, and the outline cannot move after RTL freeze.
+     - medium
+     - The core is sized from the first synthesis's area after the swap to scan flops, and the bands and sections follow from it.
+     - first-synthesis run record in runs/, floorplan check in CI (starting utilization)
+   * - R8
+     - The solver's 18,600 cells in 0 to 85 um start at 68% density, and at 85% on a correctly sized core. The placer would spill the solver east and stretch the twiddle and tap-set nets.
+     - medium
+     - The sections are split by cell area, at 0 to 115, 115 to 175 and 175 to 270 um in the first estimate, each near 44%.
+     - placement run record in runs/, floorplan check in CI (section density)
+   * - R9
+     - With blocks offered at exactly 1.76 Gsymbol/s, a fixed 20 us window holds 68 or 69 completions by phase, so a perfect design reads 1,740.8 Msymbol/s in a quarter of phases.
+     - medium
+     - The engine model offers blocks back to back, and the figure counts (n - 1) x 512 symbols over the time between the first and the last of n completions.
+     - ``+test=workload`` (``FIGURE line_rate_msps`` at least 1,760)
+   * - S1
+     - ``rst_n`` is pulsed while ``dec_ready`` and ``eng_prod_ready`` are low. The stall gates stay closed, so the synchronous reset never reaches the frozen stages, and stale pairs leave after the reset.
+     - high
+     - Every stall-controlled clock gate is forced open while the compute reset is asserted.
+     - ``+test=reset_with_stall``
+   * - S2
+     - A second solve reaches its write before any first bin has taken the pending swap. The idle set that it overwrites is the set waiting to be swapped in, and a first bin during the write swaps to a half-written set.
+     - high
+     - The write grant cancels the pending swap, and the solve's end sets it again. A first bin in the grant cycle swaps first, and the solve then waits for the other set to drain.
+     - ``+test=second_solve``
+   * - S3
+     - The decoder raises ``dec_ready`` only after ``dec_valid``. The filter is frozen because its ready register is low, so no valid ever comes and the equalizer hangs. The engine's ``eng_prod_ready`` does the same to the feedforward path.
+     - high
+     - A pipeline advances while its output skid buffer is empty, so a ready that waits for valid is allowed.
+     - ``+test=ready_waits_valid``
+   * - S4
+     - ``rst_reg_n`` alone after some solves. ``STATUS`` reads 0 until the status next changes on the compute side, which may be never.
+     - medium
+     - The compute side sends its full status after every settings transfer that it receives, and after ``rst_n`` ends with a refresh request.
+     - ``+test=reset_register``

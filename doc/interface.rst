@@ -1,0 +1,562 @@
+Jeromite-FDE interface
+======================
+
+The equalizer ``fde`` has five valid/ready interfaces on ``clk``, a register
+port on ``clk_reg``, two clocks with their resets, and the scan ports. Every
+engine and decoder input is registered at its pin and every output leaves a
+register, so no path runs from an input pin to an output pin. Budgets are the
+delays outside the equalizer, as input and output delays against the port's
+clock, with a minimum of zero.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 8 8 26 30
+
+   * - name
+     - dir
+     - width
+     - clock
+     - budget
+     - meaning
+     - bit layout
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - compute clock, 1.125 GHz
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     -
+     - compute reset, active low, shared with the engine
+     -
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     -
+     - register clock, 200 MHz, asynchronous to ``clk``
+     -
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     -
+     - register reset, active low
+     -
+   * - ``eng_bin_valid``
+     - in
+     - 1
+     - ``clk``
+     - 360 ps
+     - a pair of bins is offered
+     -
+   * - ``eng_bin_first``
+     - in
+     - 1
+     - ``clk``
+     - 360 ps
+     - the pair is pair 0 of a block
+     -
+   * - ``eng_bin_data``
+     - in
+     - 48
+     - ``clk``
+     - 360 ps
+     - bins X[2m] and X[2m+1], signed
+     - [11:0] X[2m] I, [23:12] X[2m] Q, [35:24] X[2m+1] I, [47:36] X[2m+1] Q
+   * - ``eng_bin_ready``
+     - out
+     - 1
+     - ``clk``
+     - 360 ps
+     - the equalizer accepts a pair of bins
+     -
+   * - ``eng_prod_valid``
+     - out
+     - 1
+     - ``clk``
+     - 360 ps
+     - a pair of products is offered
+     -
+   * - ``eng_prod_first``
+     - out
+     - 1
+     - ``clk``
+     - 360 ps
+     - the pair is pair 0 of a block
+     -
+   * - ``eng_prod_data``
+     - out
+     - 56
+     - ``clk``
+     - 360 ps
+     - products P[2m] and P[2m+1], signed
+     - [13:0] P[2m] I, [27:14] P[2m] Q, [41:28] P[2m+1] I, [55:42] P[2m+1] Q
+   * - ``eng_prod_ready``
+     - in
+     - 1
+     - ``clk``
+     - 360 ps
+     - the engine accepts a pair of products
+     -
+   * - ``eng_time_valid``
+     - in
+     - 1
+     - ``clk``
+     - 360 ps
+     - a pair of time samples is offered
+     -
+   * - ``eng_time_first``
+     - in
+     - 1
+     - ``clk``
+     - 360 ps
+     - the pair is pair 0 of a returned block
+     -
+   * - ``eng_time_data``
+     - in
+     - 64
+     - ``clk``
+     - 360 ps
+     - samples y[n0] and y[n1] of pair m, with n0 = rev9(2m) and n1 = n0 + 256, signed
+     - [15:0] y[n0] I, [31:16] y[n0] Q, [47:32] y[n1] I, [63:48] y[n1] Q
+   * - ``eng_time_ready``
+     - out
+     - 1
+     - ``clk``
+     - 360 ps
+     - the equalizer accepts a pair of time samples
+     -
+   * - ``dec_valid``
+     - out
+     - 1
+     - ``clk``
+     - 360 ps
+     - LLRs of a pair of symbols are offered
+     -
+   * - ``dec_first``
+     - out
+     - 1
+     - ``clk``
+     - 360 ps
+     - the pair is symbols 0 and 1 of a block
+     -
+   * - ``dec_llr``
+     - out
+     - 32
+     - ``clk``
+     - 360 ps
+     - LLRs of symbols 2j and 2j+1, signed, L1 is 0 for BPSK
+     - [7:0] L0(2j), [15:8] L1(2j), [23:16] L0(2j+1), [31:24] L1(2j+1)
+   * - ``dec_ready``
+     - in
+     - 1
+     - ``clk``
+     - 360 ps
+     - the decoder accepts a pair
+     -
+   * - ``est_valid``
+     - in
+     - 1
+     - ``clk``
+     - 440 ps
+     - a word of the channel estimate is offered
+     -
+   * - ``est_first``
+     - in
+     - 1
+     - ``clk``
+     - 440 ps
+     - the word is word 0 of an estimate
+     -
+   * - ``est_data``
+     - in
+     - 64
+     - ``clk``
+     - 440 ps
+     - channel bins H[2w] and H[2w+1], Q1.15
+     - [15:0] H[2w] I, [31:16] H[2w] Q, [47:32] H[2w+1] I, [63:48] H[2w+1] Q
+   * - ``est_ready``
+     - out
+     - 1
+     - ``clk``
+     - 440 ps
+     - the equalizer accepts a word
+     -
+   * - ``reg_req``
+     - in
+     - 1
+     - ``clk_reg``
+     - 2.5 ns
+     - access request
+     -
+   * - ``reg_write``
+     - in
+     - 1
+     - ``clk_reg``
+     - 2.5 ns
+     - 1 for a write, 0 for a read
+     -
+   * - ``reg_addr``
+     - in
+     - 4
+     - ``clk_reg``
+     - 2.5 ns
+     - register address
+     -
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - 2.5 ns
+     - write data
+     -
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - 2.5 ns
+     - access done
+     -
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - 2.5 ns
+     - read data, valid while ``reg_ack`` is high
+     -
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     -
+     - scan shift enable, constant in each mode
+     -
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     -
+     - holds the internal resets inactive, constant in each mode
+     -
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``, ``clk_reg``
+     - 4 ns in ``shift``
+     - chain inputs
+     - bit i feeds chain i
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``, ``clk_reg``
+     - 4 ns in ``shift``
+     - chain outputs
+     - bit i ends chain i
+
+The scan budgets are 40% of the 10 ns shift period. ``scan_in`` and
+``scan_out`` take the clock of their chain.
+
+Valid/ready transfers
+---------------------
+
+A transfer happens in a cycle in which valid and ready are both high at the
+pins. A sender keeps valid and its data unchanged until the transfer. The
+equalizer does so on every output. Its output valids never wait for ready, and
+its input readies never wait for valid, so the engine and the estimator may
+wait for ready before they raise valid. ``dec_ready`` and ``eng_prod_ready``
+may wait for valid. The equalizer does not deadlock then, because each pipeline
+advances while its output skid buffer is empty and so raises valid on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 10 18 34
+
+   * - interface
+     - transfer
+     - per block
+     - first flag
+     - ready low
+   * - ``eng_bin``
+     - bins 2m and 2m+1, natural order
+     - 256
+     - on pair 0
+     - while ``eng_prod_ready`` holds the feedforward path, and at a block boundary while four blocks are outstanding
+   * - ``eng_prod``
+     - products of bins 2m and 2m+1
+     - 256
+     - on pair 0
+     - the equalizer holds the pair
+   * - ``eng_time``
+     - samples rev9(2m) and rev9(2m) + 256
+     - 256
+     - on pair 0
+     - while both slots of the sample buffer hold unread pairs
+   * - ``dec``
+     - LLRs of data symbols 2j and 2j+1
+     - 224
+     - on pair 0
+     - the equalizer holds the pair
+   * - ``est``
+     - channel bins 2w and 2w+1
+     - 256
+     - on word 0
+     - from the transfer of word 255 until the solve of that estimate has ended
+
+A block's products are sent in the order of its bins, with exactly 256 pairs
+for every block admitted. The engine returns each block's time samples as one
+block of 256 pairs, in the order in which the products were sent. A returned
+block gives 224 ``dec`` transfers, which start only after all 256 of its pairs
+have been transferred.
+
+The readies are registers, so each may stay low for a cycle or two after its
+cause has gone. The table lists every cause. A block is outstanding from the
+transfer of its first bin until its first time pair has been transferred, and
+at most four blocks are outstanding. Pairs inside a block are never held back
+for this.
+
+A pair or word without its first flag is accepted and dropped while the
+receiving unit waits for the start of a block or an estimate. That is the case
+after a reset and after the last pair or word of the previous one. A pair with
+``eng_bin_first`` always starts a new block, and a word with ``est_first``
+restarts the estimate at word 0. An engine that
+sends blocks of any other length, or does not return every block, leaves the
+equalizer's output unspecified until the next compute reset.
+
+Register port
+-------------
+
+The register port is a four-phase request/acknowledge port, synchronous to
+``clk_reg``. An access proceeds as follows.
+
+#. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` stable, and holds them until ``reg_ack`` is high.
+#. The equalizer performs the access and raises ``reg_ack`` one to four
+   ``clk_reg`` cycles later. ``reg_rdata`` is valid while ``reg_ack`` is high.
+   For a read it holds the register. For a write it holds the register's new
+   value, so a write to a read-only or unused address returns the unchanged
+   contents.
+#. The master drops ``reg_req``.
+#. The equalizer drops ``reg_ack``. The master may raise ``reg_req`` for the
+   next access once ``reg_ack`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 10 18 38
+
+   * - address
+     - name
+     - access
+     - reset value
+     - use
+   * - 0x0
+     - ``CONTROL``
+     - rw
+     - 0x0000_0002
+     - modulation and feedback enable
+   * - 0x1
+     - ``NOISE_VARIANCE``
+     - rw
+     - 0x0000_0000
+     - noise variance for the solver
+   * - 0x2
+     - ``STATUS``
+     - ro
+     - 0x0000_0000
+     - coefficient sets and solves
+   * - 0x3 to 0xF
+     -
+     - ro
+     - 0x0000_0000
+     - read 0, writes ignored
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 44
+
+   * - register
+     - bits
+     - field
+     - meaning
+   * - ``CONTROL``
+     - [0]
+     - ``modulation``
+     - 0 for pi/2-BPSK, 1 for pi/2-QPSK
+   * - ``CONTROL``
+     - [1]
+     - ``feedback_enable``
+     - 1 for decision feedback, 0 for zero taps and share
+   * - ``CONTROL``
+     - [31:2]
+     -
+     - read 0, writes ignored
+   * - ``NOISE_VARIANCE``
+     - [31:0]
+     - ``noise_variance``
+     - unsigned, Q2.30, the scale of \|H\|^2
+   * - ``STATUS``
+     - [0]
+     - ``active_set``
+     - set used by blocks now starting
+   * - ``STATUS``
+     - [1]
+     - ``solve_running``
+     - a solve is in progress
+   * - ``STATUS``
+     - [2]
+     - ``swap_pending``
+     - a new set waits for the next block
+   * - ``STATUS``
+     - [15:3]
+     -
+     - read 0
+   * - ``STATUS``
+     - [31:16]
+     - ``solve_count``
+     - solves completed since the compute reset, wraps at 2^16
+
+``CONTROL`` and ``NOISE_VARIANCE`` reach the solver as the settings. The
+modulation takes effect with the coefficient set that the next solve
+produces, not with the write.
+
+Settings and status crossing
+----------------------------
+
+The registers and the compute side are linked by two handshakes, each of
+which holds its data until acknowledged. Seen at the ports, the crossing
+gives the bounds below.
+
+* A write is held by the compute side at most 16 ``clk_reg`` cycles after its
+  ``reg_ack`` rises, even when a transfer was in progress.
+* The compute side always holds the contents of ``CONTROL`` and
+  ``NOISE_VARIANCE`` as they were at one moment, never one register from one
+  write and the other from an older state.
+* ``STATUS`` shows the compute side's status of at most 16 ``clk_reg`` cycles
+  earlier. A change shorter than that may not be seen, but the latest status
+  is always shown.
+* A read of ``STATUS`` in the cycle in which a status transfer arrives returns
+  the whole old or the whole new status.
+
+A solve starts, and captures the settings, within four ``clk`` cycles of the
+transfer of its estimate's word 255, provided the compute side has received
+settings since its reset. A write whose ``reg_ack`` rises at least 16
+``clk_reg`` cycles before that transfer is used by that solve. A write whose
+``reg_ack`` rises more than one ``clk_reg`` cycle after it is not, and applies
+to the next solve. A write in between may go either way.
+
+Resets
+------
+
+Each reset passes a two-stage synchronizer of its own clock. A domain is in
+reset from the third or fourth rising edge of its clock after its reset pin
+falls until the third or fourth rising edge after the pin rises. The compute
+reset must be held for at least 16 ``clk`` cycles and the register reset for
+at least four ``clk_reg`` cycles. Transfers in the cycles before the domain is
+in reset are lost with the rest of its state.
+
+While a domain is in reset, every valid, ready, first and ``reg_ack`` output
+of that domain is 0, and no transfer or access is accepted. Data outputs are
+unspecified while their valid is 0. The other domain goes on working.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - seen at the ports
+     - ``rst_n`` alone
+     - ``rst_reg_n`` alone
+   * - engine, decoder and estimator ports
+     - every block, pair and estimate inside the equalizer is lost, and none of it appears after the reset, whatever the readies did during it
+     - unaffected
+   * - register port
+     - unaffected
+     - an access in progress ends
+   * - ``CONTROL``, ``NOISE_VARIANCE``
+     - keep their values
+     - reset values
+   * - settings used by the next solve
+     - the registers' contents, fetched after the reset
+     - the reset values, once they have crossed
+   * - solve in progress
+     - abandoned, and the estimate must be sent again
+     - finishes with the settings it captured
+   * - coefficient sets
+     - default set, set 0 active, no swap pending
+     - unaffected
+   * - ``STATUS``
+     - old value until zero status arrives
+     - 0 until the current status arrives
+
+Both bounds on the crossing apply after each reset. After ``rst_n`` ends,
+the register side receives the zero status within 16 ``clk_reg`` cycles, and
+the compute side then fetches the settings, so no solve starts with stale or
+missing settings. After ``rst_reg_n`` ends, the register side sends its reset
+values, and the current status returns within 16 ``clk_reg`` cycles.
+
+In the first cycle after each reset the ports behave as in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - port
+     - first cycle after the reset
+   * - ``eng_bin_ready``
+     - high by the fourth ``clk`` edge after ``rst_n`` rises, a pair with ``eng_bin_first`` starts block 0 and a pair without it is dropped
+   * - ``eng_time_ready``
+     - high by the fourth edge, the tag queue is empty, so a returned block is accepted and dropped
+   * - ``est_ready``
+     - high by the fourth edge, a word with ``est_first`` starts an estimate
+   * - ``eng_prod_valid``, ``dec_valid``
+     - low until data reaches them
+   * - ``eng_prod_ready``, ``dec_ready``
+     - may be high or low, and are ignored during the reset
+   * - ``reg_ack``
+     - low until a request is performed. A request held high across the reset is performed once the reset ends, a write with its data after the reset values, and a read from the reset values
+   * - ``reg_rdata``
+     - ``CONTROL`` 0x0000_0002, ``NOISE_VARIANCE`` 0, ``STATUS`` 0 until the status arrives
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - register write during a solve
+     - The solve uses the settings captured at its start. The write applies to the next solve.
+   * - write while a settings transfer is in progress
+     - The writes are merged. One further transfer carries the latest contents of both registers, and intermediate values may never reach the compute side.
+   * - estimate offered during a solve
+     - The offered word waits, because ``est_ready`` stays low until the solve ends.
+   * - solve's write waits while ``dec_ready`` is held low
+     - The write waits until the blocks of the idle set have left the filter, and ``est_ready`` stays low until then, without limit.
+   * - which set a block uses
+     - Every block, products and LLRs alike, uses exactly one complete set, the set that is active when its first bin arrives. Until the first solve ends, that is the default set.
+   * - first bin near the end of a solve
+     - A block whose first bin transfers in or after the cycle in which ``est_ready`` rises uses the new set. Within the four cycles before that, either set.
+   * - second solve before the swap
+     - When the second solve's write is granted before any block has used the first solve's set, the pending swap is cancelled and that set is overwritten. A block whose first bin transfers during the second solve uses the first solve's set or the set of the block before it. Blocks after the second solve ends use its set.
+   * - first bin in the grant cycle
+     - The swap happens first and the block uses the new set. The solve then waits until the newly idle set has drained, and writes that one.
+   * - stall across a swap
+     - No effect but timing. Every block keeps its set, and no product or LLR is lost or repeated.
+   * - four blocks outstanding
+     - ``eng_bin_ready`` is low at the next first bin until a block's first time pair has been transferred.
+   * - time block with the tag queue empty
+     - Accepted and dropped, with no LLRs. The next time block with a tag is processed normally.
+   * - ``dec_ready`` or ``eng_prod_ready`` waits for valid
+     - Allowed. The valid rises without ready.
+   * - transfers on different ports in one cycle
+     - Independent, the order is free.
+   * - register access and ``clk`` traffic
+     - Independent, the order is free.

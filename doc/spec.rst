@@ -1,0 +1,889 @@
+Jeromite-FDE specification
+==========================
+
+The equalizer ``fde`` is the frequency-domain decision-feedback equalizer for
+one polarization of the 60 GHz backhaul modem. It is hardened as one flat ASAP7
+block with eight SRAM macros and about 50,000 placed cells, and its datapath
+runs at 1.125 GHz (889 ps). The ports, the register map and the outcome of
+every collision seen at the ports are specified in the chapter
+*Jeromite-FDE interface*. The solver's arithmetic is specified bit-exactly in
+the chapter *Solver arithmetic*.
+
+Function
+--------
+
+The line carries blocks of 512 symbols at 1.76 Gsymbol/s. Symbols 0 to 447 of
+a block are data and symbols 448 to 511 are a 64-symbol unique word. The
+unique word of block b-1 is the cyclic prefix of block b, so every block is
+circular and is equalized in the frequency domain without a separate cyclic
+prefix. Only the 448 data symbols reach the decoder.
+
+The data symbols are pi/2-BPSK or pi/2-QPSK, as set by the ``CONTROL``
+register and carried by the coefficient set. The unique word is pi/2-BPSK in
+both modulations. It is the Golay sequence Ga64 of IEEE Std 802.11ad-2012 and
+is held as a constant. After
+derotation, unique-word symbol i (0 to 63) is -1 where bit i of
+``64'hE414_E4EB_1BEB_E4EB`` is 1 and +1 where it is 0.
+
+The FFT/IFFT engine lies outside the equalizer. For each block it sends the
+512 frequency bins, two a cycle. The equalizer multiplies each bin by its
+feedforward coefficient and returns the products, two a cycle. The engine
+transforms them and returns 512 time samples in bit-reversed order, two a
+cycle. The equalizer reorders the samples, subtracts an eight-tap feedback over
+past decisions, decides each data symbol and sends two symbols a cycle to the
+LDPC decoder as 8-bit log-likelihood ratios.
+
+The channel estimator sends a new estimate of the 512 channel bins about every
+16 us. From it and the noise-variance register the solver computes a new
+coefficient set, which contains a feedforward coefficient for every bin, eight
+feedback taps, the unique word's share of the feedback and an LLR scale. The
+new set replaces the old one at a block boundary.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 40 20
+
+   * - unit
+     - module
+     - function
+     - timing
+   * - register port
+     - ``fde_registers``
+     - four-phase register access, settings and status, both crossings
+     - ``clk_reg``, crossing on both clocks
+   * - feedforward path
+     - ``fde_feedforward``
+     - two complex multipliers, rounding and saturation to 14 bits, output skid buffer
+     - bin transfer to product valid in at most 7 cycles
+   * - coefficient banks
+     - ``fde_coefficient_banks``
+     - two 256x64 banks, set control, write guard, one stage of the tap-set bus
+     - one-cycle read
+   * - sample buffer
+     - ``fde_sample_buffer``
+     - four 256x32 macros in two slots, bit-reversed write, natural read, tag queue
+     - 256 write cycles and 224 read cycles a block
+   * - feedback filter
+     - ``fde_feedback``
+     - derotation, eight-tap feedback, decisions, LLR scaling, output skid buffer
+     - decision loop in one cycle
+   * - solver
+     - ``fde_solver``
+     - estimator input, reciprocals, lags, Levinson recursion, unique-word share, coefficient write
+     - 700 + 8,700/N cycles
+
+Feedforward path
+~~~~~~~~~~~~~~~~
+
+Each pair of bins (bins 2m and 2m+1 of a block) is registered at the pins. In
+the cycle in which the pair is registered, word m of the active bank is
+addressed, so the coefficients arrive with the first multiplier stage. Two
+complex multipliers form the exact products, which are rounded and saturated
+to 14 bits. A two-entry skid buffer feeds the output registers. From the
+transfer of a bin to its product's valid at the pin takes at most 7 cycles
+while ``eng_prod_ready`` is high, and the workload run reports it as
+``FIGURE ff_latency_cycles``.
+
+Coefficient banks
+~~~~~~~~~~~~~~~~~
+
+Bank ``u_bank_a`` belongs to set 0 and ``u_bank_b`` to set 1. Word w of a
+bank holds C[2w] and C[2w+1].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - [13:0]
+     - C[2w] real
+   * - [27:14]
+     - C[2w] imaginary
+   * - [41:28]
+     - C[2w+1] real
+   * - [55:42]
+     - C[2w+1] imaginary
+   * - [63:56]
+     - zero
+
+The unit also holds the set control described under
+`Coefficient sets, tags and swaps`_. For a set that has never been written it
+returns the unit coefficient in place of the bank's contents.
+
+Sample buffer
+~~~~~~~~~~~~~
+
+The buffer holds two blocks in two slots. Slot b consists of macros
+``u_sample_(2b)`` and ``u_sample_(2b+1)``, and each word holds one sample as
+{Q, I}. A sample with natural index n (0 to 511) is stored in macro
+2b + (n[8] XOR n[0]) of its slot, at address n[8:1]. The engine returns
+samples rev9(2m) and rev9(2m) + 256 together, which differ in bit 8 only. The
+filter reads samples 2j and 2j+1 together, which differ in bit 0 only. A write
+pair and a read pair therefore each meet both macros of a slot exactly once.
+
+A slot is written while the other is read, so no macro is read and written in
+one cycle. A slot is read once all 256 of its pairs have been written. Only
+read pairs 0 to 223 (the data symbols) are read. A slot is freed when the
+filter's first stage has captured its pair 223, not when that read is issued.
+The engine is held off while both slots hold unread pairs. The four-entry tag
+queue is part of this unit.
+
+Feedback filter
+~~~~~~~~~~~~~~~
+
+The filter derotates each sample by j^-n, so that decisions are plain BPSK or
+QPSK points. The solver pre-rotates the taps to match. A tap times a decision
+is then a sign change or an exchange of the real and imaginary parts, chosen
+by the decision. Each cycle decides symbols 2k and 2k+1.
+
+The feedback over decisions of cycle k-2 and older is summed one cycle ahead
+into a registered partial sum for each symbol. Inside the loop, the two
+decisions of cycle k-1 select the terms of taps 1 and 2 for symbol 2k and of
+taps 2 and 3 for symbol 2k+1. The new decision of symbol 2k selects the term
+of tap 1 for symbol 2k+1. Each sum is kept in carry-save form, and a decision
+is the sign of the real and of the imaginary part, taken by a carry-lookahead
+sign path. The loop from the decision registers back to themselves is
+therefore two carry-save levels and two sign paths in series. The decision
+registers drive only the selects of the newest three taps. The older taps
+take their decisions from a delayed copy, to keep the load on the loop low.
+
+The full soft value is formed one stage after the decision and scaled to two
+8-bit LLRs for each symbol. A two-entry skid buffer feeds the output
+registers.
+
+Solver
+~~~~~~
+
+The solver owns the estimator port, the channel memory ``u_channel`` and the
+reciprocal memory ``u_reciprocal``. An estimate is 256 words, and word w holds
+H[2w] and H[2w+1]. The estimator is held off while a solve reads the channel
+memory.
+
+A solve starts once the last word of an estimate has been written and a
+settings transfer has been received since the compute reset. It captures the
+settings (modulation, feedback enable and noise variance) at its start, and
+the set that it produces carries them. The steps are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - step
+     - result
+     - cycles
+   * - reciprocals
+     - R[k] = 1 / (\|H[k]\|^2 + max(noise variance, floor)) into ``u_reciprocal``
+     - 256
+   * - lags
+     - r_l = sum over k of R[k] W^(kl), for l = 0 to 8
+     - 4,608 / N
+   * - Levinson recursion
+     - order-8 feedback taps, divisions through the reciprocal unit
+     - about 300
+   * - unique-word share
+     - S_0 to S_7
+     - part of the fixed 700
+   * - write guard
+     - grant for the idle set
+     - 0 in steady state
+   * - coefficient write
+     - C[k] = conj(H[k]) R[k] (1 + B[k]) into the idle bank, then the tap set
+     - 4,096 / N
+
+B[k] is the frequency response of the feedback taps. N complex MAC lanes
+(the top parameter ``SOLVER_LANES``, 1 to 3, planned at 2) share one twiddle
+generator, which is a quarter-wave table of 128 entries. When feedback is
+disabled the taps and the share are zero and B[k] = 0.
+
+The arithmetic has a defined result at its limits. The reciprocal is stored
+with a mantissa and an exponent, so that bins far below the strongest keep
+their precision, and a zero input saturates it. The noise variance is raised
+to a fixed floor. The recursion stops at the last order whose prediction error
+is above a floor and whose reflection coefficient is below one in magnitude,
+and the remaining taps are zero. The chapter *Solver arithmetic* defines all
+of it bit-exactly.
+
+The tap set travels to the filter on the tap-set bus, 531 wires that carry a
+valid, the target tag, eight taps, eight share terms, the LLR scale and the
+modulation.
+It passes one register stage in the solver, one in the coefficient banks
+halfway along the strip and one in the filter, and is then loaded into the
+filter's tap-set register of that tag.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port holds ``CONTROL``, ``NOISE_VARIANCE`` and the register
+side's copy of ``STATUS``, and contains both crossings with their
+synchronizers. Its protocol and map are given in the chapter
+*Jeromite-FDE interface*.
+
+Number formats and rounding
+---------------------------
+
+Wherever a result is rounded, it is rounded half to even and then saturated.
+For an exact rational x, rhe(x) is the nearest integer, and a tie goes to the
+even integer. sat_w(v) clamps v to [-2^(w-1), 2^(w-1) - 1]. Complex values are
+packed with the real part in the low half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 34 24
+
+   * - quantity
+     - bits (each of I, Q)
+     - format
+     - where
+   * - bin X[k]
+     - 12
+     - signed integer
+     - ``eng_bin_data``
+   * - coefficient C[k]
+     - 14
+     - signed Q3.11 (2048 is 1.0)
+     - coefficient banks
+   * - product P[k]
+     - 14
+     - signed integer
+     - ``eng_prod_data``
+   * - time sample y[n]
+     - 16
+     - signed integer, a unit symbol is 4096
+     - ``eng_time_data``, sample macros
+   * - derotated sample z[n]
+     - 17
+     - exact
+     - filter
+   * - tap T_l, share S_n
+     - 16
+     - signed, scale of y
+     - tap set
+   * - soft value u[n]
+     - 21
+     - exact
+     - filter
+   * - LLR scale
+     - 16
+     - unsigned integer
+     - tap set
+   * - LLR L0, L1
+     - 8
+     - signed integer
+     - ``dec_llr``
+   * - channel bin H[k]
+     - 16
+     - signed Q1.15
+     - ``est_data``, ``u_channel``
+   * - noise variance
+     - 32 (real)
+     - unsigned Q2.30, the scale of \|H\|^2
+     - ``NOISE_VARIANCE``
+   * - reciprocal R[k]
+     - 16 (real)
+     - mantissa and exponent
+     - ``u_reciprocal``
+
+The feedforward product is exact before its one rounding:
+
+.. math::
+
+   p_r = X_r C_r - X_i C_i, \qquad p_i = X_r C_i + X_i C_r
+
+   P_r = \mathrm{sat}_{14}(\mathrm{rhe}(p_r / 2^{11})), \qquad
+   P_i = \mathrm{sat}_{14}(\mathrm{rhe}(p_i / 2^{11}))
+
+The feedback filter works on the data symbols n = 0 to 447 of a block with the
+set s that the block carries. Everything up to the LLR is exact, with no
+rounding or saturation:
+
+.. math::
+
+   z[n] = y[n] \, j^{-n}
+
+   u[n] = z[n] - [n < 8] \, S_n - \sum_{l=1}^{\min(8, n)} t(T_l, d[n-l])
+
+The derotation is exact, so z[n] is (y_r, y_i), (y_i, -y_r), (-y_r, -y_i) or
+(-y_i, y_r) for n mod 4 equal to 0, 1, 2 or 3. The decision is
+d[n] = (s_r, s_i) with s_r = [Re u[n] < 0]. For QPSK, s_i = [Im u[n] < 0], and
+for BPSK, s_i = s_r. A tap's term is chosen by the decision as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - decision (s_r, s_i)
+     - t(T, d)
+     - as (real, imaginary)
+   * - (0, 0)
+     - T
+     - (T_r, T_i)
+   * - (1, 0)
+     - jT
+     - (-T_i, T_r)
+   * - (1, 1)
+     - -T
+     - (-T_r, -T_i)
+   * - (0, 1)
+     - -jT
+     - (T_i, -T_r)
+
+For l > n the decision d[n-l] would be unique-word symbol 64 + n - l of the
+previous block. Those terms are known in advance, and the solver folds them
+into S_n. The LLRs are
+
+.. math::
+
+   L_0 = \mathrm{sat}_8(\mathrm{rhe}(\mathrm{Re}\,u[n] \cdot \mathrm{scale} / 2^{16})), \qquad
+   L_1 = \mathrm{sat}_8(\mathrm{rhe}(\mathrm{Im}\,u[n] \cdot \mathrm{scale} / 2^{16}))
+
+and L_1 is 0 for BPSK. The solver's reciprocal, lags, recursion, share and
+scale are defined in the chapter *Solver arithmetic*.
+
+Coefficient sets, tags and swaps
+--------------------------------
+
+A coefficient set is one bank with one tap set. Set 0 is ``u_bank_a`` with
+tap set 0, and set 1 is ``u_bank_b`` with tap set 1. A set also carries the
+share, the LLR scale and the modulation captured by the solve that wrote it.
+After a compute reset set 0 is active, neither set has been written and no
+swap is pending. A set that has never been written reads as the default set
+in the table below, so the equalizer works with a unit coefficient and no
+feedback until the first solve ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - field
+     - default
+   * - C[k], every k
+     - (2048, 0)
+   * - T_1 to T_8, S_0 to S_7
+     - 0
+   * - LLR scale
+     - 256
+   * - modulation
+     - pi/2-BPSK, whatever ``CONTROL`` holds
+
+The feedforward path takes the active set's tag when it admits a block's first
+bin. If a swap is pending at that moment, the swap happens first (the other
+set becomes active and the swap is no longer pending), and the block uses the
+new set. Every bin of a block uses the tag taken at its first bin.
+
+When a block's first product is transferred to the engine, its tag is pushed
+into the four-entry tag queue. When a returned time block's first pair
+arrives, the sample buffer pops a tag, and every pair of that block carries it
+through every filter stage. Each stage reads the taps, share, scale and
+modulation of its own pair's set, so a block is decided wholly with its own
+set, even while the next block, with the other set, is in the stages behind
+it. A time block that arrives with the tag queue empty was sent before a
+compute reset, and is dropped.
+
+A block is reserved from the admission of its first bin until its tag is
+popped. A first bin is admitted only while fewer than four blocks are
+reserved, so the queue cannot overflow.
+
+Each set has an in-flight count of its blocks. It is raised when a block's
+first bin is admitted, and lowered when the block's pair 223 leaves the LLR
+stage or when the sample buffer drops a popped block.
+
+The solver writes a set only under the write guard. After the Levinson and
+share steps it asks to write. The grant targets the set that is not active,
+and is given only in a cycle in which no swap happens at the feedforward input
+and only when the target's in-flight count is zero. The grant cancels a
+pending swap, because the pending set is the target that is about to be
+overwritten. The solver then writes the 256 bank words and sends the tap set.
+Only after both is the target marked as written and the swap set pending, and
+the solve ends. A block therefore only ever uses a complete set.
+
+If a first bin with a pending swap arrives in the cycle in which the grant
+would be given, the swap happens first and no grant is given. The newly idle
+set then holds blocks in flight, and the solve waits until they have left the
+filter. In steady state the blocks of the idle set have drained long before
+the next solve asks to write, and the grant comes at once.
+
+Stall and back-pressure
+-----------------------
+
+Each output has its own stall. The decoder's ``dec_ready`` is registered once
+at the north edge. That register (``dec_ready_q``) stalls the sample-buffer
+read and every filter stage, and takes effect in the next cycle. The engine's
+``eng_prod_ready`` is registered the same way and stalls the feedforward path.
+A pipeline advances in a cycle in which its ready register is high, its output
+skid buffer is empty, or the compute reset is asserted. Otherwise every stage
+of it holds.
+
+The stall drives the enables of a few clock gates, one for each group of
+stages, and the address select of the macros that the pipeline reads. It does
+not drive the enable of every flop, so the stall net has a fanout of tens.
+The fanout, buffer depth and worst slack of the stall net are read from the
+routed database in the routing run.
+
+A macro's clock is never gated. In a frozen cycle the read address presents
+again the word in flight, with the chip enable high, so the macro reads that
+word again. Dropping the chip enable instead would make the macro model drive
+X. This holds for the active bank under ``eng_prod_ready`` and for the two
+reading sample macros under ``dec_ready``.
+
+The two-entry skid buffer at each output holds what the pipeline produced in
+the cycle before the freeze took effect. Because a pipeline advances while its
+skid buffer is empty, it produces a valid without waiting for ready, and an
+engine or decoder whose ready waits for valid cannot deadlock it. The input
+readies (``eng_bin_ready``, ``eng_time_ready``, ``est_ready``) are registers.
+``eng_time_ready`` follows the slots of the sample buffer and does not follow
+``dec_ready`` directly.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - domain
+   * - ``clk``
+     - 889 ps (1.125 GHz)
+     - 10 ns
+     - every datapath, memory and the solver
+   * - ``clk_reg``
+     - 5 ns (200 MHz)
+     - 10 ns
+     - register port and its half of each crossing
+
+The two clocks are asynchronous. The setup uncertainty is 27 ps and the hold
+uncertainty 8 ps on both, and hold is checked at the SS and FF corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - use
+   * - ``func``
+     - 0
+     - 0
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift at 100 MHz on both clocks
+
+Each clock has its own active-low reset, ``rst_n`` for ``clk`` and
+``rst_reg_n`` for ``clk_reg``. Each passes a two-stage synchronizer of its own
+clock and is then applied synchronously, because ASAP7 has no scan flop with
+an asynchronous reset. Only control registers (valid bits, counters, state
+machines and flags) are reset. When ``test_mode`` is 1 the synchronized resets
+are held inactive. The shortest reset that each pin must give is stated in
+the chapter *Jeromite-FDE interface*.
+
+Full scan uses the ASAP7 ``SDFH`` flops. They have only a QN output, so every
+flop inverts the chain data that passes through it. The chains are stitched by
+location after global placement into 16 chains of at most 700 flops, and a
+chain never mixes the two clocks. Clock gating uses ``ICGx*`` cells with the
+test enable tied to ``scan_en``. Clock gates, synchronizers and SRAMs are
+instantiated only through their wrappers (``fde_clock_gate``, ``fde_sync``,
+``fde_sram_256x32`` and ``fde_sram_256x64``).
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+While the compute reset is asserted, every unit on ``clk`` is cleared to
+empty. That covers both pipelines, both skid buffers, the slots of the sample
+buffer, the tag queue, the reservations and in-flight counts, a solve in
+progress and a partly received estimate. The set control returns to set 0
+active, with neither set written and no swap pending, and the status to zero.
+The compute side of both crossings is reset and the copy of the settings is
+marked as not received. Every stall-controlled clock gate is forced open
+(enable is advance or reset), so every stage is cleared even while the engine
+or decoder holds its ready low. Every valid and ready output on ``clk`` is
+low. The macros keep their contents, which are unused until rewritten. The
+register domain carries on, and ``CONTROL`` and ``NOISE_VARIANCE`` keep their
+values.
+
+While the register reset is asserted, ``CONTROL``, ``NOISE_VARIANCE`` and the
+register side's ``STATUS`` take their reset values, ``reg_ack`` is low and
+requests are ignored. The register side of both crossings is reset. The
+compute domain carries on with the settings it holds, and a solve in progress
+keeps the settings it captured.
+
+Settings and status crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The settings (``CONTROL`` and ``NOISE_VARIANCE``, 34 bits) cross from
+``clk_reg`` to ``clk`` as held data under a four-phase handshake, and the
+request and acknowledge each pass a two-stage synchronizer. The status
+(active set, solve running, swap pending and the 16-bit solve count, 19 bits,
+with one refresh flag) crosses back the same way. No other signal crosses
+between the domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - side
+     - sends a transfer
+   * - register
+     - after a write to ``CONTROL`` or ``NOISE_VARIANCE``, after ``rst_reg_n`` ends (its reset values, as if written), and when a status transfer arrives with the refresh flag set
+   * - compute
+     - when the status changes, after ``rst_n`` ends (with the refresh flag set, which asks for a fresh copy of the settings), and after every settings transfer it receives (with the refresh flag clear)
+
+Data is held from the request until the handshake has completed. A change
+that occurs during a handshake is sent in one further transfer, with the
+values at the time that transfer starts, so intermediate values may be
+skipped but the latest always crosses. A reset of either domain ends a
+handshake in progress from that side. After its own reset, a side starts its
+first transfer only once the other side's acknowledge, sampled through its
+synchronizer after the reset, is low. Without this a stale acknowledge left
+from before the reset would complete the new transfer at once.
+
+A solve does not start until the compute side has received a settings
+transfer since its reset. These rules make the settings in use and the
+settings read back agree after a reset of either domain alone, and make the
+status read back correct after a reset of the register domain alone.
+
+Memories
+--------
+
+Every macro is single-port with no write mask and a one-cycle read. The
+Liberty models are typical only, with an access time of 218 ps and a setup
+and hold of 50 ps. Their paths carry a 10% derate, and every figure that rests
+on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 10 26 12 12
+
+   * - instance
+     - macro
+     - size (um)
+     - contents
+     - writer
+     - reader
+   * - ``u_channel``
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - H[2w], H[2w+1]
+     - estimator
+     - solver
+   * - ``u_reciprocal``
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - R[2w], R[2w+1]
+     - solver
+     - solver
+   * - ``u_bank_a``, ``u_bank_b``
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - C[2w], C[2w+1]
+     - solver
+     - feedforward path
+   * - ``u_sample_0`` to ``u_sample_3``
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - one time sample
+     - engine samples
+     - feedback filter
+
+Floorplan
+---------
+
+The block is a 4:1 strip between two neighbours. The engine lies along the
+south long edge and the decoder along the north edge, and the estimator and
+register port enter on the west edge. The core is sized from the first
+synthesis, as derived under `Outline`_, and is fixed at RTL freeze.
+
+The macros are 42 um tall in a core of about 67 um, so every macro stands
+flush against the north or the south core edge with a halo of about 2 um, and
+leaves a band of about 23 um for logic beside it. Macro pins are on one side
+edge (M4), so the macros stand in facing pairs, MY beside R0, around a shared
+pin channel that holds their address, data and hold buffers. The macros
+alternate between the edges so that the logic forms one connected region, and
+every unit sits against the edge that it talks to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 30 42
+
+   * - section
+     - x (first estimate)
+     - macros
+     - logic
+   * - west
+     - 0 to 115 um
+     - ``u_channel`` and ``u_reciprocal``, a pair on the south edge
+     - register port and crossing at the west edge, estimator input, solver in the north band and around the pair
+   * - middle
+     - 115 to 175 um
+     - ``u_bank_a`` and ``u_bank_b``, a pair on the north edge
+     - feedforward path in the south band, under its engine pins
+   * - east
+     - 175 to 270 um
+     - ``u_sample_0`` to ``u_sample_3``, two pairs on the south edge
+     - sample-buffer control in the pair channels, feedback filter in the north band under the decoder pins
+
+The sections are split by the cell area of their units, so that each starts
+near the same density. The solver holds about half of the logic and takes the
+widest section. The x ranges are rescaled with the core width once the first
+synthesis gives the area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - pins
+     - edge
+     - place
+   * - ``eng_bin_*``, ``eng_prod_*``
+     - south
+     - under the feedforward path, middle section
+   * - ``eng_time_*``
+     - south
+     - under the sample buffer, east section, routed over the macros on M5 to M7
+   * - ``dec_*``
+     - north
+     - over the feedback filter, east section
+   * - ``est_*``, ``reg_*``, ``clk_reg``, ``rst_n``, ``rst_reg_n``
+     - west
+     - beside the register port and the estimator input
+   * - ``clk``
+     - north
+     - midpoint of the edge
+   * - ``scan_*``, ``test_mode``
+     - east
+     -
+
+The stall register stands at the decoder pins, so the stall net stays within
+the east section. The widest bus across the middle section is the tap-set bus
+from the solver to the filter, about 150 um over the coefficient banks. It has
+a register stage at each end and one halfway, and needs no timing exception. The
+twiddles stay inside the west section.
+
+Signals route on M2 to M7. The power grid has M1 and M2 rails, M5, M6 and M7
+straps, and M8 and M9 straps at the top's pitch. The M9 straps are the block's
+supply pins and the feed points for the static IR-drop check. Macros join the
+grid from their M4 stripes through M5 straps over them.
+
+``clk`` enters at the middle of the north edge, and its trunk runs east and
+west along the centre line. The macros' clock pins hang on the register tree
+rather than on a tree of their own.
+
+Sizes and margins
+-----------------
+
+The figures below are derived from the targets. Measured figures come from
+the runs named with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - item
+     - figure
+   * - period at SS, 0.63 V, 100 C
+     - 889 ps
+   * - setup and hold uncertainty
+     - 27 ps and 8 ps, hold also at FF
+   * - OCV derate
+     - 5% early and late on cells and nets, 10% on the SRAMs
+   * - logic per stage
+     - about 700 ps
+   * - port registers
+     - within 44 ps of the mean clock arrival
+   * - line rate
+     - at least 1,760 Msymbol/s, about 2,180 expected
+   * - solve
+     - 700 + 8,700/N cycles, at most 18,000
+   * - feedforward latency
+     - at most 7 cycles
+   * - cells as placed
+     - about 50,000
+   * - SLVT
+     - at most 35% of cells, LVT free
+   * - starting utilization
+     - 52%
+   * - static IR drop
+     - 3% of the supply on each rail
+
+Line rate
+~~~~~~~~~
+
+At 1.76 Gsymbol/s a 512-symbol block arrives every 290.9 ns, which is one
+block every 327.3 ``clk`` cycles. The equalizer needs 256 cycles for the bins
+of a block (512 bins, two a cycle), 256 for its products and 256 for its time
+samples, and 224 for its LLRs (448 symbols, two a cycle). At full rate the
+line therefore uses 256 / 327.3 = 78% of the capacity.
+
+With ``dec_ready`` low on a random 15% of cycles, a block's 224 output cycles
+stretch to 224 / 0.85 = 263.5 cycles, and the output side sets the pace. The
+workload run (``FIGURE line_rate_msps``) counts (n - 1) x 512 symbols over the
+time between the first and the last of n block completions, with the engine
+model offering blocks back to back, so it should read about
+512 / 263.5 x 1,125 = 2,180 Msymbol/s against the 1,760 required.
+
+Solve time
+~~~~~~~~~~
+
+The variable part of a solve is the 4,608 complex MACs of the lags and the
+4,096 of the coefficient write, about 8,700 in all, spread over N lanes. The
+fixed part holds the reciprocal pass (256 cycles), the Levinson recursion
+(about 300 cycles) and about 150 cycles for the share, the pipeline fill and
+the tap-set transfer. The estimator's update interval of 16 us is 18,000
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - N
+     - cycles
+     - time
+     - share of 18,000
+   * - 1
+     - 9,400
+     - 8.4 us
+     - 52%
+   * - 2
+     - 5,050
+     - 4.5 us
+     - 28%
+   * - 3
+     - 3,600
+     - 3.2 us
+     - 20%
+
+N is set between 1 and 3 after the first synthesis, to bring the placed design
+nearest 50,000 cells. The workload run gives ``FIGURE solve_cycles``, counted
+from the transfer of the last estimate word to ``est_ready`` high.
+
+Stage budget
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - period at SS
+     - 889
+   * - setup uncertainty
+     - -27
+   * - clock-to-QN of ``SDFHx1`` at SS, RVT
+     - about -100
+   * - setup of ``SDFHx1`` through its scan mux
+     - about -30
+   * - 5% late derate on the launch path
+     - about -30
+   * - logic and wire per stage
+     - about 700
+
+A stage that starts at a macro output loses the access time with its 10%
+derate (240 ps) instead of a clock-to-Q, and keeps about 570 ps. That is why
+macro outputs are registered before much logic is done on them.
+
+The decision loop is two carry-save levels and two carry-lookahead sign paths,
+about 550 ps at SS, which leaves about 150 ps of the stage for the decision
+registers' load and their wires. The trial-netlist run gives its placed slack.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ports
+     - outside delay
+     - left inside the block
+   * - engine and decoder
+     - 360 ps
+     - 529 ps, about 470 ps to an input register and 400 ps from an output register
+   * - estimator
+     - 440 ps
+     - 449 ps, about 390 ps to an input register
+   * - register port
+     - 2.5 ns of 5 ns
+     - about 2.4 ns
+
+An engine or decoder port has room for a pin buffer and a short wire, but not
+for logic and a route along the strip. Every engine and decoder input is
+therefore registered at its pin, and every output leaves a register at its
+pin with no logic after it. The port registers must lie within 44 ps (5% of
+the period) of the mean clock arrival, at every corner. They sit at pins from
+the estimator at the west edge to the decoder at the east end, so the clock
+tree balances them around its entry at the north midpoint.
+
+Outline
+~~~~~~~
+
+The core is sized from the measured area of the first synthesis after the
+swap to scan flops (``SDFHx1`` is 0.365 um^2 against 0.292 um^2 for
+``DFFHQNx1``). The eight macros take 3 x 702.2 + 5 x 351.1 = 3,862 um^2.
+
+.. math::
+
+   A_\mathrm{core} = (A_\mathrm{cells} + 3862\ \mathrm{um}^2) / 0.52,
+   \qquad W = \sqrt{4 A_\mathrm{core}}, \qquad H = W / 4
+
+The first estimate is about 5,600 um^2 of cells (37,000 to 38,000 synthesized
+cells with 9,000 flops). That gives a core of about 18,200 um^2, or about 270 x
+67 um. The first synthesis run replaces the estimate, and the outline then
+joins the limits at RTL freeze. The floorplan check in CI holds the starting
+utilization to 52%.
+
+Cell budget
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - unit (N = 2)
+     - synthesized cells
+   * - solver
+     - 18,000
+   * - of which reciprocal
+     - 3,000
+   * - of which two MAC lanes
+     - 7,000
+   * - of which Levinson recursion
+     - 2,500
+   * - of which coefficient write
+     - 4,000
+   * - of which twiddles and control
+     - 1,500
+   * - feedback filter, both tap sets included
+     - 10,000
+   * - feedforward path
+     - 6,000
+   * - sample buffer and tag queue
+     - 1,400
+   * - coefficient banks
+     - 300
+   * - register port and crossings
+     - 800
+   * - total
+     - about 37,000
+
+A lane is about 3,500 cells, so N = 1 and N = 3 give about 33,000 and 40,000.
+Placement adds buffers, the clock tree and hold cells, which brings the
+placed count to about 50,000. SLVT cells may make up at most 35% of the placed
+cells, and LVT cells are not limited.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The static drop must stay within 3% of the supply on VDD and on VSS each,
+measured from the M9 supply pins at the power of the workload run. The macros
+are counted at 3 mW for each 256x64 and 2 mW for each 256x32, which is
+3 x 3 + 5 x 2 = 19 mW in all. The rest of the power comes from the power run
+on the workload's activity, and the IR run gives the drop.
