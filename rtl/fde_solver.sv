@@ -1,0 +1,673 @@
+module fde_solver #(
+  parameter int LANES = 2
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  input  logic         est_valid,
+  input  logic         est_first,
+  input  logic [63:0]  est_data,
+  output logic         est_ready,
+
+  input  logic         settings_valid,
+  input  logic         modulation,
+  input  logic         feedback_enable,
+  input  logic [31:0]  noise_variance,
+
+  output logic         bank_write_enable,
+  output logic [7:0]   bank_write_address,
+  output logic [55:0]  bank_write_data,
+
+  output logic         write_request,
+  input  logic         write_grant,
+  input  logic         write_target,
+
+  output logic         set_done,
+
+  output logic         tapset_valid,
+  output logic         tapset_target,
+  output logic [255:0] tapset_taps,
+  output logic [255:0] tapset_share,
+  output logic [15:0]  tapset_scale,
+  output logic         tapset_modulation,
+
+  output logic         solve_running,
+  output logic [15:0]  solve_count
+);
+
+  localparam int SWEEPS = (8 + LANES - 1) / LANES;
+  localparam logic [31:0] NOISE_FLOOR = 32'h0004_0000;
+
+  typedef enum logic [3:0] {
+    LOAD,
+    WAIT_SETTINGS,
+    RECIPROCALS,
+    LAG_BINS,
+    LAG_SEND,
+    RECURSION,
+    REQUEST,
+    COEFFICIENTS,
+    TAP_SET,
+    FINISH
+  } state_t;
+
+  function automatic logic [19:0] align(input logic [12:0] quotient, input logic [3:0] amount);
+    logic [19:0] value;
+    logic [19:0] result;
+    logic [19:0] mask;
+    logic        guard;
+    logic        sticky;
+    value = {quotient, 7'd0};
+    if (amount == 4'd0)
+      return value;
+    result = value >> amount;
+    guard = value[amount - 4'd1];
+    mask = (20'd1 << (amount - 4'd1)) - 20'd1;
+    sticky = |(value & mask);
+    return result + 20'(guard && (sticky || result[0]));
+  endfunction
+
+  state_t state;
+
+  // estimate port, registered at the pins
+  logic        est_valid_q;
+  logic        est_first_q;
+  logic [63:0] est_data_q;
+  logic        est_ready_q;
+  logic        est_accept;
+  logic        est_synced;
+  logic [8:0]  est_count;
+  logic        est_store;
+  logic [7:0]  est_address;
+  logic        est_last;
+  logic        synced_next;
+  logic [8:0]  count_next;
+
+  // captured settings
+  logic        modulation_q;
+  logic        feedback_q;
+  logic [31:0] variance;
+
+  // memories
+  logic        channel_enable;
+  logic        channel_write;
+  logic [7:0]  channel_address;
+  logic [63:0] channel_read;
+  logic        reciprocal_enable;
+  logic        reciprocal_write;
+  logic [7:0]  reciprocal_address;
+  logic [31:0] reciprocal_write_data;
+  logic [31:0] reciprocal_read;
+  logic [63:0] channel_word;
+  logic [31:0] reciprocal_word;
+
+  // sequencing
+  logic [9:0]  bin;
+  logic        issuing;
+  logic [3:0]  step;
+  logic [3:0]  sweep;
+  logic [3:0]  drain;
+  logic [3:0]  send_index;
+  logic        target;
+
+  // reciprocal pass
+  logic [4:0]          recip_valid;
+  logic [4:0]          recip_parity;
+  logic signed [15:0]  square_input_real;
+  logic signed [15:0]  square_input_imag;
+  logic                unit_start;
+  logic [47:0]         unit_value;
+  logic                unit_done;
+  logic [12:0]         unit_quotient;
+  logic [5:0]          unit_exponent;
+  logic                pass_start;
+  logic [47:0]         pass_value;
+  logic [9:0]          result_count;
+  logic [15:0]         result_low;
+  logic [15:0]         result_word;
+  logic [3:0]          smallest;
+  logic [3:0]          result_exponent;
+
+  // lanes and twiddles
+  logic [2:0]          lane_valid;
+  logic [2:0]          lane_first;
+  logic [2:0]          lane_parity;
+  logic [9*LANES-1:0]  twiddle_index;
+  logic [17*LANES-1:0] twiddle_cosine;
+  logic [17*LANES-1:0] twiddle_sine;
+  logic [19:0]         aligned;
+  logic [28:0]         zero_sum;
+  logic [3:0]          lane_tap [LANES][3];
+  logic signed [20:0]  operand_real [LANES];
+  logic signed [20:0]  operand_imag [LANES];
+  logic signed [45:0]  sum_real [LANES];
+  logic signed [45:0]  sum_imag [LANES];
+
+  // recursion
+  logic                recursion_start;
+  logic                recursion_started;
+  logic                lag_write;
+  logic [3:0]          lag_index;
+  logic signed [45:0]  lag_real;
+  logic signed [45:0]  lag_imag;
+  logic                levinson_recip_start;
+  logic [47:0]         levinson_recip_value;
+  logic                recursion_done;
+  logic [287:0]        feedback;
+
+  // coefficient pass
+  logic [6:0]          coef_last;
+  logic [6:0]          coef_parity;
+  logic [7:0]          coef_address [7];
+  logic signed [47:0]  response_real;
+  logic signed [47:0]  response_imag;
+  logic signed [47:0]  response_real_sum;
+  logic signed [47:0]  response_imag_sum;
+  logic                coefficient_valid;
+  logic signed [13:0]  coefficient_real;
+  logic signed [13:0]  coefficient_imag;
+  logic                coefficient_odd;
+  logic [27:0]         coefficient_low;
+  logic [8:0]          written;
+  logic [15:0]         channel_half_real;
+  logic [15:0]         channel_half_imag;
+  logic [15:0]         reciprocal_half;
+
+  fde_sram_256x64 u_channel (
+    .clk          (clk),
+    .chip_enable  (channel_enable),
+    .write_enable (channel_write),
+    .address      (channel_address),
+    .write_data   (est_data_q),
+    .read_data    (channel_read)
+  );
+
+  fde_sram_256x32 u_reciprocal (
+    .clk          (clk),
+    .chip_enable  (reciprocal_enable),
+    .write_enable (reciprocal_write),
+    .address      (reciprocal_address),
+    .write_data   (reciprocal_write_data),
+    .read_data    (reciprocal_read)
+  );
+
+  // estimate input
+  always_ff @(posedge clk) begin
+    est_first_q <= est_first;
+    est_data_q  <= est_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      est_valid_q <= 1'b0;
+      est_ready_q <= 1'b0;
+    end else begin
+      est_valid_q <= est_valid;
+      est_ready_q <= est_ready;
+    end
+  end
+
+  assign est_accept = est_valid_q && est_ready_q;
+  assign est_store = est_accept && (est_first_q || est_synced);
+  assign est_address = est_first_q ? 8'd0 : est_count[7:0];
+  assign est_last = est_store && (est_address == 8'd255);
+
+  always_comb begin
+    synced_next = est_synced;
+    count_next = est_count;
+    if (est_store) begin
+      synced_next = 1'b1;
+      count_next = 9'(est_address) + 9'd1;
+    end
+  end
+
+  // memory ports
+  always_comb begin
+    channel_enable = 1'b0;
+    channel_write = 1'b0;
+    channel_address = bin[8:1];
+    reciprocal_enable = 1'b0;
+    reciprocal_write = 1'b0;
+    reciprocal_address = bin[8:1];
+    reciprocal_write_data = {result_word, result_low};
+    case (state)
+      LOAD: begin
+        channel_enable = est_store;
+        channel_write = est_store;
+        channel_address = est_address;
+      end
+      RECIPROCALS: begin
+        channel_enable = issuing && !bin[0];
+        reciprocal_enable = unit_done && result_count[0];
+        reciprocal_write = unit_done && result_count[0];
+        reciprocal_address = result_count[8:1];
+      end
+      LAG_BINS: begin
+        reciprocal_enable = issuing && !bin[0];
+      end
+      COEFFICIENTS: begin
+        channel_enable = coef_last[4] && !coef_parity[4];
+        channel_address = coef_address[4];
+        reciprocal_enable = coef_last[4] && !coef_parity[4];
+        reciprocal_address = coef_address[4];
+      end
+      default: ;
+    endcase
+  end
+
+  // main sequence
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state           <= LOAD;
+      est_ready       <= 1'b0;
+      est_synced      <= 1'b0;
+      est_count       <= 9'd0;
+      issuing         <= 1'b0;
+      write_request   <= 1'b0;
+      set_done        <= 1'b0;
+      tapset_valid    <= 1'b0;
+      solve_running   <= 1'b0;
+      solve_count     <= 16'd0;
+      recursion_start <= 1'b0;
+      lag_write       <= 1'b0;
+    end else begin
+      recursion_start <= 1'b0;
+      lag_write       <= 1'b0;
+      tapset_valid    <= 1'b0;
+      set_done        <= 1'b0;
+
+      case (state)
+        LOAD: begin
+          est_synced <= synced_next;
+          est_count  <= count_next;
+          if (est_last) begin
+            est_ready  <= 1'b0;
+            est_synced <= 1'b0;
+            est_count  <= 9'd0;
+            state      <= WAIT_SETTINGS;
+          end else begin
+            // the word in flight at the pin may be the last one
+            est_ready <= !(est_ready && synced_next && count_next == 9'd255);
+          end
+        end
+
+        WAIT_SETTINGS: begin
+          if (settings_valid) begin
+            modulation_q  <= modulation;
+            feedback_q    <= feedback_enable;
+            variance      <= (noise_variance > NOISE_FLOOR) ? noise_variance : NOISE_FLOOR;
+            solve_running <= 1'b1;
+            bin           <= 10'd0;
+            issuing       <= 1'b1;
+            state         <= RECIPROCALS;
+          end
+        end
+
+        RECIPROCALS: begin
+          if (issuing) begin
+            bin <= bin + 10'd1;
+            if (bin == 10'd511)
+              issuing <= 1'b0;
+          end
+          if (unit_done && result_count == 10'd511) begin
+            bin     <= 10'd0;
+            sweep   <= 4'd0;
+            issuing <= 1'b1;
+            state   <= LAG_BINS;
+          end
+        end
+
+        LAG_BINS: begin
+          if (issuing) begin
+            bin <= bin + 10'd1;
+            drain <= 4'd0;
+            if (bin == 10'd511)
+              issuing <= 1'b0;
+          end else begin
+            drain <= drain + 4'd1;
+            if (drain == 4'd8) begin
+              send_index <= (sweep == 4'd0) ? 4'd0 : 4'd1;
+              drain      <= 4'd0;
+              state      <= LAG_SEND;
+            end
+          end
+        end
+
+        // one lag every third cycle, the pace of the recursion's lag intake
+        LAG_SEND: begin
+          drain <= drain + 4'd1;
+          if (drain == 4'd0) begin
+            if (send_index == 4'd0) begin
+              lag_write <= 1'b1;
+              lag_index <= 4'd0;
+              lag_real  <= 46'(zero_sum) <<< 15;
+              lag_imag  <= '0;
+            end else if (int'(send_index) <= LANES && int'(sweep) * LANES + int'(send_index) <= 8) begin
+              lag_write <= 1'b1;
+              lag_index <= 4'(int'(sweep) * LANES + int'(send_index));
+              lag_real  <= sum_real[send_index - 4'd1];
+              lag_imag  <= sum_imag[send_index - 4'd1];
+            end
+          end
+          if (drain == 4'd2) begin
+            drain      <= 4'd0;
+            send_index <= send_index + 4'd1;
+            if (int'(send_index) == LANES) begin
+              if (int'(sweep) == SWEEPS - 1) begin
+                recursion_started <= 1'b0;
+                state             <= RECURSION;
+              end else begin
+                sweep   <= sweep + 4'd1;
+                bin     <= 10'd0;
+                issuing <= 1'b1;
+                state   <= LAG_BINS;
+              end
+            end
+          end
+        end
+
+        // the recursion takes its start after its last lag intake
+        RECURSION: begin
+          recursion_started <= 1'b1;
+          recursion_start   <= !recursion_started;
+          if (recursion_done) begin
+            write_request <= 1'b1;
+            state         <= REQUEST;
+          end
+        end
+
+        REQUEST: begin
+          if (write_grant) begin
+            write_request <= 1'b0;
+            target        <= write_target;
+            bin           <= 10'd0;
+            step          <= 4'd0;
+            issuing       <= 1'b1;
+            state         <= COEFFICIENTS;
+          end
+        end
+
+        COEFFICIENTS: begin
+          if (issuing) begin
+            step <= step + 4'd1;
+            if (int'(step) == SWEEPS - 1) begin
+              step <= 4'd0;
+              bin  <= bin + 10'd1;
+              if (bin == 10'd511)
+                issuing <= 1'b0;
+            end
+          end
+          if (bank_write_enable && bank_write_address == 8'd255) begin
+            tapset_valid <= 1'b1;
+            state        <= TAP_SET;
+          end
+        end
+
+        TAP_SET: begin
+          set_done <= 1'b1;
+          state    <= FINISH;
+        end
+
+        FINISH: begin
+          est_ready     <= 1'b1;
+          solve_running <= 1'b0;
+          solve_count   <= solve_count + 16'd1;
+          state         <= LOAD;
+        end
+
+        default: state <= LOAD;
+      endcase
+    end
+  end
+
+  // reciprocal pass: channel word, squares, power
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      recip_valid <= '0;
+      pass_start  <= 1'b0;
+    end else begin
+      recip_valid <= {recip_valid[3:0], state == RECIPROCALS && issuing};
+      pass_start  <= recip_valid[4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recip_parity <= {recip_parity[3:0], bin[0]};
+    if (recip_valid[0] && !recip_parity[0])
+      channel_word <= channel_read;
+    if (coef_last[5] && !coef_parity[5])
+      channel_word <= channel_read;
+  end
+
+  assign square_input_real = recip_parity[1] ? channel_word[47:32] : channel_word[15:0];
+  assign square_input_imag = recip_parity[1] ? channel_word[63:48] : channel_word[31:16];
+
+  always_ff @(posedge clk) begin
+    pass_value <= 48'($unsigned(sum_real[0])) + 48'(variance);
+  end
+
+  assign unit_start = (state == RECURSION) ? levinson_recip_start : pass_start;
+  assign unit_value = (state == RECURSION) ? levinson_recip_value : pass_value;
+
+  fde_reciprocal u_reciprocal_unit (
+    .clk      (clk),
+    .reset    (reset),
+    .start    (unit_start),
+    .value    (unit_value),
+    .done     (unit_done),
+    .quotient (unit_quotient),
+    .exponent (unit_exponent)
+  );
+
+  // reciprocal words, two bins a word
+  assign result_exponent = 4'(unit_exponent - 6'd18);
+  assign result_word = {result_exponent, unit_quotient[11:0]};
+
+  always_ff @(posedge clk) begin
+    if (state == WAIT_SETTINGS) begin
+      result_count <= 10'd0;
+      smallest     <= 4'd15;
+    end else if (state == RECIPROCALS && unit_done) begin
+      result_count <= result_count + 10'd1;
+      if (!result_count[0])
+        result_low <= result_word;
+      if (result_exponent < smallest)
+        smallest <= result_exponent;
+    end
+  end
+
+  // lanes: lag bins or feedback taps
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_valid <= '0;
+      lane_first <= '0;
+    end else begin
+      lane_valid <= {lane_valid[1:0], (state == LAG_BINS || state == COEFFICIENTS) && issuing};
+      lane_first <= {lane_first[1:0], (state == LAG_BINS) ? bin == 10'd0 : step == 4'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_parity <= {lane_parity[1:0], bin[0]};
+    if (lane_valid[0] && !lane_parity[0] && state == LAG_BINS)
+      reciprocal_word <= reciprocal_read;
+    if (coef_last[5] && !coef_parity[5])
+      reciprocal_word <= reciprocal_read;
+    aligned <= lane_parity[1] ? align({1'b1, reciprocal_word[27:16]}, reciprocal_word[31:28] - smallest)
+                              : align({1'b1, reciprocal_word[11:0]}, reciprocal_word[15:12] - smallest);
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic               power;
+    logic signed [16:0] cosine;
+    logic signed [16:0] sine;
+    logic [3:0]         tap;
+    logic [8:0]         product_index;
+
+    // lane 0 also forms the channel power of the reciprocal pass
+    assign power = (lane == 0) && (state == RECIPROCALS);
+    assign cosine = power ? 17'(square_input_real) : twiddle_cosine[17*lane +: 17];
+    assign sine = power ? 17'(square_input_imag) : twiddle_sine[17*lane +: 17];
+
+    assign tap = (state == LAG_BINS) ? 4'(int'(sweep) * LANES + lane + 1) : 4'(int'(step) * LANES + lane + 1);
+    assign product_index = 9'(bin[8:0] * tap);
+
+    always_ff @(posedge clk) begin
+      twiddle_index[9*lane +: 9] <= (tap > 4'd8) ? 9'd0 : product_index;
+      lane_tap[lane][0] <= tap;
+      lane_tap[lane][1] <= lane_tap[lane][0];
+      lane_tap[lane][2] <= lane_tap[lane][1];
+    end
+
+    always_comb begin
+      operand_real[lane] = $signed({1'b0, aligned});
+      operand_imag[lane] = '0;
+      if (power) begin
+        operand_real[lane] = 21'(square_input_real);
+        operand_imag[lane] = 21'(square_input_imag);
+      end else if (state == COEFFICIENTS) begin
+        operand_real[lane] = '0;
+        if (lane_tap[lane][2] >= 4'd1 && lane_tap[lane][2] <= 4'd8) begin
+          operand_real[lane] = 21'($signed(feedback[36*(lane_tap[lane][2]-1) +: 18]));
+          operand_imag[lane] = 21'($signed(feedback[36*(lane_tap[lane][2]-1) + 18 +: 18]));
+        end
+      end
+    end
+
+    fde_mac_lane u_lane (
+      .clk          (clk),
+      .reset        (reset),
+      .valid        (power ? recip_valid[1] : lane_valid[2]),
+      .first        (power || lane_first[2]),
+      .operand_real (operand_real[lane]),
+      .operand_imag (operand_imag[lane]),
+      .cosine       (cosine),
+      .sine         (sine),
+      .sum_real     (sum_real[lane]),
+      .sum_imag     (sum_imag[lane])
+    );
+  end
+
+  fde_twiddle #(.PORTS(LANES)) u_twiddle (
+    .clk    (clk),
+    .index  (twiddle_index),
+    .cosine (twiddle_cosine),
+    .sine   (twiddle_sine)
+  );
+
+  always_ff @(posedge clk) begin
+    if (state == LAG_BINS && sweep == 4'd0 && lane_valid[2])
+      zero_sum <= lane_first[2] ? 29'(aligned) : zero_sum + 29'(aligned);
+  end
+
+  fde_levinson u_levinson (
+    .clk            (clk),
+    .reset          (reset),
+    .lag_write      (lag_write),
+    .lag_index      (lag_index),
+    .lag_real       (lag_real),
+    .lag_imag       (lag_imag),
+    .start          (recursion_start),
+    .max_order      (feedback_q ? 4'd8 : 4'd0),
+    .modulation     (modulation_q),
+    .variance       (variance),
+    .smallest       (smallest),
+    .recip_start    (levinson_recip_start),
+    .recip_value    (levinson_recip_value),
+    .recip_done     (unit_done),
+    .recip_quotient (unit_quotient),
+    .recip_exponent (unit_exponent),
+    .done           (recursion_done),
+    .taps           (tapset_taps),
+    .share          (tapset_share),
+    .scale          (tapset_scale),
+    .feedback       (feedback)
+  );
+
+  // coefficient pass: bin sums, words, coefficients, bank words
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      coef_last <= '0;
+    end else begin
+      coef_last <= {coef_last[5:0], state == COEFFICIENTS && issuing && int'(step) == SWEEPS - 1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    coef_parity     <= {coef_parity[5:0], bin[0]};
+    coef_address[0] <= bin[8:1];
+    for (int stage = 1; stage < 7; stage++)
+      coef_address[stage] <= coef_address[stage-1];
+  end
+
+  always_comb begin
+    response_real_sum = '0;
+    response_imag_sum = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      response_real_sum = response_real_sum + 48'(sum_real[lane]);
+      response_imag_sum = response_imag_sum + 48'(sum_imag[lane]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_real <= response_real_sum;
+    response_imag <= response_imag_sum;
+  end
+
+  assign channel_half_real = coef_parity[6] ? channel_word[47:32] : channel_word[15:0];
+  assign channel_half_imag = coef_parity[6] ? channel_word[63:48] : channel_word[31:16];
+  assign reciprocal_half = coef_parity[6] ? reciprocal_word[31:16] : reciprocal_word[15:0];
+
+  fde_solver_coefficient u_coefficient (
+    .clk               (clk),
+    .reset             (reset),
+    .valid             (coef_last[6]),
+    .response_real     (response_real),
+    .response_imag     (response_imag),
+    .channel_real      (channel_half_real),
+    .channel_imag      (channel_half_imag),
+    .quotient          ({1'b1, reciprocal_half[11:0]}),
+    .exponent          (reciprocal_half[15:12]),
+    .coefficient_valid (coefficient_valid),
+    .coefficient_real  (coefficient_real),
+    .coefficient_imag  (coefficient_imag)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_write_enable <= 1'b0;
+      coefficient_odd   <= 1'b0;
+      written           <= 9'd0;
+    end else begin
+      bank_write_enable <= 1'b0;
+      if (state == REQUEST) begin
+        coefficient_odd <= 1'b0;
+        written         <= 9'd0;
+      end else if (coefficient_valid) begin
+        coefficient_odd <= !coefficient_odd;
+        if (coefficient_odd) begin
+          bank_write_enable <= 1'b1;
+          written           <= written + 9'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (coefficient_valid && !coefficient_odd)
+      coefficient_low <= {coefficient_imag, coefficient_real};
+    if (coefficient_valid && coefficient_odd) begin
+      bank_write_address <= written[7:0];
+      bank_write_data    <= {8'd0, coefficient_imag, coefficient_real, coefficient_low};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == REQUEST && write_grant)
+      tapset_target <= write_target;
+    if (state == WAIT_SETTINGS && settings_valid)
+      tapset_modulation <= modulation;
+  end
+
+endmodule

@@ -1,0 +1,69 @@
+module fde_twiddle #(
+  parameter int PORTS = 2
+) (
+  input  logic                  clk,
+  input  logic [9*PORTS-1:0]    index,
+  output logic [17*PORTS-1:0]   cosine,
+  output logic [17*PORTS-1:0]   sine
+);
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+    logic [8:0]         port_index;
+    logic [6:0]         offset;
+    logic [14:0]        near_value;
+    logic [14:0]        far_value;
+    logic [1:0]         quadrant;
+    logic [15:0]        near;
+    logic [15:0]        far;
+    logic signed [16:0] cosine_value;
+    logic signed [16:0] sine_value;
+
+    assign port_index = index[9*port +: 9];
+    assign offset = port_index[6:0];
+
+    fde_sine_table u_near (
+      .index (offset),
+      .value (near_value)
+    );
+
+    fde_sine_table u_far (
+      .index (7'(8'd128 - {1'b0, offset})),
+      .value (far_value)
+    );
+
+    // table lookup
+    always_ff @(posedge clk) begin
+      quadrant <= port_index[8:7];
+      near     <= {1'b0, near_value};
+      far      <= (offset == 7'd0) ? 16'd32768 : {1'b0, far_value};
+    end
+
+    // quadrant symmetry
+    always_comb begin
+      case (quadrant)
+        2'd0: begin
+          cosine_value = $signed({1'b0, far});
+          sine_value   = $signed({1'b0, near});
+        end
+        2'd1: begin
+          cosine_value = -$signed({1'b0, near});
+          sine_value   = $signed({1'b0, far});
+        end
+        2'd2: begin
+          cosine_value = -$signed({1'b0, far});
+          sine_value   = -$signed({1'b0, near});
+        end
+        default: begin
+          cosine_value = $signed({1'b0, near});
+          sine_value   = -$signed({1'b0, far});
+        end
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      cosine[17*port +: 17] <= cosine_value;
+      sine[17*port +: 17]   <= sine_value;
+    end
+  end
+
+endmodule
