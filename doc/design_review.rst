@@ -21,27 +21,27 @@ by their ``+test=`` plusarg.
      - ``dec_ready`` is low for one cycle. The gated address and capture registers hold, but the ungated sample macro reads the next address at the frozen edge, so one pair is lost and the next is captured twice, about 34 times a block at 15% ready low. The active bank does the same under ``eng_prod_ready``.
      - high
      - In a frozen cycle the read address presents the word in flight again, with the chip enable high. A sample slot is freed only when its last word has been captured.
-     - ``+test=workload``, ``+test=prod_stall``
+     - ``+test=workload``, ``+test=product_stall``
    * - R2
      - Blocks with sets A and B arrive back to back. Switching the set at one instant mixes the sets on at least two symbols, which are decided on the wrong constellation if the modulation changed. A long ``dec_ready`` freeze also let the next solve overwrite set A under frozen pairs.
      - high
      - A set tag travels with every pair through every filter stage, and each stage reads its own pair's set. A solve writes a set only when no block with that tag remains in the equalizer.
-     - ``+test=swap_modulation``
+     - ``+test=swap_in_flight``
    * - R3
      - ``rst_n`` is pulsed while the engine holds one block and 100 pairs of the next. Counting block starts leaves the feedforward and filter counts two apart, and every later swap lands two blocks early.
      - high
      - A one-bit tag per block in a four-entry queue, pushed with the first product and popped with the first time pair. The engine shares ``rst_n``. A time block that finds the queue empty is dropped, and a full queue holds ``eng_bin_ready`` low at the next first bin.
-     - ``+test=reset_compute``
+     - ``+test=compute_reset``
    * - R4
      - With toggle crossings, ``rst_n`` alone after an even number of writes leaves the solves on BPSK while ``CONTROL`` reads QPSK. Status toggles one ``clk`` cycle apart were caught by the register side only about one time in five.
      - high
      - Four-phase handshakes with held data in both directions. The compute side asks for the settings after ``rst_n``, the register side sends its reset values after ``rst_reg_n``, and status is held until acknowledged.
-     - ``+test=reset_compute``, ``+test=reset_register``, ``+test=registers``
+     - ``+test=compute_reset``, ``+test=register_reset``, ``+test=registers``
    * - R5
      - Noise variance 0 with a deep null (\|H\|^2 = 2 at one bin, 2^27 elsewhere). The first reflection coefficient exceeds one, the prediction error goes negative, and every coefficient is wrong until the next estimate. A fixed-point reciprocal underflows for the strong bins, and H = 0 with zero noise divides by zero.
      - high
      - The reciprocal has a mantissa and an exponent and saturates at a zero input. The noise variance is raised to a floor. The recursion stops at the last order with a prediction error above a floor and a reflection coefficient below one. The model defines all of it bit-exactly.
-     - ``+test=arithmetic_limits``
+     - ``+test=limits``
    * - R6
      - Precomputed candidate tables, 80 complex values a set, needed 5,760 to 7,680 flops outside every budget line, and more wires than the about 2,100 horizontal tracks across the middle section.
      - high
@@ -66,19 +66,19 @@ by their ``+test=`` plusarg.
      - ``rst_n`` is pulsed while ``dec_ready`` and ``eng_prod_ready`` are low. The stall gates stay closed, so the synchronous reset never reaches the frozen stages, and stale pairs leave after the reset.
      - high
      - Every stall-controlled clock gate is forced open while the compute reset is asserted.
-     - ``+test=reset_with_stall``
+     - ``+test=reset_stalled``
    * - S2
      - A second solve reaches its write before any first bin has taken the pending swap. The idle set that it overwrites is the set waiting to be swapped in, and a first bin during the write swaps to a half-written set.
      - high
      - The write grant cancels the pending swap, and the solve's end sets it again. A first bin in the grant cycle swaps first, and the solve then waits for the other set to drain.
-     - ``+test=second_solve``
+     - ``+test=solve_before_swap``
    * - S3
      - The decoder raises ``dec_ready`` only after ``dec_valid``. The filter is frozen because its ready register is low, so no valid ever comes and the equalizer hangs. The engine's ``eng_prod_ready`` does the same to the feedforward path.
      - high
      - A pipeline advances while its output skid buffer is empty, so a ready that waits for valid is allowed.
-     - ``+test=ready_waits_valid``
+     - ``+test=ready_after_valid``
    * - S4
      - ``rst_reg_n`` alone after some solves. ``STATUS`` reads 0 until the status next changes on the compute side, which may be never.
      - medium
      - The compute side sends its full status after every settings transfer that it receives, and after ``rst_n`` ends with a refresh request.
-     - ``+test=reset_register``
+     - ``+test=register_reset``

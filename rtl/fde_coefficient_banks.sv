@@ -130,15 +130,8 @@ module fde_coefficient_banks (
   end
 
   // tap-set bus register stage
-  logic tapset_clk;
-
-  fde_clock_gate u_tapset_gate (
-    .clk         (clk),
-    .enable      (tapset_in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (tapset_clk)
-  );
-
+  // a load enable rather than a clock gate: the solver's registers change on the edge that
+  // loads this stage, and a gated capture of them races in zero-delay netlist simulation
   always_ff @(posedge clk) begin
     if (reset)
       tapset_out_valid <= 1'b0;
@@ -146,12 +139,14 @@ module fde_coefficient_banks (
       tapset_out_valid <= tapset_in_valid;
   end
 
-  always_ff @(posedge tapset_clk) begin
-    tapset_out_target <= tapset_in_target;
-    tapset_out_taps <= tapset_in_taps;
-    tapset_out_share <= tapset_in_share;
-    tapset_out_scale <= tapset_in_scale;
-    tapset_out_modulation <= tapset_in_modulation;
+  always_ff @(posedge clk) begin
+    if (tapset_in_valid) begin
+      tapset_out_target <= tapset_in_target;
+      tapset_out_taps <= tapset_in_taps;
+      tapset_out_share <= tapset_in_share;
+      tapset_out_scale <= tapset_in_scale;
+      tapset_out_modulation <= tapset_in_modulation;
+    end
   end
 
 endmodule

@@ -27,210 +27,388 @@ module fde_levinson (
 );
 
   localparam logic [63:0] UNIQUE_WORD = 64'hE414_E4EB_1BEB_E4EB;
-  localparam logic signed [23:0] QPSK_POINT = 24'sd23170;
-  localparam logic signed [23:0] UNIT_POINT = 24'sd32768;
+  localparam logic [23:0] QPSK_POINT = 24'd23170;
+  localparam logic [23:0] UNIT_POINT = 24'd32768;
 
-  typedef enum logic [5:0] {
+  typedef enum logic [4:0] {
     IDLE,
     LAG_REAL,
     LAG_IMAG,
+    BEGIN,
     ORDER,
     ACCUMULATE,
-    WAIT_RECIPROCAL,
-    NORMALIZE_ERROR,
-    NORMALIZE_REAL,
-    NORMALIZE_IMAG,
-    ESTIMATE,
+    CORRECTION,
     INVERSE,
     REFLECT,
     MAGNITUDE,
-    ERROR_PRODUCT,
-    UPDATE_FIRST,
-    UPDATE_SECOND,
-    NEXT_ORDER,
+    FACTOR,
+    CHECK_ERROR,
+    UPDATE,
+    NEW_TAP,
+    UPDATE_ISSUE,
     FINAL_TAPS,
     BINARY_TAPS,
     SHARE_SUM,
     QPSK_TAPS,
     LLR_ERROR,
     LLR_VARIANCE,
-    LLR_PRODUCT,
-    LLR_POINT,
+    LLR_SCALE,
     FINISH
   } state_t;
 
+  typedef enum logic [3:0] {
+    TO_RHO_ZERO,
+    TO_RHO_REAL,
+    TO_RHO_IMAG,
+    TO_ERROR_SHORT,
+    TO_VALUE_REAL,
+    TO_VALUE_IMAG,
+    TO_VALUE,
+    TO_NEXT_ERROR,
+    TO_TAP_REAL,
+    TO_TAP_IMAG,
+    TO_BUS_REAL,
+    TO_BUS_IMAG,
+    TO_SHARE_REAL,
+    TO_SHARE_IMAG,
+    TO_SCALE
+  } target_t;
+
+  typedef enum logic [2:0] {
+    EXACT,
+    SAT24,
+    SAT18,
+    SAT16,
+    UNSIGNED16
+  } limit_t;
+
+  typedef enum logic [2:0] {
+    FROM_ZERO,
+    FROM_ERROR,
+    FROM_LAG_REAL,
+    FROM_LAG_IMAG,
+    FROM_2_35,
+    FROM_2_44
+  } load_t;
+
+  // one product or load, its rounding and where the result goes
   typedef struct packed {
-    logic valid;
-    logic imag;
-    logic load;
-    logic negate;
-    logic shifted;
-  } tag_t;
+    logic        valid;
+    logic [23:0] a;
+    logic [23:0] b;
+    logic        negate;
+    logic        clear;
+    load_t       load;
+    logic        round;
+    logic [5:0]  amount;
+    limit_t      limit;
+    target_t     target;
+    logic [3:0]  slot;
+  } operation_t;
 
-  function automatic logic signed [67:0] round_shift(input logic signed [67:0] value, input logic [6:0] amount);
-    logic signed [67:0] quotient;
-    logic [67:0]        mask;
-    logic               guard;
-    logic               sticky;
-    if (amount == 7'd0)
-      return value;
-    quotient = value >>> amount;
-    guard = value[amount - 7'd1];
-    mask = (68'd1 << (amount - 7'd1)) - 68'd1;
-    sticky = |(value & mask);
-    return quotient + 68'(guard && (sticky || quotient[0]));
-  endfunction
+  typedef struct packed {
+    logic       valid;
+    logic       high;
+    logic       negate;
+    logic       clear;
+    load_t      load;
+    logic       round;
+    logic [5:0] amount;
+    limit_t     limit;
+    target_t    target;
+    logic [3:0] slot;
+  } pass_t;
 
-  function automatic logic signed [23:0] sat24(input logic signed [67:0] value);
-    if (value > 68'sd8388607)
-      return 24'sd8388607;
-    if (value < -68'sd8388608)
-      return -24'sd8388608;
-    return value[23:0];
-  endfunction
-
-  function automatic logic signed [17:0] sat18(input logic signed [67:0] value);
-    if (value > 68'sd131071)
-      return 18'sd131071;
-    if (value < -68'sd131072)
-      return -18'sd131072;
-    return value[17:0];
-  endfunction
-
-  function automatic logic signed [15:0] sat16(input logic signed [67:0] value);
-    if (value > 68'sd32767)
-      return 16'sd32767;
-    if (value < -68'sd32768)
-      return -16'sd32768;
-    return value[15:0];
+  function automatic operation_t operation(
+    input logic [23:0] a,
+    input logic [23:0] b,
+    input logic        negate,
+    input logic        clear,
+    input load_t       load,
+    input logic        round,
+    input logic [5:0]  amount,
+    input limit_t      limit,
+    input target_t     target,
+    input logic [3:0]  slot
+  );
+    operation_t result;
+    result.valid = 1'b1;
+    result.a = a;
+    result.b = b;
+    result.negate = negate;
+    result.clear = clear;
+    result.load = load;
+    result.round = round;
+    result.amount = amount;
+    result.limit = limit;
+    result.target = target;
+    result.slot = slot;
+    return result;
   endfunction
 
   state_t state;
   logic [3:0] order;
-  logic [3:0] index;
-  logic [3:0] step;
-  logic       issued;
   logic [3:0] limit;
+  logic [3:0] index;
+  logic [3:0] mirror;
+  logic [3:0] step;
+  logic [1:0] part;
+  logic       term;
+  logic       got_reciprocal;
 
+  // recursion state
   logic [23:0]        rho_zero;
   logic signed [23:0] rho_real [1:8];
   logic signed [23:0] rho_imag [1:8];
   logic signed [23:0] tap_real [1:8];
   logic signed [23:0] tap_imag [1:8];
-  logic [4:0]         lag_shift;
-  logic [3:0]         raw_index;
-  logic signed [45:0] raw_real;
-  logic signed [45:0] raw_imag;
-  logic [5:0]         lag_top;
-
-  logic [43:0]        error;
-  logic [43:0]        next_error;
-  logic signed [67:0] accum_real;
-  logic signed [67:0] accum_imag;
-  logic [12:0]        quotient;
-  logic [5:0]         normal;
-  logic               got_reciprocal;
-  logic signed [23:0] error_short;
-  logic signed [23:0] acc_real_short;
-  logic signed [23:0] acc_imag_short;
-  logic signed [23:0] inverse;
-  logic signed [23:0] reflect_real;
-  logic signed [23:0] reflect_imag;
-  logic signed [23:0] factor;
   logic signed [23:0] hold_real;
   logic signed [23:0] hold_imag;
+  logic signed [23:0] hold_mirror_real;
+  logic signed [23:0] hold_mirror_imag;
+  logic [4:0]         lag_shift;
+  logic [3:0]         raw_index;
+  logic signed [15:0] bus_real [0:7];
+  logic signed [15:0] bus_imag [0:7];
+  logic signed [15:0] share_real [0:7];
+  logic signed [15:0] share_imag [0:7];
+  logic [5:0]         lag_top;
+  logic [43:0]        error;
+  logic [43:0]        next_error;
+  logic [23:0]        error_short;
+  logic signed [23:0] value_real;
+  logic signed [23:0] value_imag;
+  logic signed [23:0] value;
+  logic [12:0]        quotient;
+  logic [5:0]         exponent;
   logic [12:0]        error_quotient;
   logic [5:0]         error_exponent;
-  logic [12:0]        variance_quotient;
-  logic [5:0]         variance_exponent;
-  logic signed [19:0] share_real;
-  logic signed [19:0] share_imag;
+  logic signed [7:0]  llr_amount;
 
-  logic signed [23:0] mul_a;
-  logic signed [23:0] mul_b;
-  tag_t               mul_tag;
-  tag_t               tag_stage;
-  tag_t               tag_product;
-  logic signed [47:0] product;
-  logic signed [67:0] product_term;
-  logic signed [67:0] accum_base;
-  logic               pipe_empty;
+  // issue, multiplier and accumulator
+  operation_t          op;
+  logic                high_pending;
+  logic                need_low;
+  logic                need_high;
+  logic                op_done;
+  logic                issue_ready;
+  logic                pipe_idle;
+  pass_t               pass;
+  pass_t               pass_next;
+  logic signed [23:0]  pass_a;
+  logic signed [12:0]  pass_b;
+  pass_t               product_early;
+  pass_t               product_late;
+  logic signed [36:0]  product;
+  logic signed [51:0]  term_value;
+  logic signed [51:0]  base;
+  logic signed [51:0]  load_value;
+  logic signed [51:0]  accumulator;
 
-  logic signed [67:0] shift_input;
-  logic [6:0]         shift_amount;
-  logic signed [67:0] shift_output;
+  // rounding unit
+  logic                round_valid;
+  logic [5:0]          round_amount;
+  limit_t              round_limit;
+  target_t             round_target;
+  logic [3:0]          round_slot;
+  logic [5:0]          shift_less;
+  logic signed [51:0]  coarse_value;
+  logic                coarse_sticky;
+  logic                coarse_valid;
+  logic                coarse_exact;
+  logic [2:0]          coarse_fine;
+  limit_t              coarse_limit;
+  target_t             coarse_target;
+  logic [3:0]          coarse_slot;
+  logic signed [51:0]  fine_shifted;
+  logic signed [51:0]  fine_quotient;
+  logic                fine_valid;
+  logic                fine_guard;
+  logic                fine_sticky;
+  limit_t              fine_limit;
+  target_t             fine_target;
+  logic [3:0]          fine_slot;
+  logic signed [51:0]  rounded;
+  logic signed [51:0]  result;
+  logic [51:0]         coarse_mask;
+  logic [51:0]         fine_mask;
 
-  logic [3:0]         mirror;
-  logic signed [17:0] final_real;
-  logic signed [17:0] final_imag;
-  logic signed [18:0] rotated_real;
-  logic signed [18:0] rotated_imag;
-  logic signed [15:0] binary_real;
-  logic signed [15:0] binary_imag;
-  logic               share_sign;
-  logic signed [15:0] share_tap_real;
-  logic signed [15:0] share_tap_imag;
-  logic signed [8:0]  llr_amount;
-  logic signed [19:0] share_term_real;
-  logic signed [19:0] share_term_imag;
-  logic signed [19:0] share_next_real;
-  logic signed [19:0] share_next_imag;
+  // final taps in the derotated domain
+  logic               swap;
+  logic               negate_real;
+  logic               negate_imag;
+  logic signed [23:0] rotated_real;
+  logic signed [23:0] rotated_imag;
 
-  fde_multiplier #(.A_WIDTH(24), .B_WIDTH(24)) u_multiplier (
+  fde_multiplier #(.A_WIDTH(24), .B_WIDTH(13)) u_multiplier (
     .clk     (clk),
-    .a       (mul_a),
-    .b       (mul_b),
+    .a       (pass_a),
+    .b       (pass_b),
     .product (product)
   );
 
-  // product tags
+  // two passes a product, low then high twelve bits of b
+  assign need_high = op.b[23:12] != 12'd0;
+  assign need_low = op.b[11:0] != 12'd0 || !need_high;
+  assign op_done = op.valid && (high_pending || !(need_low && need_high));
+  assign issue_ready = !op.valid || op_done;
+
+  always_comb begin
+    pass_next.valid = op.valid;
+    pass_next.high = high_pending || !need_low;
+    pass_next.negate = op.negate;
+    pass_next.clear = op.clear && !high_pending;
+    pass_next.load = op.load;
+    pass_next.round = op.round && op_done;
+    pass_next.amount = op.amount;
+    pass_next.limit = op.limit;
+    pass_next.target = op.target;
+    pass_next.slot = op.slot;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      tag_stage   <= '0;
-      tag_product <= '0;
+      high_pending <= 1'b0;
+      pass.valid <= 1'b0;
+      product_early.valid <= 1'b0;
+      product_late.valid <= 1'b0;
     end else begin
-      tag_stage   <= mul_tag;
-      tag_product <= tag_stage;
+      high_pending <= op.valid && !op_done;
+      pass <= pass_next;
+      product_early <= pass;
+      product_late <= product_early;
     end
   end
 
-  assign accum_base = tag_product.load ? 68'sd0 : (tag_product.imag ? accum_imag : accum_real);
+  always_ff @(posedge clk) begin
+    pass_a <= op.a;
+    pass_b <= pass_next.high ? $signed({op.b[23], op.b[23:12]}) : $signed({1'b0, op.b[11:0]});
+  end
 
-  assign pipe_empty = !mul_tag.valid && !tag_stage.valid && !tag_product.valid;
-
-  assign product_term = tag_product.shifted ? 68'(product) <<< 21 : 68'(product);
-
-  // shared rounding shifter
+  // accumulator
   always_comb begin
-    shift_input = 68'(accum_real);
-    shift_amount = 7'd0;
-    case (state)
-      LAG_REAL: begin
-        shift_input = 68'(raw_real);
-        shift_amount = 7'(lag_shift);
-      end
-      LAG_IMAG: begin
-        shift_input = 68'(raw_imag);
-        shift_amount = 7'(lag_shift);
-      end
-      NORMALIZE_ERROR: begin
-        shift_input = $signed({24'd0, error});
-        shift_amount = 7'(normal) - 7'd21;
-      end
-      NORMALIZE_REAL: begin
-        shift_input = accum_real;
-        shift_amount = 7'(normal) - 7'd22;
-      end
-      NORMALIZE_IMAG: begin
-        shift_input = accum_imag;
-        shift_amount = 7'(normal) - 7'd22;
-      end
-      default: begin
-        shift_input = accum_real;
-        shift_amount = llr_amount[6:0];
-      end
+    case (product_late.load)
+      FROM_ERROR:    load_value = 52'(error);
+      FROM_LAG_REAL: load_value = 52'(lag_real);
+      FROM_LAG_IMAG: load_value = 52'(lag_imag);
+      FROM_2_35:     load_value = 52'sd1 <<< 35;
+      FROM_2_44:     load_value = 52'sd1 <<< 44;
+      default:       load_value = '0;
     endcase
-    shift_output = round_shift(shift_input, shift_amount);
+  end
+
+  assign term_value = product_late.high ? 52'(product) <<< 12 : 52'(product);
+  assign base = product_late.clear ? load_value : accumulator;
+
+  always_ff @(posedge clk) begin
+    if (product_late.valid)
+      accumulator <= product_late.negate ? base - term_value : base + term_value;
+    round_amount <= product_late.amount;
+    round_limit  <= product_late.limit;
+    round_target <= product_late.target;
+    round_slot   <= product_late.slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      round_valid <= 1'b0;
+    else
+      round_valid <= product_late.valid && product_late.round;
+  end
+
+  // rounding, first stage: shift by one less than the amount in steps of eight
+  assign shift_less = (round_amount == 6'd0) ? 6'd0 : round_amount - 6'd1;
+  assign coarse_mask = ~(52'hF_FFFF_FFFF_FFFF << {shift_less[5:3], 3'd0});
+
+  always_ff @(posedge clk) begin
+    coarse_value  <= accumulator >>> {shift_less[5:3], 3'd0};
+    coarse_sticky <= |(accumulator & coarse_mask);
+    coarse_fine   <= shift_less[2:0];
+    coarse_exact  <= round_amount == 6'd0;
+    coarse_limit  <= round_limit;
+    coarse_target <= round_target;
+    coarse_slot   <= round_slot;
+  end
+
+  // second stage: the rest of the shift, guard and sticky bits
+  assign fine_mask = ~(52'hF_FFFF_FFFF_FFFF << coarse_fine);
+  assign fine_shifted = coarse_value >>> coarse_fine;
+
+  always_ff @(posedge clk) begin
+    fine_quotient <= coarse_exact ? fine_shifted : fine_shifted >>> 1;
+    fine_guard    <= !coarse_exact && fine_shifted[0];
+    fine_sticky   <= coarse_sticky || |(coarse_value & fine_mask);
+    fine_limit    <= coarse_limit;
+    fine_target   <= coarse_target;
+    fine_slot     <= coarse_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      coarse_valid <= 1'b0;
+      fine_valid   <= 1'b0;
+    end else begin
+      coarse_valid <= round_valid;
+      fine_valid   <= coarse_valid;
+    end
+  end
+
+  // third stage: round half to even and saturate
+  assign rounded = fine_quotient + 52'(fine_guard && (fine_sticky || fine_quotient[0]));
+
+  always_comb begin
+    result = rounded;
+    case (fine_limit)
+      SAT24:
+        if (rounded[51:23] != {29{rounded[51]}})
+          result = rounded[51] ? -(52'sd1 <<< 23) : (52'sd1 <<< 23) - 52'sd1;
+      SAT18:
+        if (rounded[51:17] != {35{rounded[51]}})
+          result = rounded[51] ? -(52'sd1 <<< 17) : (52'sd1 <<< 17) - 52'sd1;
+      SAT16:
+        if (rounded[51:15] != {37{rounded[51]}})
+          result = rounded[51] ? -(52'sd1 <<< 15) : (52'sd1 <<< 15) - 52'sd1;
+      UNSIGNED16:
+        if (rounded[51])
+          result = '0;
+        else if (rounded[51:16] != 36'd0)
+          result = 52'sd65535;
+      default: ;
+    endcase
+  end
+
+  assign pipe_idle = !op.valid && !pass.valid && !product_early.valid && !product_late.valid &&
+                     !round_valid && !coarse_valid && !fine_valid;
+
+  always_ff @(posedge clk) begin
+    if (fine_valid) begin
+      case (fine_target)
+        TO_RHO_ZERO:    rho_zero <= result[23:0];
+        TO_RHO_REAL:    rho_real[fine_slot] <= result[23:0];
+        TO_RHO_IMAG:    rho_imag[fine_slot] <= result[23:0];
+        TO_ERROR_SHORT: error_short <= result[23:0];
+        TO_VALUE_REAL:  value_real <= result[23:0];
+        TO_VALUE_IMAG:  value_imag <= result[23:0];
+        TO_VALUE:       value <= result[23:0];
+        TO_NEXT_ERROR:  next_error <= result[43:0];
+        TO_TAP_REAL:    tap_real[fine_slot] <= result[23:0];
+        TO_TAP_IMAG:    tap_imag[fine_slot] <= result[23:0];
+        TO_BUS_REAL:    bus_real[fine_slot[2:0]] <= result[15:0];
+        TO_BUS_IMAG:    bus_imag[fine_slot[2:0]] <= result[15:0];
+        TO_SHARE_REAL:  share_real[fine_slot[2:0]] <= result[15:0];
+        TO_SHARE_IMAG:  share_imag[fine_slot[2:0]] <= result[15:0];
+        TO_SCALE:       scale <= result[15:0];
+        default: ;
+      endcase
+    end
+    if (state == BEGIN && pipe_idle) begin
+      for (int lag = 1; lag <= 8; lag++) begin
+        tap_real[lag] <= '0;
+        tap_imag[lag] <= '0;
+      end
+    end
+    if (state == LLR_SCALE && pipe_idle && llr_amount < 0)
+      scale <= 16'hFFFF;
   end
 
   always_comb begin
@@ -240,76 +418,44 @@ module fde_levinson (
         lag_top = 6'(bit_index);
   end
 
-  // final taps, rotated into the derotated domain
-  assign mirror = order - index;
-  assign final_real = sat18(round_shift(68'(tap_real[index]), 7'd5));
-  assign final_imag = sat18(round_shift(68'(tap_imag[index]), 7'd5));
-
+  // rotation by j^-l of final tap l
   always_comb begin
-    case (index[1:0])
-      2'd0: begin
-        rotated_real = 19'(tap_real[index]);
-        rotated_imag = 19'(tap_imag[index]);
-      end
-      2'd1: begin
-        rotated_real = 19'(tap_imag[index]);
-        rotated_imag = -19'(tap_real[index]);
-      end
-      2'd2: begin
-        rotated_real = -19'(tap_real[index]);
-        rotated_imag = -19'(tap_imag[index]);
-      end
-      default: begin
-        rotated_real = -19'(tap_imag[index]);
-        rotated_imag = 19'(tap_real[index]);
-      end
-    endcase
+    swap = index[0];
+    negate_real = index[1:0] == 2'd2 || index[1:0] == 2'd3;
+    negate_imag = index[1:0] == 2'd1 || index[1:0] == 2'd2;
+    rotated_real = swap ? tap_imag[index] : tap_real[index];
+    rotated_imag = swap ? tap_real[index] : tap_imag[index];
   end
 
-  assign binary_real = sat16(round_shift(68'(rotated_real), 7'd2));
-  assign binary_imag = sat16(round_shift(68'(rotated_imag), 7'd2));
-
-  // unique-word symbol 64 + n - l is -1 where its bit is set
-  assign share_sign = UNIQUE_WORD[7'd64 + 7'(step) - 7'(index)];
-  assign share_tap_real = taps[32*(index-1) +: 16];
-  assign share_tap_imag = taps[32*(index-1) + 16 +: 16];
-
-  assign share_term_real = share_sign ? -20'(share_tap_real) : 20'(share_tap_real);
-  assign share_term_imag = share_sign ? -20'(share_tap_imag) : 20'(share_tap_imag);
-  assign share_next_real = ((index == step + 4'd1) ? 20'sd0 : share_real) + share_term_real;
-  assign share_next_imag = ((index == step + 4'd1) ? 20'sd0 : share_imag) + share_term_imag;
-
-  assign llr_amount = 9'(error_exponent) + 9'(variance_exponent) + 9'(lag_shift) - 9'(smallest) - 9'd52;
+  assign mirror = order - index;
+  assign llr_amount = 8'(error_exponent) + 8'(exponent) + 8'(lag_shift) - 8'(smallest) - 8'sd52;
 
   for (genvar lag = 1; lag <= 8; lag++) begin : g_feedback
     assign feedback[36*(lag-1) +: 18] = tap_real[lag][17:0];
     assign feedback[36*(lag-1) + 18 +: 18] = tap_imag[lag][17:0];
+    assign taps[32*(lag-1) +: 16] = bus_real[lag-1];
+    assign taps[32*(lag-1) + 16 +: 16] = bus_imag[lag-1];
+    assign share[32*(lag-1) +: 16] = share_real[lag-1];
+    assign share[32*(lag-1) + 16 +: 16] = share_imag[lag-1];
   end
 
   // sequence
   always_ff @(posedge clk) begin
     if (reset) begin
-      state       <= IDLE;
-      mul_tag     <= '0;
-      recip_start <= 1'b0;
-      done        <= 1'b0;
-      issued      <= 1'b0;
+      state          <= IDLE;
+      op.valid       <= 1'b0;
+      recip_start    <= 1'b0;
+      done           <= 1'b0;
       got_reciprocal <= 1'b0;
     end else begin
-      mul_tag     <= '0;
       recip_start <= 1'b0;
       done        <= 1'b0;
-
-      if (tag_product.valid) begin
-        if (tag_product.imag)
-          accum_imag <= tag_product.negate ? accum_base - product_term : accum_base + product_term;
-        else
-          accum_real <= tag_product.negate ? accum_base - product_term : accum_base + product_term;
-      end
+      if (op_done)
+        op.valid <= 1'b0;
 
       if (recip_done) begin
         quotient       <= recip_quotient;
-        normal         <= recip_exponent - 6'd1;
+        exponent       <= recip_exponent;
         got_reciprocal <= 1'b1;
       end
 
@@ -317,367 +463,347 @@ module fde_levinson (
         IDLE: begin
           if (lag_write) begin
             raw_index <= lag_index;
-            raw_real  <= lag_real;
-            raw_imag  <= lag_imag;
             if (lag_index == 4'd0)
               lag_shift <= 5'(lag_top - 6'd22);
             state <= LAG_REAL;
           end else if (start) begin
-            error <= 44'(rho_zero) << 19;
-            for (int lag = 1; lag <= 8; lag++) begin
-              tap_real[lag] <= '0;
-              tap_imag[lag] <= '0;
-            end
             limit <= max_order;
-            order <= 4'd1;
-            state <= ORDER;
+            state <= BEGIN;
           end
         end
 
+        // the lag inputs are loaded four and five cycles later, so they must hold for six cycles
         LAG_REAL: begin
           if (raw_index == 4'd0)
-            rho_zero <= shift_output[23:0];
+            op <= operation('0, '0, 1'b0, 1'b1, FROM_LAG_REAL, 1'b1, 6'(lag_shift), EXACT, TO_RHO_ZERO, 4'd0);
           else
-            rho_real[raw_index] <= sat24(shift_output);
+            op <= operation('0, '0, 1'b0, 1'b1, FROM_LAG_REAL, 1'b1, 6'(lag_shift), SAT24, TO_RHO_REAL, raw_index);
           state <= LAG_IMAG;
         end
 
         LAG_IMAG: begin
           if (raw_index != 4'd0)
-            rho_imag[raw_index] <= sat24(shift_output);
+            op <= operation('0, '0, 1'b0, 1'b1, FROM_LAG_IMAG, 1'b1, 6'(lag_shift), SAT24, TO_RHO_IMAG, raw_index);
           state <= IDLE;
+        end
+
+        BEGIN: begin
+          if (pipe_idle) begin
+            error          <= 44'(rho_zero) << 19;
+            recip_start    <= 1'b1;
+            recip_value    <= 48'(rho_zero) << 19;
+            got_reciprocal <= 1'b0;
+            order          <= 4'd1;
+            state          <= ORDER;
+          end
         end
 
         ORDER: begin
           if (order > limit) begin
             index <= 4'd1;
+            part  <= 2'd0;
             state <= FINAL_TAPS;
-          end else begin
-            accum_real     <= 68'(rho_real[order]) <<< 19;
-            accum_imag     <= -(68'(rho_imag[order]) <<< 19);
-            recip_start    <= 1'b1;
-            recip_value    <= 48'(error);
-            got_reciprocal <= 1'b0;
-            index          <= 4'd1;
-            step           <= 4'd0;
-            state          <= ACCUMULATE;
+          end else if (got_reciprocal && pipe_idle) begin
+            index <= 4'd0;
+            part  <= 2'd0;
+            term  <= 1'b0;
+            state <= ACCUMULATE;
           end
         end
 
+        // conj(rho_p) 2^19 plus the sum of b_i conj(rho_(p-i)), real part then imaginary part
         ACCUMULATE: begin
-          if (index < order) begin
-            mul_tag <= '{valid: 1'b1, imag: step[1], load: 1'b0, negate: step == 4'd3, shifted: 1'b0};
-            case (step[1:0])
-              2'd0: begin
-                mul_a <= tap_real[index];
-                mul_b <= rho_real[mirror];
+          if (issue_ready) begin
+            if (part == 2'd2) begin
+              op    <= operation('0, '0, 1'b0, 1'b1, FROM_ERROR, 1'b1, exponent - 6'd22, EXACT, TO_ERROR_SHORT, 4'd0);
+              state <= CORRECTION;
+            end else if (index == 4'd0) begin
+              if (part == 2'd0)
+                op <= operation(rho_real[order], 24'd1 << 19, 1'b0, 1'b1, FROM_ZERO, order == 4'd1,
+                                exponent - 6'd23, SAT24, TO_VALUE_REAL, 4'd0);
+              else
+                op <= operation(rho_imag[order], 24'd1 << 19, 1'b1, 1'b1, FROM_ZERO, order == 4'd1,
+                                exponent - 6'd23, SAT24, TO_VALUE_IMAG, 4'd0);
+              index <= 4'd1;
+              if (order == 4'd1) begin
+                index <= 4'd0;
+                part  <= part + 2'd1;
               end
-              2'd1: begin
-                mul_a <= tap_imag[index];
-                mul_b <= rho_imag[mirror];
+            end else begin
+              case ({part[0], term})
+                2'b00: op <= operation(tap_real[index], rho_real[mirror], 1'b0, 1'b0, FROM_ZERO, 1'b0,
+                                       exponent - 6'd23, SAT24, TO_VALUE_REAL, 4'd0);
+                2'b01: op <= operation(tap_imag[index], rho_imag[mirror], 1'b0, 1'b0, FROM_ZERO, index == order - 4'd1,
+                                       exponent - 6'd23, SAT24, TO_VALUE_REAL, 4'd0);
+                2'b10: op <= operation(tap_imag[index], rho_real[mirror], 1'b0, 1'b0, FROM_ZERO, 1'b0,
+                                       exponent - 6'd23, SAT24, TO_VALUE_IMAG, 4'd0);
+                default: op <= operation(tap_real[index], rho_imag[mirror], 1'b1, 1'b0, FROM_ZERO, index == order - 4'd1,
+                                         exponent - 6'd23, SAT24, TO_VALUE_IMAG, 4'd0);
+              endcase
+              term <= !term;
+              if (term) begin
+                index <= index + 4'd1;
+                if (index == order - 4'd1) begin
+                  index <= 4'd0;
+                  part  <= part + 2'd1;
+                end
               end
-              2'd2: begin
-                mul_a <= tap_imag[index];
-                mul_b <= rho_real[mirror];
-              end
-              default: begin
-                mul_a <= tap_real[index];
-                mul_b <= rho_imag[mirror];
-              end
-            endcase
-            step <= step + 4'd1;
-            if (step == 4'd3) begin
-              step  <= 4'd0;
-              index <= index + 4'd1;
             end
-          end else begin
-            state <= WAIT_RECIPROCAL;
           end
         end
 
-        WAIT_RECIPROCAL: begin
-          if (got_reciprocal && pipe_empty)
-            state <= NORMALIZE_ERROR;
-        end
-
-        NORMALIZE_ERROR: begin
-          error_short <= shift_output[23:0];
-          state <= NORMALIZE_REAL;
-        end
-
-        NORMALIZE_REAL: begin
-          acc_real_short <= sat24(shift_output);
-          state <= NORMALIZE_IMAG;
-        end
-
-        NORMALIZE_IMAG: begin
-          acc_imag_short <= sat24(shift_output);
-          mul_a   <= error_short;
-          mul_b   <= 24'(quotient);
-          mul_tag <= '{valid: 1'b1, imag: 1'b0, load: 1'b1, negate: 1'b0, shifted: 1'b0};
-          state   <= ESTIMATE;
-        end
-
-        ESTIMATE: begin
-          if (pipe_empty) begin
-            mul_a   <= 24'(quotient);
-            mul_b   <= round_shift((68'sd1 <<< 35) - accum_real, 7'd12)[23:0];
-            mul_tag <= '{valid: 1'b1, imag: 1'b0, load: 1'b1, negate: 1'b0, shifted: 1'b0};
-            state   <= INVERSE;
+        // Newton step on the reciprocal of E'
+        CORRECTION: begin
+          if (pipe_idle) begin
+            op    <= operation(error_short, 24'(quotient), 1'b1, 1'b1, FROM_2_35, 1'b1, 6'd12, EXACT, TO_VALUE, 4'd0);
+            state <= INVERSE;
           end
         end
 
         INVERSE: begin
-          if (pipe_empty && !issued) begin
-            inverse <= round_shift(accum_real, 7'd13)[23:0];
-            mul_a   <= acc_real_short;
-            mul_b   <= round_shift(accum_real, 7'd13)[23:0];
-            mul_tag <= '{valid: 1'b1, imag: 1'b0, load: 1'b1, negate: 1'b0, shifted: 1'b0};
-            issued  <= 1'b1;
-          end else if (issued) begin
-            mul_a   <= acc_imag_short;
-            mul_b   <= inverse;
-            mul_tag <= '{valid: 1'b1, imag: 1'b1, load: 1'b1, negate: 1'b0, shifted: 1'b0};
-            issued  <= 1'b0;
-            state   <= REFLECT;
+          if (pipe_idle) begin
+            op    <= operation(24'(quotient), value, 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd13, EXACT, TO_VALUE, 4'd0);
+            term  <= 1'b0;
+            state <= REFLECT;
           end
         end
 
         REFLECT: begin
-          if (pipe_empty && !issued) begin
-            reflect_real <= sat24(-round_shift(accum_real, 7'd22));
-            reflect_imag <= sat24(-round_shift(accum_imag, 7'd22));
-            mul_a   <= sat24(-round_shift(accum_real, 7'd22));
-            mul_b   <= sat24(-round_shift(accum_real, 7'd22));
-            mul_tag <= '{valid: 1'b1, imag: 1'b0, load: 1'b1, negate: 1'b0, shifted: 1'b0};
-            issued  <= 1'b1;
-          end else if (issued) begin
-            mul_a   <= reflect_imag;
-            mul_b   <= reflect_imag;
-            mul_tag <= '{valid: 1'b1, imag: 1'b0, load: 1'b0, negate: 1'b0, shifted: 1'b0};
-            issued  <= 1'b0;
-            state   <= MAGNITUDE;
+          if (!term && pipe_idle) begin
+            op   <= operation(value_real, value, 1'b1, 1'b1, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_VALUE_REAL, 4'd0);
+            term <= 1'b1;
+          end else if (term && issue_ready) begin
+            op    <= operation(value_imag, value, 1'b1, 1'b1, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_VALUE_IMAG, 4'd0);
+            term  <= 1'b0;
+            state <= MAGNITUDE;
           end
         end
 
         MAGNITUDE: begin
-          if (pipe_empty && !issued) begin
-            if (accum_real >= (68'sd1 <<< 44)) begin
-              index <= 4'd1;
-              state <= FINAL_TAPS;
-            end else begin
-              factor  <= round_shift((68'sd1 <<< 44) - accum_real, 7'd22)[23:0];
-              mul_a   <= $signed({3'd0, error[20:0]});
-              mul_b   <= round_shift((68'sd1 <<< 44) - accum_real, 7'd22)[23:0];
-              mul_tag <= '{valid: 1'b1, imag: 1'b0, load: 1'b1, negate: 1'b0, shifted: 1'b0};
-              issued  <= 1'b1;
-            end
-          end else if (issued) begin
-            mul_a   <= $signed({1'b0, error[43:21]});
-            mul_b   <= factor;
-            mul_tag <= '{valid: 1'b1, imag: 1'b0, load: 1'b0, negate: 1'b0, shifted: 1'b1};
-            issued  <= 1'b0;
-            state   <= ERROR_PRODUCT;
+          if (!term && pipe_idle) begin
+            op   <= operation(value_real, value_real, 1'b1, 1'b1, FROM_2_44, 1'b0, 6'd22, SAT24, TO_VALUE, 4'd0);
+            term <= 1'b1;
+          end else if (term && issue_ready) begin
+            op    <= operation(value_imag, value_imag, 1'b1, 1'b0, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_VALUE, 4'd0);
+            term  <= 1'b0;
+            state <= FACTOR;
           end
         end
 
-        ERROR_PRODUCT: begin
-          if (pipe_empty) begin
-            if (round_shift(accum_real, 7'd22) <= (68'sd1 <<< 26)) begin
+        // a factor of zero or less means kr^2 + ki^2 reached 2^44 or E_p rounds to zero, and both stop
+        FACTOR: begin
+          if (pipe_idle) begin
+            if (value <= 24'sd0) begin
               index <= 4'd1;
+              part  <= 2'd0;
               state <= FINAL_TAPS;
             end else begin
-              next_error <= round_shift(accum_real, 7'd22)[43:0];
-              index      <= 4'd1;
-              step       <= 4'd0;
-              state      <= UPDATE_FIRST;
+              op    <= operation(error_short, value, 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd44 - exponent, EXACT, TO_NEXT_ERROR, 4'd0);
+              state <= CHECK_ERROR;
             end
           end
         end
 
-        // pairs (i, p - i) of the update, the old value of tap i kept aside
-        UPDATE_FIRST: begin
+        CHECK_ERROR: begin
+          if (pipe_idle) begin
+            if (next_error <= 44'd1 << 26) begin
+              index <= 4'd1;
+              part  <= 2'd0;
+              state <= FINAL_TAPS;
+            end else begin
+              recip_start    <= 1'b1;
+              recip_value    <= 48'(next_error);
+              got_reciprocal <= 1'b0;
+              index          <= 4'd1;
+              state          <= UPDATE;
+            end
+          end
+        end
+
+        // pairs (i, p - i) from copies of their old values, so the writes cannot meet the reads
+        UPDATE: begin
           if (2 * index > order) begin
-            state <= NEXT_ORDER;
-          end else if (step < 4'd4) begin
-            if (step == 4'd0) begin
-              hold_real <= tap_real[index];
-              hold_imag <= tap_imag[index];
-            end
-            mul_tag <= '{valid: 1'b1, imag: step[1], load: !step[0], negate: step == 4'd3, shifted: 1'b0};
-            case (step[1:0])
-              2'd0: begin
-                mul_a <= reflect_real;
-                mul_b <= tap_real[mirror];
-              end
-              2'd1: begin
-                mul_a <= reflect_imag;
-                mul_b <= tap_imag[mirror];
-              end
-              2'd2: begin
-                mul_a <= reflect_imag;
-                mul_b <= tap_real[mirror];
-              end
-              default: begin
-                mul_a <= reflect_real;
-                mul_b <= tap_imag[mirror];
-              end
-            endcase
+            term  <= 1'b0;
+            state <= NEW_TAP;
+          end else if (issue_ready) begin
+            hold_real        <= tap_real[index];
+            hold_imag        <= tap_imag[index];
+            hold_mirror_real <= tap_real[mirror];
+            hold_mirror_imag <= tap_imag[mirror];
+            step             <= 4'd0;
+            state            <= UPDATE_ISSUE;
+          end
+        end
+
+        UPDATE_ISSUE: begin
+          if (issue_ready) begin
             step <= step + 4'd1;
-          end else if (pipe_empty) begin
-            tap_real[index] <= sat24(68'(hold_real) + round_shift(accum_real, 7'd22));
-            tap_imag[index] <= sat24(68'(hold_imag) + round_shift(accum_imag, 7'd22));
-            step <= 4'd0;
-            if (2 * index == order)
+            case (step)
+              4'd0: op <= operation(hold_real, 24'd1 << 22, 1'b0, 1'b1, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_REAL, index);
+              4'd1: op <= operation(hold_mirror_real, value_real, 1'b0, 1'b0, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_REAL, index);
+              4'd2: op <= operation(hold_mirror_imag, value_imag, 1'b0, 1'b0, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_TAP_REAL, index);
+              4'd3: op <= operation(hold_imag, 24'd1 << 22, 1'b0, 1'b1, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_IMAG, index);
+              4'd4: op <= operation(hold_mirror_real, value_imag, 1'b0, 1'b0, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_IMAG, index);
+              4'd5: op <= operation(hold_mirror_imag, value_real, 1'b1, 1'b0, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_TAP_IMAG, index);
+              4'd6: op <= operation(hold_mirror_real, 24'd1 << 22, 1'b0, 1'b1, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_REAL, mirror);
+              4'd7: op <= operation(hold_real, value_real, 1'b0, 1'b0, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_REAL, mirror);
+              4'd8: op <= operation(hold_imag, value_imag, 1'b0, 1'b0, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_TAP_REAL, mirror);
+              4'd9: op <= operation(hold_mirror_imag, 24'd1 << 22, 1'b0, 1'b1, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_IMAG, mirror);
+              4'd10: op <= operation(hold_real, value_imag, 1'b0, 1'b0, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_IMAG, mirror);
+              default: op <= operation(hold_imag, value_real, 1'b1, 1'b0, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_TAP_IMAG, mirror);
+            endcase
+            if (step == 4'd11 || (step == 4'd5 && index == mirror)) begin
               index <= index + 4'd1;
+              state <= UPDATE;
+            end
+          end
+        end
+
+        NEW_TAP: begin
+          if (issue_ready) begin
+            term <= !term;
+            if (!term)
+              op <= operation(value_real, 24'd1, 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd3, SAT24, TO_TAP_REAL, order);
             else
-              state <= UPDATE_SECOND;
+              op <= operation(value_imag, 24'd1, 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd3, SAT24, TO_TAP_IMAG, order);
+            if (term) begin
+              state <= ORDER;
+              error <= next_error;
+              order <= order + 4'd1;
+            end
           end
         end
 
-        UPDATE_SECOND: begin
-          if (step < 4'd4) begin
-            mul_tag <= '{valid: 1'b1, imag: step[1], load: !step[0], negate: step == 4'd3, shifted: 1'b0};
-            case (step[1:0])
-              2'd0: begin
-                mul_a <= reflect_real;
-                mul_b <= hold_real;
-              end
-              2'd1: begin
-                mul_a <= reflect_imag;
-                mul_b <= hold_imag;
-              end
-              2'd2: begin
-                mul_a <= reflect_imag;
-                mul_b <= hold_real;
-              end
-              default: begin
-                mul_a <= reflect_real;
-                mul_b <= hold_imag;
-              end
-            endcase
-            step <= step + 4'd1;
-          end else if (pipe_empty) begin
-            tap_real[mirror] <= sat24(68'(tap_real[mirror]) + round_shift(accum_real, 7'd22));
-            tap_imag[mirror] <= sat24(68'(tap_imag[mirror]) + round_shift(accum_imag, 7'd22));
-            step  <= 4'd0;
-            index <= index + 4'd1;
-            state <= UPDATE_FIRST;
-          end
-        end
-
-        NEXT_ORDER: begin
-          tap_real[order] <= sat24(round_shift(68'(reflect_real), 7'd3));
-          tap_imag[order] <= sat24(round_shift(68'(reflect_imag), 7'd3));
-          error <= next_error;
-          order <= order + 4'd1;
-          state <= ORDER;
-        end
-
+        // final taps in Q3.14, then the taps as the filter uses them in BPSK
         FINAL_TAPS: begin
-          tap_real[index] <= 24'(final_real);
-          tap_imag[index] <= 24'(final_imag);
-          index <= index + 4'd1;
-          if (index == 4'd8) begin
-            index <= 4'd1;
-            state <= BINARY_TAPS;
+          if (pipe_idle || index != 4'd1 || part != 2'd0) begin
+            if (issue_ready) begin
+              part <= part + 2'd1;
+              if (part == 2'd0)
+                op <= operation(tap_real[index], 24'd1, 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd5, SAT18, TO_TAP_REAL, index);
+              else
+                op <= operation(tap_imag[index], 24'd1, 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd5, SAT18, TO_TAP_IMAG, index);
+              if (part == 2'd1) begin
+                part  <= 2'd0;
+                index <= index + 4'd1;
+                if (index == 4'd8) begin
+                  index <= 4'd1;
+                  state <= BINARY_TAPS;
+                end
+              end
+            end
           end
         end
 
         BINARY_TAPS: begin
-          taps[32*(index-1) +: 16]      <= binary_real;
-          taps[32*(index-1) + 16 +: 16] <= binary_imag;
-          index <= index + 4'd1;
-          if (index == 4'd8) begin
-            index <= 4'd1;
-            step  <= 4'd0;
-            state <= SHARE_SUM;
-          end
-        end
-
-        SHARE_SUM: begin
-          share_real <= share_next_real;
-          share_imag <= share_next_imag;
-          index <= index + 4'd1;
-          if (index == 4'd8) begin
-            share[32*step +: 16]      <= sat16(68'(share_next_real));
-            share[32*step + 16 +: 16] <= sat16(68'(share_next_imag));
-            step  <= step + 4'd1;
-            index <= step + 4'd2;
-            if (step == 4'd7) begin
-              index <= 4'd1;
-              step  <= 4'd0;
-              state <= modulation ? QPSK_TAPS : LLR_ERROR;
+          if (pipe_idle || index != 4'd1 || part != 2'd0) begin
+            if (issue_ready) begin
+              part <= part + 2'd1;
+              if (part == 2'd0)
+                op <= operation(rotated_real, 24'd1, negate_real, 1'b1, FROM_ZERO, 1'b1, 6'd2, SAT16, TO_BUS_REAL, index - 4'd1);
+              else
+                op <= operation(rotated_imag, 24'd1, negate_imag, 1'b1, FROM_ZERO, 1'b1, 6'd2, SAT16, TO_BUS_IMAG, index - 4'd1);
+              if (part == 2'd1) begin
+                part  <= 2'd0;
+                index <= index + 4'd1;
+                if (index == 4'd8) begin
+                  index <= 4'd1;
+                  step  <= 4'd0;
+                  state <= SHARE_SUM;
+                end
+              end
             end
           end
         end
 
+        // share of symbol n (step) from taps n + 1 to 8 (index)
+        SHARE_SUM: begin
+          if (pipe_idle || index != 4'd1 || part != 2'd0 || step != 4'd0) begin
+            if (issue_ready) begin
+              if (part == 2'd0)
+                op <= operation(24'(bus_real[index-4'd1]), 24'd1, UNIQUE_WORD[7'd64 + 7'(step) - 7'(index)],
+                                index == step + 4'd1, FROM_ZERO, index == 4'd8, 6'd0, SAT16, TO_SHARE_REAL, step);
+              else
+                op <= operation(24'(bus_imag[index-4'd1]), 24'd1, UNIQUE_WORD[7'd64 + 7'(step) - 7'(index)],
+                                index == step + 4'd1, FROM_ZERO, index == 4'd8, 6'd0, SAT16, TO_SHARE_IMAG, step);
+              index <= index + 4'd1;
+              if (index == 4'd8) begin
+                index <= step + 4'd1;
+                part  <= part + 2'd1;
+                if (part == 2'd1) begin
+                  part  <= 2'd0;
+                  step  <= step + 4'd1;
+                  index <= step + 4'd2;
+                  if (step == 4'd7) begin
+                    index <= 4'd1;
+                    step  <= 4'd0;
+                    if (modulation)
+                      state <= QPSK_TAPS;
+                    else
+                      state <= LLR_ERROR;
+                  end
+                end
+              end
+            end
+          end
+        end
+
+        // (xr - xi, xr + xi) times 23170 / 2^17, with x the rotated final tap
         QPSK_TAPS: begin
-          if (step == 4'd0) begin
-            mul_a   <= 24'(rotated_real) - 24'(rotated_imag);
-            mul_b   <= QPSK_POINT;
-            mul_tag <= '{valid: 1'b1, imag: 1'b0, load: 1'b1, negate: 1'b0, shifted: 1'b0};
-            step    <= 4'd1;
-          end else if (step == 4'd1) begin
-            mul_a   <= 24'(rotated_real) + 24'(rotated_imag);
-            mul_b   <= QPSK_POINT;
-            mul_tag <= '{valid: 1'b1, imag: 1'b1, load: 1'b1, negate: 1'b0, shifted: 1'b0};
-            step    <= 4'd2;
-          end else if (pipe_empty) begin
-            taps[32*(index-1) +: 16]      <= sat16(round_shift(accum_real, 7'd17));
-            taps[32*(index-1) + 16 +: 16] <= sat16(round_shift(accum_imag, 7'd17));
-            step  <= 4'd0;
-            index <= index + 4'd1;
-            if (index == 4'd8)
-              state <= LLR_ERROR;
+          if (pipe_idle || index != 4'd1 || step != 4'd0) begin
+            if (issue_ready) begin
+              step <= step + 4'd1;
+              case (step[1:0])
+                2'd0: op <= operation(rotated_real, QPSK_POINT, negate_real, 1'b1, FROM_ZERO, 1'b0, 6'd17, SAT16, TO_BUS_REAL, index - 4'd1);
+                2'd1: op <= operation(rotated_imag, QPSK_POINT, !negate_imag, 1'b0, FROM_ZERO, 1'b1, 6'd17, SAT16, TO_BUS_REAL, index - 4'd1);
+                2'd2: op <= operation(rotated_real, QPSK_POINT, negate_real, 1'b1, FROM_ZERO, 1'b0, 6'd17, SAT16, TO_BUS_IMAG, index - 4'd1);
+                default: op <= operation(rotated_imag, QPSK_POINT, negate_imag, 1'b0, FROM_ZERO, 1'b1, 6'd17, SAT16, TO_BUS_IMAG, index - 4'd1);
+              endcase
+              if (step == 4'd3) begin
+                step  <= 4'd0;
+                index <= index + 4'd1;
+                if (index == 4'd8) begin
+                  index <= 4'd1;
+                  state <= LLR_ERROR;
+                end
+              end
+            end
           end
         end
 
         LLR_ERROR: begin
-          if (!issued) begin
+          if (step == 4'd0 && pipe_idle) begin
             recip_start    <= 1'b1;
             recip_value    <= 48'(error);
             got_reciprocal <= 1'b0;
-            issued         <= 1'b1;
-          end else if (got_reciprocal) begin
+            step           <= 4'd1;
+          end else if (step == 4'd1 && got_reciprocal && !recip_start) begin
             error_quotient <= quotient;
-            error_exponent <= normal + 6'd1;
-            issued         <= 1'b0;
+            error_exponent <= exponent;
+            recip_start    <= 1'b1;
+            recip_value    <= 48'(variance);
+            got_reciprocal <= 1'b0;
+            step           <= 4'd0;
             state          <= LLR_VARIANCE;
           end
         end
 
         LLR_VARIANCE: begin
-          if (!issued) begin
-            recip_start    <= 1'b1;
-            recip_value    <= 48'(variance);
-            got_reciprocal <= 1'b0;
-            issued         <= 1'b1;
-          end else if (got_reciprocal) begin
-            mul_a   <= 24'(error_quotient);
-            mul_b   <= 24'(quotient);
-            mul_tag <= '{valid: 1'b1, imag: 1'b0, load: 1'b1, negate: 1'b0, shifted: 1'b0};
-            variance_exponent <= normal + 6'd1;
-            issued  <= 1'b0;
-            state   <= LLR_PRODUCT;
+          if (got_reciprocal && !recip_start) begin
+            op    <= operation(24'(error_quotient), 24'(quotient), 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd3, EXACT, TO_VALUE, 4'd0);
+            state <= LLR_SCALE;
           end
         end
 
-        LLR_PRODUCT: begin
-          if (pipe_empty) begin
-            mul_a   <= round_shift(accum_real, 7'd3)[23:0];
-            mul_b   <= modulation ? QPSK_POINT : UNIT_POINT;
-            mul_tag <= '{valid: 1'b1, imag: 1'b0, load: 1'b1, negate: 1'b0, shifted: 1'b0};
-            state   <= LLR_POINT;
-          end
-        end
-
-        LLR_POINT: begin
-          if (pipe_empty) begin
-            if (llr_amount < 0 || shift_output > 68'sd65535)
-              scale <= 16'hFFFF;
-            else
-              scale <= shift_output[15:0];
+        // a negative shift saturates the scale
+        LLR_SCALE: begin
+          if (step == 4'd0 && pipe_idle) begin
+            step <= 4'd1;
+            if (llr_amount >= 0)
+              op <= operation(value, modulation ? QPSK_POINT : UNIT_POINT, 1'b0, 1'b1, FROM_ZERO, 1'b1,
+                              llr_amount[5:0], UNSIGNED16, TO_SCALE, 4'd0);
+          end else if (step == 4'd1 && pipe_idle) begin
+            step  <= 4'd0;
             state <= FINISH;
           end
         end

@@ -28,12 +28,12 @@ module fde_reciprocal (
   logic        divisor_zero;
   logic        divisor_valid;
 
-  logic [16:0] remainder [STAGES+1];
-  logic [13:0] partial [STAGES+1];
-  logic [15:0] stage_divisor [STAGES+1];
-  logic [5:0]  stage_top [STAGES+1];
-  logic        stage_zero [STAGES+1];
-  logic        stage_valid [STAGES+1];
+  logic [16:0] remainder [1:STAGES];
+  logic [13:0] partial [1:STAGES];
+  logic [15:0] stage_divisor [1:STAGES];
+  logic [5:0]  stage_top [1:STAGES];
+  logic        stage_zero [1:STAGES];
+  logic        stage_valid [1:STAGES];
 
   logic [17:0] twice;
   logic        final_up;
@@ -83,41 +83,56 @@ module fde_reciprocal (
   end
 
   // restoring division of 2^28, two quotient bits a stage
-  assign remainder[0] = 17'h08000;
-  assign partial[0] = 14'd0;
-  assign stage_divisor[0] = divisor;
-  assign stage_top[0] = divisor_top;
-  assign stage_zero[0] = divisor_zero;
-  assign stage_valid[0] = divisor_valid;
-
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_divide
+    logic [16:0] remainder_in;
+    logic [13:0] partial_in;
+    logic [15:0] divisor_in;
+    logic [5:0]  top_in;
+    logic        zero_in;
+    logic        valid_in;
     logic [16:0] first_remainder;
     logic        first_bit;
     logic [16:0] second_remainder;
     logic        second_bit;
     logic [16:0] carried;
 
+    if (stage == 0) begin : g_first
+      assign remainder_in = 17'h08000;
+      assign partial_in = 14'd0;
+      assign divisor_in = divisor;
+      assign top_in = divisor_top;
+      assign zero_in = divisor_zero;
+      assign valid_in = divisor_valid;
+    end else begin : g_next
+      assign remainder_in = remainder[stage];
+      assign partial_in = partial[stage];
+      assign divisor_in = stage_divisor[stage];
+      assign top_in = stage_top[stage];
+      assign zero_in = stage_zero[stage];
+      assign valid_in = stage_valid[stage];
+    end
+
     always_comb begin
-      first_bit = remainder[stage] >= {1'b0, stage_divisor[stage]};
-      first_remainder = first_bit ? remainder[stage] - {1'b0, stage_divisor[stage]} : remainder[stage];
+      first_bit = remainder_in >= {1'b0, divisor_in};
+      first_remainder = first_bit ? remainder_in - {1'b0, divisor_in} : remainder_in;
       carried = {first_remainder[15:0], 1'b0};
-      second_bit = carried >= {1'b0, stage_divisor[stage]};
-      second_remainder = second_bit ? carried - {1'b0, stage_divisor[stage]} : carried;
+      second_bit = carried >= {1'b0, divisor_in};
+      second_remainder = second_bit ? carried - {1'b0, divisor_in} : carried;
     end
 
     always_ff @(posedge clk) begin
       remainder[stage+1]     <= (stage == STAGES - 1) ? second_remainder : {second_remainder[15:0], 1'b0};
-      partial[stage+1]       <= {partial[stage][11:0], first_bit, second_bit};
-      stage_divisor[stage+1] <= stage_divisor[stage];
-      stage_top[stage+1]     <= stage_top[stage];
-      stage_zero[stage+1]    <= stage_zero[stage];
+      partial[stage+1]       <= {partial_in[11:0], first_bit, second_bit};
+      stage_divisor[stage+1] <= divisor_in;
+      stage_top[stage+1]     <= top_in;
+      stage_zero[stage+1]    <= zero_in;
     end
 
     always_ff @(posedge clk) begin
       if (reset)
         stage_valid[stage+1] <= 1'b0;
       else
-        stage_valid[stage+1] <= stage_valid[stage];
+        stage_valid[stage+1] <= valid_in;
     end
   end
 

@@ -334,7 +334,7 @@ module fde_solver #(
           end
         end
 
-        // one lag every third cycle, the pace of the recursion's lag intake
+        // one lag every eighth cycle, the pace of the recursion's lag intake
         LAG_SEND: begin
           drain <= drain + 4'd1;
           if (drain == 4'd0) begin
@@ -350,7 +350,7 @@ module fde_solver #(
               lag_imag  <= sum_imag[send_index - 4'd1];
             end
           end
-          if (drain == 4'd2) begin
+          if (drain == 4'd7) begin
             drain      <= 4'd0;
             send_index <= send_index + 4'd1;
             if (int'(send_index) == LANES) begin
@@ -504,6 +504,8 @@ module fde_solver #(
     logic signed [16:0] sine;
     logic [3:0]         tap;
     logic [8:0]         product_index;
+    logic signed [17:0] tap_real;
+    logic signed [17:0] tap_imag;
 
     // lane 0 also forms the channel power of the reciprocal pass
     assign power = (lane == 0) && (state == RECIPROCALS);
@@ -520,6 +522,16 @@ module fde_solver #(
       lane_tap[lane][2] <= lane_tap[lane][1];
     end
 
+    // tap select a cycle ahead of the multiplier
+    always_ff @(posedge clk) begin
+      tap_real <= '0;
+      tap_imag <= '0;
+      if (lane_tap[lane][1] >= 4'd1 && lane_tap[lane][1] <= 4'd8) begin
+        tap_real <= $signed(feedback[36*(lane_tap[lane][1]-1) +: 18]);
+        tap_imag <= $signed(feedback[36*(lane_tap[lane][1]-1) + 18 +: 18]);
+      end
+    end
+
     always_comb begin
       operand_real[lane] = $signed({1'b0, aligned});
       operand_imag[lane] = '0;
@@ -527,11 +539,8 @@ module fde_solver #(
         operand_real[lane] = 21'(square_input_real);
         operand_imag[lane] = 21'(square_input_imag);
       end else if (state == COEFFICIENTS) begin
-        operand_real[lane] = '0;
-        if (lane_tap[lane][2] >= 4'd1 && lane_tap[lane][2] <= 4'd8) begin
-          operand_real[lane] = 21'($signed(feedback[36*(lane_tap[lane][2]-1) +: 18]));
-          operand_imag[lane] = 21'($signed(feedback[36*(lane_tap[lane][2]-1) + 18 +: 18]));
-        end
+        operand_real[lane] = 21'(tap_real);
+        operand_imag[lane] = 21'(tap_imag);
       end
     end
 

@@ -159,7 +159,7 @@ def levinson(lag_values, max_order):
             record["stop"] = "reflection"
             break
         factor = rhe_shift((1 << 44) - magnitude, 22)
-        next_error = rhe_shift(error * factor, 22)
+        next_error = rhe_shift(error_short * factor, 43 - normal)
         record["factor"] = factor
         record["error"] = next_error
         if next_error <= ERROR_FLOOR:
@@ -170,9 +170,9 @@ def levinson(lag_values, max_order):
         for i in range(1, p):
             tap_real, tap_imag = taps[i]
             mirror_real, mirror_imag = taps[p - i]
-            real = reflection[0] * mirror_real + reflection[1] * mirror_imag
-            imag = reflection[1] * mirror_real - reflection[0] * mirror_imag
-            updated[i] = (sat(tap_real + rhe_shift(real, 22), 24), sat(tap_imag + rhe_shift(imag, 22), 24))
+            real = (tap_real << 22) + reflection[0] * mirror_real + reflection[1] * mirror_imag
+            imag = (tap_imag << 22) + reflection[1] * mirror_real - reflection[0] * mirror_imag
+            updated[i] = (sat(rhe_shift(real, 22), 24), sat(rhe_shift(imag, 22), 24))
         updated[p] = (sat(rhe_shift(reflection[0], 3), 24), sat(rhe_shift(reflection[1], 3), 24))
         taps = updated
         error = next_error
@@ -234,12 +234,12 @@ def feedback_response(final, bin_index):
 def coefficient(channel_bin, word, response):
     quotient, exponent = split_reciprocal(word)
     real_response, imag_response = response
-    factor_real = sat(rhe_shift((1 << 29) + real_response, 13), 20)
-    factor_imag = sat(rhe_shift(imag_response, 13), 20)
-    gain_shift = (exponent + 8) >> 1
-    gain_real = sat(rhe_shift(channel_bin[0] * quotient, gain_shift), 20)
-    gain_imag = sat(rhe_shift(-channel_bin[1] * quotient, gain_shift), 20)
-    amount = 20 + exponent - gain_shift
+    factor_real = sat(rhe_shift((1 << 29) + real_response, 15), 18)
+    factor_imag = sat(rhe_shift(imag_response, 15), 18)
+    gain_shift = (exponent + 12) >> 1
+    gain_real = sat(rhe_shift(channel_bin[0] * quotient, gain_shift), 18)
+    gain_imag = sat(rhe_shift(-channel_bin[1] * quotient, gain_shift), 18)
+    amount = 18 + exponent - gain_shift
     real = gain_real * factor_real - gain_imag * factor_imag
     imag = gain_real * factor_imag + gain_imag * factor_real
     return sat(rhe_shift(real, amount), 14), sat(rhe_shift(imag, amount), 14)

@@ -4,6 +4,7 @@ Each case is one memory image of 64-bit words: settings, the 256 estimate
 words, the 256 expected bank words, the expected taps, share and LLR scale.
 """
 import argparse
+import cmath
 import random
 import sys
 from pathlib import Path
@@ -17,7 +18,6 @@ MASK = (1 << 64) - 1
 
 
 def multipath(generator, paths, peak):
-    import cmath
     delays = sorted(generator.sample(range(48), paths))
     gains = [complex(generator.gauss(0, 1), generator.gauss(0, 1)) * 2.718281828 ** (-delay / 12.0) for delay in delays]
     spectrum = []

@@ -1,5 +1,4 @@
 #!/bin/sh
-# solver unit test: model checks, then fde_solver against model vectors at LANES = 1, 2, 3
 set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/solver}
