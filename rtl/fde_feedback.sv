@@ -66,7 +66,8 @@ module fde_feedback (
   end
 
   // Two tap sets. A set never loaded since reset reads as the default set
-  // (zero taps and share, scale 256, BPSK) through its written flag.
+  // (zero taps and share, scale 256, BPSK) through its written flag, which
+  // sits behind the set's own clock gate like the rest of the set.
   logic [1:0]   set_written;
   logic [255:0] set_taps [2];
   logic [255:0] set_share [2];
@@ -76,6 +77,7 @@ module fde_feedback (
   for (genvar tag = 0; tag < 2; tag++) begin : g_set
     logic         load;
     logic         set_clk;
+    logic         written_q;
     logic [255:0] taps_q;
     logic [255:0] share_q;
     logic [15:0]  scale_q;
@@ -85,26 +87,24 @@ module fde_feedback (
 
     fde_clock_gate u_gate_set (
       .clk         (clk),
-      .enable      (load),
+      .enable      (load | reset),
       .test_enable (scan_en),
       .gated_clk   (set_clk)
     );
 
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        set_written[tag] <= 1'b0;
-      end else if (load) begin
-        set_written[tag] <= 1'b1;
-      end
-    end
-
     always_ff @(posedge set_clk) begin
+      if (reset) begin
+        written_q <= 1'b0;
+      end else begin
+        written_q <= 1'b1;
+      end
       taps_q <= tapset_taps_q;
       share_q <= tapset_share_q;
       scale_q <= tapset_scale_q;
       modulation_q <= tapset_modulation_q;
     end
 
+    assign set_written[tag] = written_q;
     assign set_taps[tag] = taps_q;
     assign set_share[tag] = share_q;
     assign set_scale[tag] = scale_q;
@@ -113,16 +113,24 @@ module fde_feedback (
 
   // stage clocks, held by the stall
   logic capture_clk;
+  logic presum_clk;
   logic partial_clk;
   logic loop_clk;
   logic soft_clk;
-  logic scale_clk;
+  logic product_clk;
 
   fde_clock_gate u_gate_capture (
     .clk         (clk),
     .enable      (advance),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
+  );
+
+  fde_clock_gate u_gate_presum (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (presum_clk)
   );
 
   fde_clock_gate u_gate_partial (
@@ -146,12 +154,18 @@ module fde_feedback (
     .gated_clk   (soft_clk)
   );
 
-  fde_clock_gate u_gate_scale (
+  fde_clock_gate u_gate_product (
     .clk         (clk),
     .enable      (advance),
     .test_enable (scan_en),
-    .gated_clk   (scale_clk)
+    .gated_clk   (product_clk)
   );
+
+  // Each stage reads its own pair's set through a registered one-hot set
+  // select, all low for a set never loaded.
+  logic [1:0] read_use;
+
+  assign read_use = {read_tag & set_written[1], ~read_tag & set_written[0]};
 
   // capture stage
   logic        capture_valid;
@@ -159,6 +173,7 @@ module fde_feedback (
   logic        capture_last;
   logic [7:0]  capture_pair;
   logic        capture_tag;
+  logic [1:0]  capture_use;
   logic [63:0] capture_data;
 
   always_ff @(posedge capture_clk) begin
@@ -173,57 +188,187 @@ module fde_feedback (
     end
     capture_pair <= read_pair;
     capture_tag <= read_tag;
+    capture_use <= read_use;
     capture_data <= read_data;
   end
 
-  // partial-sum stage
+  // partial sum over pairs k-3 and k-4, with derotation and share
   logic [255:0] capture_taps;
   logic [255:0] capture_share;
-  logic [19:0]  partial_a_real;
-  logic [19:0]  partial_a_imag;
-  logic [19:0]  partial_b_real;
-  logic [19:0]  partial_b_imag;
-  logic [3:0]   history_0;
-  logic [3:0]   history_1;
-  logic [3:0]   history_2;
+  logic         capture_modulation;
+  logic [1:0][19:0] presum_a_sum;
+  logic [1:0][19:0] presum_a_carry;
+  logic [1:0][19:0] presum_b_sum;
+  logic [1:0][19:0] presum_b_carry;
+  logic [3:0]   decision;
+  logic [3:0]   history;
 
-  // the capture stage reads its own pair's set
-  logic capture_select_0;
-  logic capture_select_1;
-  logic capture_modulation;
-
-  assign capture_select_0 = ~capture_tag & set_written[0];
-  assign capture_select_1 = capture_tag & set_written[1];
-  assign capture_taps = ({256{capture_select_0}} & set_taps[0]) | ({256{capture_select_1}} & set_taps[1]);
-  assign capture_share = ({256{capture_select_0}} & set_share[0]) | ({256{capture_select_1}} & set_share[1]);
-  assign capture_modulation = (capture_select_0 & set_modulation[0]) | (capture_select_1 & set_modulation[1]);
+  assign capture_taps = ({256{capture_use[0]}} & set_taps[0]) | ({256{capture_use[1]}} & set_taps[1]);
+  assign capture_share = ({256{capture_use[0]}} & set_share[0]) | ({256{capture_use[1]}} & set_share[1]);
+  assign capture_modulation = (capture_use[0] & set_modulation[0]) | (capture_use[1] & set_modulation[1]);
 
   fde_feedback_partial u_partial (
     .samples        (capture_data),
     .pair           (capture_pair),
     .taps           (capture_taps),
     .share          (capture_share),
-    .history_0      (history_0),
-    .history_1      (history_1),
-    .history_2      (history_2),
-    .partial_a_real (partial_a_real),
-    .partial_a_imag (partial_a_imag),
-    .partial_b_real (partial_b_real),
-    .partial_b_imag (partial_b_imag)
+    .history_0      (decision),
+    .history_1      (history),
+    .a_sum_real     (presum_a_sum[0]),
+    .a_sum_imag     (presum_a_sum[1]),
+    .a_carry_real   (presum_a_carry[0]),
+    .a_carry_imag   (presum_a_carry[1]),
+    .b_sum_real     (presum_b_sum[0]),
+    .b_sum_imag     (presum_b_sum[1]),
+    .b_carry_real   (presum_b_carry[0]),
+    .b_carry_imag   (presum_b_carry[1])
   );
+
+  logic        presum_valid;
+  logic        presum_first;
+  logic        presum_last;
+  logic [7:0]  presum_pair;
+  logic        presum_tag;
+  logic [1:0]  presum_use;
+  logic        presum_modulation;
+  logic [1:0][19:0] presum_a_sum_q;
+  logic [1:0][19:0] presum_a_carry_q;
+  logic [1:0][19:0] presum_b_sum_q;
+  logic [1:0][19:0] presum_b_carry_q;
+
+  always_ff @(posedge presum_clk) begin
+    if (reset) begin
+      presum_valid <= 1'b0;
+      presum_first <= 1'b0;
+      presum_last <= 1'b0;
+    end else begin
+      presum_valid <= capture_valid;
+      presum_first <= capture_first;
+      presum_last <= capture_last;
+    end
+    presum_pair <= capture_pair;
+    presum_tag <= capture_tag;
+    presum_use <= capture_use;
+    presum_modulation <= capture_modulation;
+    presum_a_sum_q <= presum_a_sum;
+    presum_a_carry_q <= presum_a_carry;
+    presum_b_sum_q <= presum_b_sum;
+    presum_b_carry_q <= presum_b_carry;
+  end
+
+  // taps over pair k-2: taps 3 and 4 for symbol 2k, taps 4 and 5 for 2k+1
+  logic [31:0] presum_tap_3;
+  logic [31:0] presum_tap_4;
+  logic [31:0] presum_tap_5;
+  logic [3:0]  recent_select_a;
+  logic [3:0]  recent_select_b;
+
+  assign presum_tap_3 = ({32{presum_use[0]}} & set_taps[0][95:64]) | ({32{presum_use[1]}} & set_taps[1][95:64]);
+  assign presum_tap_4 = ({32{presum_use[0]}} & set_taps[0][127:96]) | ({32{presum_use[1]}} & set_taps[1][127:96]);
+  assign presum_tap_5 = ({32{presum_use[0]}} & set_taps[0][159:128]) | ({32{presum_use[1]}} & set_taps[1][159:128]);
+  assign recent_select_a = (presum_pair >= 8'd2) ? (4'd1 << decision[1:0]) : 4'd0;
+  assign recent_select_b = (presum_pair >= 8'd2) ? (4'd1 << decision[3:2]) : 4'd0;
+
+  logic [19:0] recent_real [4];
+  logic [19:0] recent_imag [4];
+  logic [3:0]  recent_real_carry;
+  logic [3:0]  recent_imag_carry;
+
+  fde_feedback_term u_a_tap_3 (
+    .tap        (presum_tap_3),
+    .select     (recent_select_b),
+    .real_value (recent_real[0]),
+    .real_carry (recent_real_carry[0]),
+    .imag_value (recent_imag[0]),
+    .imag_carry (recent_imag_carry[0])
+  );
+
+  fde_feedback_term u_a_tap_4 (
+    .tap        (presum_tap_4),
+    .select     (recent_select_a),
+    .real_value (recent_real[1]),
+    .real_carry (recent_real_carry[1]),
+    .imag_value (recent_imag[1]),
+    .imag_carry (recent_imag_carry[1])
+  );
+
+  fde_feedback_term u_b_tap_4 (
+    .tap        (presum_tap_4),
+    .select     (recent_select_b),
+    .real_value (recent_real[2]),
+    .real_carry (recent_real_carry[2]),
+    .imag_value (recent_imag[2]),
+    .imag_carry (recent_imag_carry[2])
+  );
+
+  fde_feedback_term u_b_tap_5 (
+    .tap        (presum_tap_5),
+    .select     (recent_select_a),
+    .real_value (recent_real[3]),
+    .real_carry (recent_real_carry[3]),
+    .imag_value (recent_imag[3]),
+    .imag_carry (recent_imag_carry[3])
+  );
+
+  // two carry-save levels, each carry row taking one term's carry in its
+  // empty low bit, then the carry-propagate adder
+  function automatic logic [39:0] compress(input logic [19:0] x, input logic [19:0] y, input logic [19:0] z, input logic carry_in);
+    logic [19:0] majority;
+    majority = (x & y) | (x & z) | (y & z);
+    return {majority[18:0], carry_in, x ^ y ^ z};
+  endfunction
+
+  logic [19:0] partial_sum [4];
+
+  for (genvar part = 0; part < 4; part++) begin : g_recent
+    logic [19:0] sum_row;
+    logic [19:0] carry_row;
+    logic [19:0] first_term;
+    logic [19:0] second_term;
+    logic        first_carry;
+    logic        second_carry;
+    logic [39:0] level_1;
+    logic [39:0] level_2;
+
+    if (part == 0) begin : g_a_real
+      assign {sum_row, carry_row} = {presum_a_sum_q[0], presum_a_carry_q[0]};
+      assign {first_term, second_term} = {recent_real[0], recent_real[1]};
+      assign {first_carry, second_carry} = {recent_real_carry[0], recent_real_carry[1]};
+    end else if (part == 1) begin : g_a_imag
+      assign {sum_row, carry_row} = {presum_a_sum_q[1], presum_a_carry_q[1]};
+      assign {first_term, second_term} = {recent_imag[0], recent_imag[1]};
+      assign {first_carry, second_carry} = {recent_imag_carry[0], recent_imag_carry[1]};
+    end else if (part == 2) begin : g_b_real
+      assign {sum_row, carry_row} = {presum_b_sum_q[0], presum_b_carry_q[0]};
+      assign {first_term, second_term} = {recent_real[2], recent_real[3]};
+      assign {first_carry, second_carry} = {recent_real_carry[2], recent_real_carry[3]};
+    end else begin : g_b_imag
+      assign {sum_row, carry_row} = {presum_b_sum_q[1], presum_b_carry_q[1]};
+      assign {first_term, second_term} = {recent_imag[2], recent_imag[3]};
+      assign {first_carry, second_carry} = {recent_imag_carry[2], recent_imag_carry[3]};
+    end
+
+    assign level_1 = compress(sum_row, carry_row, first_term, first_carry);
+    assign level_2 = compress(level_1[19:0], level_1[39:20], second_term, second_carry);
+
+    fde_prefix_adder #(.WIDTH(20)) u_adder (
+      .left     (level_2[19:0]),
+      .right    (level_2[39:20]),
+      .carry_in (1'b0),
+      .sum      (partial_sum[part])
+    );
+  end
 
   logic        partial_valid;
   logic        partial_first;
   logic        partial_last;
   logic        partial_tag;
+  logic [1:0]  partial_use;
   logic        partial_modulation;
   logic [19:0] partial_a_real_q;
   logic [19:0] partial_a_imag_q;
   logic [19:0] partial_b_real_q;
   logic [19:0] partial_b_imag_q;
-  logic [31:0] partial_tap_1;
-  logic [31:0] partial_tap_2;
-  logic [31:0] partial_tap_3;
 
   always_ff @(posedge partial_clk) begin
     if (reset) begin
@@ -231,33 +376,41 @@ module fde_feedback (
       partial_first <= 1'b0;
       partial_last <= 1'b0;
     end else begin
-      partial_valid <= capture_valid;
-      partial_first <= capture_first;
-      partial_last <= capture_last;
+      partial_valid <= presum_valid;
+      partial_first <= presum_first;
+      partial_last <= presum_last;
     end
-    partial_tag <= capture_tag;
-    partial_modulation <= capture_modulation;
-    partial_a_real_q <= partial_a_real;
-    partial_a_imag_q <= partial_a_imag;
-    partial_b_real_q <= partial_b_real;
-    partial_b_imag_q <= partial_b_imag;
-    partial_tap_1 <= capture_taps[31:0];
-    partial_tap_2 <= capture_taps[63:32];
-    partial_tap_3 <= capture_taps[95:64];
+    partial_tag <= presum_tag;
+    partial_use <= presum_use;
+    partial_modulation <= presum_modulation;
+    partial_a_real_q <= partial_sum[0];
+    partial_a_imag_q <= partial_sum[1];
+    partial_b_real_q <= partial_sum[2];
+    partial_b_imag_q <= partial_sum[3];
   end
 
   // loop stage
-  logic [19:0] loop_a_real;
-  logic [19:0] loop_a_imag;
+  logic [31:0] partial_tap_1;
+  logic [31:0] partial_tap_2;
+  logic [31:0] partial_tap_3;
+  logic [19:0] loop_a_sum_real;
+  logic [19:0] loop_a_sum_imag;
+  logic [19:0] loop_a_carry_real;
+  logic [19:0] loop_a_carry_imag;
+  logic [1:0]  loop_a_carry_in;
   logic [19:0] loop_b_sum_real;
   logic [19:0] loop_b_sum_imag;
   logic [19:0] loop_b_carry_real;
   logic [19:0] loop_b_carry_imag;
   logic [1:0]  loop_b_carry_in;
 
+  assign partial_tap_1 = ({32{partial_use[0]}} & set_taps[0][31:0]) | ({32{partial_use[1]}} & set_taps[1][31:0]);
+  assign partial_tap_2 = ({32{partial_use[0]}} & set_taps[0][63:32]) | ({32{partial_use[1]}} & set_taps[1][63:32]);
+  assign partial_tap_3 = ({32{partial_use[0]}} & set_taps[0][95:64]) | ({32{partial_use[1]}} & set_taps[1][95:64]);
+
   fde_feedback_loop u_loop (
     .clk            (loop_clk),
-    .first          (partial_first),
+    .next_first     (presum_first),
     .modulation     (partial_modulation),
     .partial_a_real (partial_a_real_q),
     .partial_a_imag (partial_a_imag_q),
@@ -266,23 +419,26 @@ module fde_feedback (
     .tap_1          (partial_tap_1),
     .tap_2          (partial_tap_2),
     .tap_3          (partial_tap_3),
-    .soft_a_real    (loop_a_real),
-    .soft_a_imag    (loop_a_imag),
+    .a_sum_real     (loop_a_sum_real),
+    .a_sum_imag     (loop_a_sum_imag),
+    .a_carry_real   (loop_a_carry_real),
+    .a_carry_imag   (loop_a_carry_imag),
+    .a_carry_in     (loop_a_carry_in),
     .b_sum_real     (loop_b_sum_real),
     .b_sum_imag     (loop_b_sum_imag),
     .b_carry_real   (loop_b_carry_real),
     .b_carry_imag   (loop_b_carry_imag),
     .b_carry_in     (loop_b_carry_in),
-    .history_0      (history_0),
-    .history_1      (history_1),
-    .history_2      (history_2)
+    .decision       (decision),
+    .history        (history)
   );
 
-  logic loop_valid;
-  logic loop_first;
-  logic loop_last;
-  logic loop_tag;
-  logic loop_modulation;
+  logic       loop_valid;
+  logic       loop_first;
+  logic       loop_last;
+  logic       loop_tag;
+  logic [1:0] loop_use;
+  logic       loop_modulation;
 
   always_ff @(posedge loop_clk) begin
     if (reset) begin
@@ -295,50 +451,45 @@ module fde_feedback (
       loop_last <= partial_last;
     end
     loop_tag <= partial_tag;
+    loop_use <= partial_use;
     loop_modulation <= partial_modulation;
   end
 
-  // soft-value stage, reading its own pair's tap 1 and scale
-  logic        loop_select_0;
-  logic        loop_select_1;
+  // soft-value stage; decision holds the decisions of the pair in this stage
   logic [31:0] loop_tap_1;
-  logic [15:0] loop_scale;
   logic [19:0] soft_a_real;
   logic [19:0] soft_a_imag;
   logic [19:0] soft_b_real;
   logic [19:0] soft_b_imag;
 
-  assign loop_select_0 = ~loop_tag & set_written[0];
-  assign loop_select_1 = loop_tag & set_written[1];
-  assign loop_tap_1 = ({32{loop_select_0}} & set_taps[0][31:0]) | ({32{loop_select_1}} & set_taps[1][31:0]);
-  assign loop_scale = ({16{loop_select_0}} & set_scale[0])
-                    | ({16{loop_select_1}} & set_scale[1])
-                    | ((loop_select_0 | loop_select_1) ? 16'd0 : 16'd256);
+  assign loop_tap_1 = ({32{loop_use[0]}} & set_taps[0][31:0]) | ({32{loop_use[1]}} & set_taps[1][31:0]);
 
-  // history_0 holds the decisions of the pair in this stage
   fde_feedback_soft u_soft (
     .clk          (soft_clk),
-    .a_real       (loop_a_real),
-    .a_imag       (loop_a_imag),
+    .a_sum_real   (loop_a_sum_real),
+    .a_sum_imag   (loop_a_sum_imag),
+    .a_carry_real (loop_a_carry_real),
+    .a_carry_imag (loop_a_carry_imag),
+    .a_carry_in   (loop_a_carry_in),
     .b_sum_real   (loop_b_sum_real),
     .b_sum_imag   (loop_b_sum_imag),
     .b_carry_real (loop_b_carry_real),
     .b_carry_imag (loop_b_carry_imag),
     .b_carry_in   (loop_b_carry_in),
     .tap_1        (loop_tap_1),
-    .decision_a   (history_0[1:0]),
+    .decision_a   (decision[1:0]),
     .soft_a_real  (soft_a_real),
     .soft_a_imag  (soft_a_imag),
     .soft_b_real  (soft_b_real),
     .soft_b_imag  (soft_b_imag)
   );
 
-  logic        soft_valid;
-  logic        soft_first;
-  logic        soft_last;
-  logic        soft_tag;
-  logic        soft_modulation;
-  logic [15:0] soft_scale;
+  logic       soft_valid;
+  logic       soft_first;
+  logic       soft_last;
+  logic       soft_tag;
+  logic [1:0] soft_use;
+  logic       soft_modulation;
 
   always_ff @(posedge soft_clk) begin
     if (reset) begin
@@ -351,11 +502,12 @@ module fde_feedback (
       soft_last <= loop_last;
     end
     soft_tag <= loop_tag;
+    soft_use <= loop_use;
     soft_modulation <= loop_modulation;
-    soft_scale <= loop_scale;
   end
 
-  // LLR stage
+  // LLR products over two stages, the second ending in the skid buffer
+  logic [15:0] soft_scale;
   logic        llr_valid;
   logic        llr_first;
   logic        llr_last;
@@ -363,8 +515,12 @@ module fde_feedback (
   logic        llr_modulation;
   logic [31:0] llr_word;
 
+  assign soft_scale = ({16{soft_use[0]}} & set_scale[0])
+                    | ({16{soft_use[1]}} & set_scale[1])
+                    | ((soft_use == 2'b00) ? 16'd256 : 16'd0);
+
   fde_llr_scale u_llr_scale (
-    .clk         (scale_clk),
+    .clk         (product_clk),
     .soft_a_real (soft_a_real),
     .soft_a_imag (soft_a_imag),
     .soft_b_real (soft_b_real),
@@ -374,7 +530,7 @@ module fde_feedback (
     .llr_word    (llr_word)
   );
 
-  always_ff @(posedge scale_clk) begin
+  always_ff @(posedge product_clk) begin
     if (reset) begin
       llr_valid <= 1'b0;
       llr_first <= 1'b0;

@@ -5,12 +5,22 @@ module fde_feedback_partial (
   input  logic [255:0] share,
   input  logic [3:0]   history_0,
   input  logic [3:0]   history_1,
-  input  logic [3:0]   history_2,
-  output logic [19:0]  partial_a_real,
-  output logic [19:0]  partial_a_imag,
-  output logic [19:0]  partial_b_real,
-  output logic [19:0]  partial_b_imag
+  output logic [19:0]  a_sum_real,
+  output logic [19:0]  a_sum_imag,
+  output logic [19:0]  a_carry_real,
+  output logic [19:0]  a_carry_imag,
+  output logic [19:0]  b_sum_real,
+  output logic [19:0]  b_sum_imag,
+  output logic [19:0]  b_carry_real,
+  output logic [19:0]  b_carry_imag
 );
+
+  // three operands to a sum and a carry row, as {carry, sum}
+  function automatic logic [39:0] compress(input logic [19:0] x, input logic [19:0] y, input logic [19:0] z);
+    logic [19:0] majority;
+    majority = (x & y) | (x & z) | (y & z);
+    return {majority[18:0], 1'b0, x ^ y ^ z};
+  endfunction
 
   // derotation by j^-n, with each negation left as inversion plus carry
   logic        odd_pair;
@@ -53,90 +63,123 @@ module fde_feedback_partial (
   assign share_b_real = {20{share_enable}} & ~{{4{share_b[15]}}, share_b[15:0]};
   assign share_b_imag = {20{share_enable}} & ~{{4{share_b[31]}}, share_b[31:16]};
 
-  // older taps, each present once the pair it looks back to exists
-  logic [2:0] history_enable;
+  // taps over pairs k-3 (history_0) and k-4 (history_1), each present once
+  // that pair exists in the block
+  logic [3:0] select_0_a;
+  logic [3:0] select_0_b;
+  logic [3:0] select_1_a;
+  logic [3:0] select_1_b;
 
-  assign history_enable[0] = (pair >= 8'd2);
-  assign history_enable[1] = (pair >= 8'd3);
-  assign history_enable[2] = (pair >= 8'd4);
+  assign select_0_a = (pair >= 8'd3) ? (4'd1 << history_0[1:0]) : 4'd0;
+  assign select_0_b = (pair >= 8'd3) ? (4'd1 << history_0[3:2]) : 4'd0;
+  assign select_1_a = (pair >= 8'd4) ? (4'd1 << history_1[1:0]) : 4'd0;
+  assign select_1_b = (pair >= 8'd4) ? (4'd1 << history_1[3:2]) : 4'd0;
 
-  logic [19:0] a_term_real [3:8];
-  logic [19:0] a_term_imag [3:8];
-  logic [8:3]  a_carry_real;
-  logic [8:3]  a_carry_imag;
-  logic [19:0] b_term_real [4:8];
-  logic [19:0] b_term_imag [4:8];
-  logic [8:4]  b_carry_real;
-  logic [8:4]  b_carry_imag;
+  // symbol 2k: taps 5 and 6 over pair k-3, taps 7 and 8 over pair k-4;
+  // symbol 2k+1: taps 6 and 7 over pair k-3, tap 8 over pair k-4
+  localparam int TERMS = 7;
 
-  // symbol 2k, tap l looks back to pair k - (l+1)/2, symbol b for odd l
-  for (genvar lag = 3; lag <= 8; lag++) begin : g_a_term
-    logic [3:0]  history;
-    logic [1:0]  decision;
-    logic [19:0] term_real;
-    logic [19:0] term_imag;
-    logic        carry_real;
-    logic        carry_imag;
-    assign history = (lag <= 4) ? history_0 : (lag <= 6) ? history_1 : history_2;
-    assign decision = (lag % 2 == 1) ? history[3:2] : history[1:0];
+  logic [31:0] term_tap [TERMS];
+  logic [3:0]  term_select [TERMS];
+  logic [19:0] term_real [TERMS];
+  logic [19:0] term_imag [TERMS];
+  logic [TERMS-1:0] term_real_carry;
+  logic [TERMS-1:0] term_imag_carry;
 
+  assign term_tap[0] = taps[159:128];
+  assign term_tap[1] = taps[191:160];
+  assign term_tap[2] = taps[223:192];
+  assign term_tap[3] = taps[255:224];
+  assign term_tap[4] = taps[191:160];
+  assign term_tap[5] = taps[223:192];
+  assign term_tap[6] = taps[255:224];
+
+  assign term_select[0] = select_0_b;
+  assign term_select[1] = select_0_a;
+  assign term_select[2] = select_1_b;
+  assign term_select[3] = select_1_a;
+  assign term_select[4] = select_0_b;
+  assign term_select[5] = select_0_a;
+  assign term_select[6] = select_1_b;
+
+  for (genvar index = 0; index < TERMS; index++) begin : g_term
     fde_feedback_term u_term (
-      .tap        (taps[32*lag-32 +: 32]),
-      .decision   (decision),
-      .enable     (history_enable[(lag-3)/2]),
-      .real_value (term_real),
-      .real_carry (carry_real),
-      .imag_value (term_imag),
-      .imag_carry (carry_imag)
+      .tap        (term_tap[index]),
+      .select     (term_select[index]),
+      .real_value (term_real[index]),
+      .real_carry (term_real_carry[index]),
+      .imag_value (term_imag[index]),
+      .imag_carry (term_imag_carry[index])
     );
-
-    assign a_term_real[lag] = term_real;
-    assign a_term_imag[lag] = term_imag;
-    assign a_carry_real[lag] = carry_real;
-    assign a_carry_imag[lag] = carry_imag;
-  end
-
-  // symbol 2k+1, tap l looks back to pair k - l/2, symbol b for even l
-  for (genvar lag = 4; lag <= 8; lag++) begin : g_b_term
-    logic [3:0]  history;
-    logic [1:0]  decision;
-    logic [19:0] term_real;
-    logic [19:0] term_imag;
-    logic        carry_real;
-    logic        carry_imag;
-    assign history = (lag <= 5) ? history_0 : (lag <= 7) ? history_1 : history_2;
-    assign decision = (lag % 2 == 1) ? history[1:0] : history[3:2];
-
-    fde_feedback_term u_term (
-      .tap        (taps[32*lag-32 +: 32]),
-      .decision   (decision),
-      .enable     (history_enable[(lag-4)/2]),
-      .real_value (term_real),
-      .real_carry (carry_real),
-      .imag_value (term_imag),
-      .imag_carry (carry_imag)
-    );
-
-    assign b_term_real[lag] = term_real;
-    assign b_term_imag[lag] = term_imag;
-    assign b_carry_real[lag] = carry_real;
-    assign b_carry_imag[lag] = carry_imag;
   end
 
   // carries of every inverted operand, summed as one small operand
-  logic [3:0] a_count_real;
-  logic [3:0] a_count_imag;
-  logic [3:0] b_count_real;
-  logic [3:0] b_count_imag;
+  logic [2:0] a_count_real;
+  logic [2:0] a_count_imag;
+  logic [2:0] b_count_real;
+  logic [2:0] b_count_imag;
 
-  assign a_count_real = 4'(odd_pair) + 4'(share_enable) + 4'(a_carry_real[3]) + 4'(a_carry_real[4]) + 4'(a_carry_real[5]) + 4'(a_carry_real[6]) + 4'(a_carry_real[7]) + 4'(a_carry_real[8]);
-  assign a_count_imag = 4'(odd_pair) + 4'(share_enable) + 4'(a_carry_imag[3]) + 4'(a_carry_imag[4]) + 4'(a_carry_imag[5]) + 4'(a_carry_imag[6]) + 4'(a_carry_imag[7]) + 4'(a_carry_imag[8]);
-  assign b_count_real = 4'(odd_pair) + 4'(share_enable) + 4'(b_carry_real[4]) + 4'(b_carry_real[5]) + 4'(b_carry_real[6]) + 4'(b_carry_real[7]) + 4'(b_carry_real[8]);
-  assign b_count_imag = 4'(even_pair) + 4'(share_enable) + 4'(b_carry_imag[4]) + 4'(b_carry_imag[5]) + 4'(b_carry_imag[6]) + 4'(b_carry_imag[7]) + 4'(b_carry_imag[8]);
+  assign a_count_real = 3'(odd_pair) + 3'(share_enable) + 3'(term_real_carry[0]) + 3'(term_real_carry[1]) + 3'(term_real_carry[2]) + 3'(term_real_carry[3]);
+  assign a_count_imag = 3'(odd_pair) + 3'(share_enable) + 3'(term_imag_carry[0]) + 3'(term_imag_carry[1]) + 3'(term_imag_carry[2]) + 3'(term_imag_carry[3]);
+  assign b_count_real = 3'(odd_pair) + 3'(share_enable) + 3'(term_real_carry[4]) + 3'(term_real_carry[5]) + 3'(term_real_carry[6]);
+  assign b_count_imag = 3'(even_pair) + 3'(share_enable) + 3'(term_imag_carry[4]) + 3'(term_imag_carry[5]) + 3'(term_imag_carry[6]);
 
-  assign partial_a_real = rotated_a_real + share_a_real + a_term_real[3] + a_term_real[4] + a_term_real[5] + a_term_real[6] + a_term_real[7] + a_term_real[8] + 20'(a_count_real);
-  assign partial_a_imag = rotated_a_imag + share_a_imag + a_term_imag[3] + a_term_imag[4] + a_term_imag[5] + a_term_imag[6] + a_term_imag[7] + a_term_imag[8] + 20'(a_count_imag);
-  assign partial_b_real = rotated_b_real + share_b_real + b_term_real[4] + b_term_real[5] + b_term_real[6] + b_term_real[7] + b_term_real[8] + 20'(b_count_real);
-  assign partial_b_imag = rotated_b_imag + share_b_imag + b_term_imag[4] + b_term_imag[5] + b_term_imag[6] + b_term_imag[7] + b_term_imag[8] + 20'(b_count_imag);
+  // Each sum leaves the stage in carry-save form, so the stage holds no
+  // carry chain.
+  logic [6:0][19:0] a_real_operand;
+  logic [6:0][19:0] a_imag_operand;
+  logic [5:0][19:0] b_real_operand;
+  logic [5:0][19:0] b_imag_operand;
+
+  assign a_real_operand = {20'(a_count_real), term_real[3], term_real[2], term_real[1], term_real[0], share_a_real, rotated_a_real};
+  assign a_imag_operand = {20'(a_count_imag), term_imag[3], term_imag[2], term_imag[1], term_imag[0], share_a_imag, rotated_a_imag};
+  assign b_real_operand = {20'(b_count_real), term_real[6], term_real[5], term_real[4], share_b_real, rotated_b_real};
+  assign b_imag_operand = {20'(b_count_imag), term_imag[6], term_imag[5], term_imag[4], share_b_imag, rotated_b_imag};
+
+  // symbol 2k: seven operands to two in four levels
+  for (genvar part = 0; part < 2; part++) begin : g_a_tree
+    logic [6:0][19:0] operand;
+    logic [39:0]      level_1 [2];
+    logic [39:0]      level_2;
+    logic [39:0]      level_3;
+    logic [39:0]      level_4;
+
+    assign operand = (part == 0) ? a_real_operand : a_imag_operand;
+    assign level_1[0] = compress(operand[0], operand[1], operand[2]);
+    assign level_1[1] = compress(operand[3], operand[4], operand[5]);
+    assign level_2 = compress(level_1[0][19:0], level_1[0][39:20], level_1[1][19:0]);
+    assign level_3 = compress(level_2[19:0], level_2[39:20], level_1[1][39:20]);
+    assign level_4 = compress(level_3[19:0], level_3[39:20], operand[6]);
+
+    if (part == 0) begin : g_real
+      assign a_sum_real = level_4[19:0];
+      assign a_carry_real = level_4[39:20];
+    end else begin : g_imag
+      assign a_sum_imag = level_4[19:0];
+      assign a_carry_imag = level_4[39:20];
+    end
+  end
+
+  // symbol 2k+1: six operands to two in three levels
+  for (genvar part = 0; part < 2; part++) begin : g_b_tree
+    logic [5:0][19:0] operand;
+    logic [39:0]      level_1 [2];
+    logic [39:0]      level_2;
+    logic [39:0]      level_3;
+
+    assign operand = (part == 0) ? b_real_operand : b_imag_operand;
+    assign level_1[0] = compress(operand[0], operand[1], operand[2]);
+    assign level_1[1] = compress(operand[3], operand[4], operand[5]);
+    assign level_2 = compress(level_1[0][19:0], level_1[0][39:20], level_1[1][19:0]);
+    assign level_3 = compress(level_2[19:0], level_2[39:20], level_1[1][39:20]);
+
+    if (part == 0) begin : g_real
+      assign b_sum_real = level_3[19:0];
+      assign b_carry_real = level_3[39:20];
+    end else begin : g_imag
+      assign b_sum_imag = level_3[19:0];
+      assign b_carry_imag = level_3[39:20];
+    end
+  end
 
 endmodule

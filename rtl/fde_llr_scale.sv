@@ -9,39 +9,120 @@ module fde_llr_scale (
   output logic [31:0] llr_word
 );
 
-  // products, registered
-  logic signed [35:0] product_q [4];
-  logic signed [19:0] soft_value [4];
-  logic signed [16:0] scale_signed;
+  localparam int WIDTH = 37;
+
+  // three operands to a sum and a carry row, as {carry, sum}
+  function automatic logic [2*WIDTH-1:0] compress(input logic [WIDTH-1:0] x, input logic [WIDTH-1:0] y, input logic [WIDTH-1:0] z);
+    logic [WIDTH-1:0] majority;
+    majority = (x & y) | (x & z) | (y & z);
+    return {majority[WIDTH-2:0], 1'b0, x ^ y ^ z};
+  endfunction
+
+  // radix-4 Booth digits of the scale, shared by the four products
+  logic [17:0] scale_bits;
+  logic [8:0]  digit_negative;
+  logic [8:0]  digit_one;
+  logic [8:0]  digit_two;
+
+  assign scale_bits = {2'b00, scale};
+
+  for (genvar digit = 0; digit < 9; digit++) begin : g_digit
+    logic high;
+    logic middle;
+    logic low;
+
+    assign high = scale_bits[2*digit+1];
+    assign middle = scale_bits[2*digit];
+
+    if (digit == 0) begin : g_first
+      assign low = 1'b0;
+    end else begin : g_other
+      assign low = scale_bits[2*digit-1];
+    end
+
+    assign digit_negative[digit] = high;
+    assign digit_one[digit] = middle ^ low;
+    assign digit_two[digit] = (high & ~middle & ~low) | (~high & middle & low);
+  end
+
+  // Each partial product row stands for its signed value, with the sign bit
+  // inverted and the sum of -2^(20+2j) over all rows folded into one
+  // constant, together with half an LSB of the result for rounding.
+  localparam logic [WIDTH-1:0] ROW_OFFSET = 37'h0a_aab0_8000;
+
+  logic [WIDTH-1:0] sum_q [4];
+  logic [WIDTH-1:0] carry_q [4];
+  logic [19:0]      soft_value [4];
 
   assign soft_value[0] = soft_a_real;
   assign soft_value[1] = soft_a_imag;
   assign soft_value[2] = soft_b_real;
   assign soft_value[3] = soft_b_imag;
-  assign scale_signed = {1'b0, scale};
 
   for (genvar index = 0; index < 4; index++) begin : g_product
-    logic signed [36:0] product;
-    assign product = soft_value[index] * scale_signed;
+    logic [20:0]      extended;
+    logic [WIDTH-1:0] operand [11];
+    logic [WIDTH-1:0] negative;
+
+    assign extended = {soft_value[index][19], soft_value[index]};
+
+    for (genvar digit = 0; digit < 9; digit++) begin : g_row
+      logic [20:0] row;
+      assign row = ((digit_one[digit] ? extended : 21'd0) | (digit_two[digit] ? {extended[19:0], 1'b0} : 21'd0)) ^ {21{digit_negative[digit]}};
+      assign operand[digit] = WIDTH'({~row[20], row[19:0]}) << (2 * digit);
+      assign negative[2*digit] = digit_negative[digit];
+      assign negative[2*digit+1] = 1'b0;
+    end
+
+    assign negative[WIDTH-1:18] = '0;
+    assign operand[9] = negative;
+    assign operand[10] = ROW_OFFSET;
+
+    // eleven operands to two in five carry-save levels
+    logic [2*WIDTH-1:0] level_1 [3];
+    logic [2*WIDTH-1:0] level_2 [2];
+    logic [2*WIDTH-1:0] level_3 [2];
+    logic [2*WIDTH-1:0] level_4;
+    logic [2*WIDTH-1:0] level_5;
+
+    assign level_1[0] = compress(operand[0], operand[1], operand[2]);
+    assign level_1[1] = compress(operand[3], operand[4], operand[5]);
+    assign level_1[2] = compress(operand[6], operand[7], operand[8]);
+    assign level_2[0] = compress(level_1[0][WIDTH-1:0], level_1[0][2*WIDTH-1:WIDTH], level_1[1][WIDTH-1:0]);
+    assign level_2[1] = compress(level_1[1][2*WIDTH-1:WIDTH], level_1[2][WIDTH-1:0], level_1[2][2*WIDTH-1:WIDTH]);
+    assign level_3[0] = compress(level_2[0][WIDTH-1:0], level_2[0][2*WIDTH-1:WIDTH], level_2[1][WIDTH-1:0]);
+    assign level_3[1] = compress(level_2[1][2*WIDTH-1:WIDTH], operand[9], operand[10]);
+    assign level_4 = compress(level_3[0][WIDTH-1:0], level_3[0][2*WIDTH-1:WIDTH], level_3[1][WIDTH-1:0]);
+    assign level_5 = compress(level_4[WIDTH-1:0], level_4[2*WIDTH-1:WIDTH], level_3[1][2*WIDTH-1:WIDTH]);
 
     always_ff @(posedge clk) begin
-      product_q[index] <= product[35:0];
+      sum_q[index] <= level_5[WIDTH-1:0];
+      carry_q[index] <= level_5[2*WIDTH-1:WIDTH];
     end
   end
 
-  // round half to even at bit 16, then saturate to 8 bits
+  // The registered rows add up to the product plus half an LSB, so
+  // truncating rounds half up. A tie, with every bit below the half zero,
+  // is pulled down to even by clearing the LSB, and the range test can use
+  // the value before that step.
   logic [7:0] llr [4];
 
   for (genvar index = 0; index < 4; index++) begin : g_round
-    logic signed [19:0] truncated;
-    logic               round_up;
-    logic signed [20:0] rounded;
+    logic [WIDTH-1:0] total;
+    logic             tie;
+    logic             in_range;
 
-    assign truncated = product_q[index][35:16];
-    assign round_up = product_q[index][15] & ((|product_q[index][14:0]) | truncated[0]);
-    assign rounded = 21'(truncated) + 21'(round_up);
+    fde_prefix_adder #(.WIDTH(WIDTH)) u_adder (
+      .left     (sum_q[index]),
+      .right    (carry_q[index]),
+      .carry_in (1'b0),
+      .sum      (total)
+    );
 
-    assign llr[index] = (rounded > 21'sd127) ? 8'h7f : (rounded < -21'sd128) ? 8'h80 : rounded[7:0];
+    assign tie = (total[15:0] == 16'd0);
+    assign in_range = (total[36:23] == {14{total[23]}});
+
+    assign llr[index] = in_range ? {total[23:17], total[16] & ~tie} : (total[36] ? 8'h80 : 8'h7f);
   end
 
   // the second LLR of a pi/2-BPSK symbol is zero

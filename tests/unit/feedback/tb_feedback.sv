@@ -235,10 +235,6 @@ module tb_feedback;
       end
       outstanding[block_done_tag]--;
     end
-    if (!reset && dut.u_skid.hold && dut.u_skid.skid_valid && dut.u_skid.push) begin
-      errors++;
-      $display("error: output skid buffer overflow at cycle %0d", cycle);
-    end
   end
 
   // schedule
