@@ -45,9 +45,10 @@ is 8192 it becomes 4096 and n drops by one. The result is the pair (q, e) with
 e = n + 1, so that 1 / x is close to q x 2^-(e+12), with q between 4096 and 8191.
 A zero input gives the largest code, q = 8191 and e = 0.
 
-The unit normalizes in two stages, divides by restoring subtraction at two
-quotient bits a stage over seven stages, and rounds in a last stage. A result
-leaves 11 cycles after its input, and a new input can enter every cycle.
+The unit normalizes in two stages, divides by restoring subtraction at one
+quotient bit a stage over fourteen stages, and rounds in a last stage. A
+result leaves 18 cycles after its input, and a new input can enter every
+cycle.
 
 Reciprocal pass
 ---------------
@@ -77,6 +78,25 @@ lags are
 accumulated exactly in 46 bits. The lanes take the lags in turn, lane j of
 sweep s taking lag 1 + sN + j, so ceil(8/N) sweeps of 512 bins are needed.
 Lane 0 also forms abs(H)^2 during the reciprocal pass.
+
+Lanes
+-----
+
+A lane multiplies a complex operand x by the conjugate twiddle c - j s and
+accumulates the product. It uses three multipliers, for c (xr + xi),
+xi (c - s) and xr (c + s), so that the real part is the first product less the
+second and the imaginary part the first less the third. The sums xr + xi,
+c + s and c - s are formed in the lane's input register. In the lag sweeps the
+operand is a[k] with xi = 0, in the coefficient pass it is a final tap b_l,
+and in the reciprocal pass lane 0 takes x = c = Hr and s = Hi, which gives
+abs(H)^2 as the real part. The arithmetic is exact, so the split into three
+products does not change any result.
+
+Every multiplier in the solver forms radix-4 Booth rows, reduces them with a
+carry-save tree in its first stage and adds the two remaining rows with a
+prefix adder in its second. The lane accumulators, the recursion accumulator
+and the wider sums also use prefix adders, because a rippled carry over more
+than about 20 bits does not fit one cycle at the slow corner.
 
 Levinson recursion
 ------------------
@@ -111,24 +131,29 @@ Recursion unit
 
 ``fde_levinson`` runs the recursion, the tap set and the LLR scale on one
 sequential datapath. Every step is a product, a sum of products or a load,
-followed by one rounding. A product a b with a of 24 bits and b of 24 bits
-passes a 24 by 13 multiplier twice, once with the low 12 bits of b (unsigned)
-and once with the high 12 bits (signed), and the second partial product enters
-the accumulator shifted by 12 bits. A pass whose half of b is zero is skipped,
+followed by one rounding. The sequencer issues a step with its operands named
+by source and register index, and the operands are selected in the next cycle
+from one multiplexer for a and one for b. A product a b with a of 24 bits and
+b of 24 bits passes a 24 by 13 multiplier twice, once with the low 12 bits of
+b (unsigned) and once with the high 12 bits (signed), and the second partial
+product enters the accumulator shifted by 12 bits. A pass whose half of b is zero is skipped,
 so a product by 1, by 2^19 or by 2^22 takes one pass. The accumulator is 52
 bits wide, which holds every sum above exactly. It can also be loaded with E,
 with a lag, with 2^35 or with 2^44.
 
 The rounding unit takes the accumulator in the cycle after the last pass of a
-step and writes the result three cycles later. Its first stage shifts by a
-multiple of eight, its second stage by the rest and extracts the guard and
-sticky bits, and its third stage rounds half to even and saturates to 24, 18
-or 16 signed bits or to 16 unsigned bits. A dependent step waits until the
+step and writes the result four cycles later. Its first stage shifts by a
+multiple of eight, and its second stage by the rest and extracts the guard and
+sticky bits. The third stage forms the carries of the rounding increment
+within each byte and checks the range of the quotient, and the fourth joins
+the bytes, rounds half to even and saturates to 24, 18 or 16 signed bits or to
+16 unsigned bits. The increment is split at the byte boundary because a carry
+through all 52 bits does not fit one cycle. A dependent step waits until the
 unit has written its operand. The tap update of order p copies the old pair
 b_i, b_(p-i) before it issues the twelve products of that pair, so that no
 write can overtake a read, and the pairs follow each other without a pause.
 
-The lags are loaded straight from the solver's lag registers four and five
+The lags are loaded straight from the solver's lag registers five and six
 cycles after ``lag_write``, so the solver sends one lag every eight cycles.
 
 Tap set
@@ -179,12 +204,18 @@ is formed exactly from the final taps, and
   complex product.
 
 The shift h follows the size of conj(H) R, so G keeps about 17 significant bits
-for strong and weak bins alike. The final shift 18 + e - h lies between 12 and
-20. The hardware takes the part above 12 first, keeps the bits shifted out as
-one sticky bit, and rounds by 2^12 in the next stage. The coefficients are written two to a word,
-[13:0] C[2w] I, [27:14] C[2w] Q, [41:28] C[2w+1] I, [55:42] C[2w+1] Q, with
-[63:56] zero. The lanes take the taps of one bin in turn, lane j taking taps
-j + 1, j + 1 + N and so on, so a bin takes ceil(8/N) cycles.
+for strong and weak bins alike. The final shift 18 + e - h lies between 12
+and 20. The hardware takes the part above 12 first, keeps the bits shifted out
+as one sticky bit, and rounds by 2^12 in the next stage. The coefficients are
+written two to a word, [13:0] C[2w] I, [27:14] C[2w] Q, [41:28] C[2w+1] I,
+[55:42] C[2w+1] Q, with [63:56] zero. The lanes take the taps of one bin in
+turn, lane j taking taps j + 1, j + 1 + N and so on, so a bin takes ceil(8/N)
+cycles.
+
+Two multipliers serve every bin. They form the two gain products in the cycle
+that the bin arrives and the four products of G and D in two later cycles,
+four cycles later for N = 1 and N = 3 and five for N = 2. Bins arrive every
+ceil(8/N) cycles, so these slots never meet the gain products of a later bin.
 
 Sequence and cycle counts
 -------------------------
@@ -201,21 +232,24 @@ after that.
 ==========================  ==================  ======  ======  ======
 Step                        Cycles              N = 1   N = 2   N = 3
 ==========================  ==================  ======  ======  ======
-reciprocal pass             529                 529     529     529
-lag sweeps                  see below           4,240   2,156   1,635
-recursion, taps, scale      1,270 BPSK,         1,330   1,330   1,330
-                            1,330 QPSK
-coefficient pass            512 ceil(8/N) + 17  4,113   2,065   1,553
-start, grant, end           9                   9       9       9
-solve (estimate to ready)                       10,221  6,089   5,063
+reciprocal pass             537                 537     537     537
+lag sweeps                  see below           4,240   2,156   1,643
+recursion, taps, scale      1,411 BPSK,         1,474   1,474   1,471
+                            1,474 QPSK
+grant                       4 in this case      4       4       4
+coefficient pass            512 ceil(8/N) + 20  4,115   2,068   1,555
+start and end               5                   5       5       5
+solve (estimate to ready)                       10,375  6,244   5,215
 ==========================  ==================  ======  ======  ======
 
 A lag sweep takes 521 cycles for its 512 bins and the pipeline, and each lag
 handed to the recursion takes 8 more. The figures are the QPSK case
 ``multipath_qpsk`` of the solver unit testbench (``tests/unit/solver/run.sh``),
-in which the grant came 4 cycles after the request. BPSK solves are 60 cycles
-shorter, and a solve with the feedback disabled skips the orders of the
-recursion (5,007 cycles at N = 2).
+in which the grant came 4 cycles after the request. The coefficient pass is
+one cycle shorter at N = 1 and N = 3, where the coefficient unit forms its
+cross products a cycle earlier. BPSK solves are 63 cycles shorter, and a solve
+with the feedback disabled skips the orders of the recursion (5,046 cycles
+at N = 2).
 
 Limits
 ------

@@ -91,7 +91,51 @@ module fde_levinson (
     FROM_2_44
   } load_t;
 
-  // one product or load, its rounding and where the result goes
+  typedef enum logic [4:0] {
+    S_ZERO,
+    S_ONE,
+    S_POWER_19,
+    S_POWER_22,
+    S_QPSK_POINT,
+    S_UNIT_POINT,
+    S_RHO_REAL,
+    S_RHO_IMAG,
+    S_TAP_REAL,
+    S_TAP_IMAG,
+    S_ROTATED_REAL,
+    S_ROTATED_IMAG,
+    S_BUS_REAL,
+    S_BUS_IMAG,
+    S_HOLD_REAL,
+    S_HOLD_IMAG,
+    S_HOLD_MIRROR_REAL,
+    S_HOLD_MIRROR_IMAG,
+    S_VALUE,
+    S_VALUE_REAL,
+    S_VALUE_IMAG,
+    S_ERROR_SHORT,
+    S_QUOTIENT,
+    S_ERROR_QUOTIENT
+  } source_t;
+
+  // one product or load as issued, with its operands named by source and slot
+  typedef struct packed {
+    logic        valid;
+    source_t     a_source;
+    logic [3:0]  a_slot;
+    source_t     b_source;
+    logic [3:0]  b_slot;
+    logic        negate;
+    logic        clear;
+    load_t       load;
+    logic        round;
+    logic [5:0]  amount;
+    limit_t      limit;
+    target_t     target;
+    logic [3:0]  slot;
+  } request_t;
+
+  // the same with its operand values, its rounding and where the result goes
   typedef struct packed {
     logic        valid;
     logic [23:0] a;
@@ -119,9 +163,11 @@ module fde_levinson (
     logic [3:0] slot;
   } pass_t;
 
-  function automatic operation_t operation(
-    input logic [23:0] a,
-    input logic [23:0] b,
+  function automatic request_t operation(
+    input source_t     a_source,
+    input logic [3:0]  a_slot,
+    input source_t     b_source,
+    input logic [3:0]  b_slot,
     input logic        negate,
     input logic        clear,
     input load_t       load,
@@ -131,10 +177,12 @@ module fde_levinson (
     input target_t     target,
     input logic [3:0]  slot
   );
-    operation_t result;
+    request_t result;
     result.valid = 1'b1;
-    result.a = a;
-    result.b = b;
+    result.a_source = a_source;
+    result.a_slot = a_slot;
+    result.b_source = b_source;
+    result.b_slot = b_slot;
     result.negate = negate;
     result.clear = clear;
     result.load = load;
@@ -166,6 +214,10 @@ module fde_levinson (
   logic signed [23:0] hold_imag;
   logic signed [23:0] hold_mirror_real;
   logic signed [23:0] hold_mirror_imag;
+  logic signed [23:0] hold_read_real;
+  logic signed [23:0] hold_read_imag;
+  logic signed [23:0] hold_read_mirror_real;
+  logic signed [23:0] hold_read_mirror_imag;
   logic [4:0]         lag_shift;
   logic [3:0]         raw_index;
   logic signed [15:0] bus_real [0:7];
@@ -185,7 +237,11 @@ module fde_levinson (
   logic [5:0]         error_exponent;
   logic signed [7:0]  llr_amount;
 
-  // issue, multiplier and accumulator
+  // issue, operand select, multiplier and accumulator
+  request_t            request;
+  logic                request_accept;
+  logic [23:0]         request_a;
+  logic [23:0]         request_b;
   operation_t          op;
   logic                high_pending;
   logic                need_low;
@@ -228,17 +284,29 @@ module fde_levinson (
   limit_t              fine_limit;
   target_t             fine_target;
   logic [3:0]          fine_slot;
+  logic [51:0]         byte_carry;
+  logic [6:0]          byte_ones;
+  logic                in_range;
+  logic                at_maximum;
   logic signed [51:0]  rounded;
+  logic                rounded_up;
+  logic [51:0]         rounded_carry;
+  logic [6:0]          rounded_ones;
+  logic                rounded_in_range;
+  logic                rounded_maximum;
+  logic                rounded_valid;
+  limit_t              rounded_limit;
+  target_t             rounded_target;
+  logic [3:0]          rounded_slot;
+  logic [51:0]         accumulator_sum;
+  logic [51:0]         accumulator_term;
   logic signed [51:0]  result;
-  logic [51:0]         coarse_mask;
+  logic [51:0]         coarse_below;
   logic [51:0]         fine_mask;
 
   // final taps in the derotated domain
-  logic               swap;
   logic               negate_real;
   logic               negate_imag;
-  logic signed [23:0] rotated_real;
-  logic signed [23:0] rotated_imag;
 
   fde_multiplier #(.A_WIDTH(24), .B_WIDTH(13)) u_multiplier (
     .clk     (clk),
@@ -251,7 +319,100 @@ module fde_levinson (
   assign need_high = op.b[23:12] != 12'd0;
   assign need_low = op.b[11:0] != 12'd0 || !need_high;
   assign op_done = op.valid && (high_pending || !(need_low && need_high));
-  assign issue_ready = !op.valid || op_done;
+  assign request_accept = request.valid && (!op.valid || op_done);
+  assign issue_ready = !request.valid || request_accept;
+
+  // operand select a cycle after issue, from the sources named in the request. The register
+  // files are read through decoded selects, because a binary read address would fan out to
+  // every bit of four files.
+  always_comb begin
+    logic [15:0]        select;
+    logic signed [23:0] tap_real_read;
+    logic signed [23:0] tap_imag_read;
+    logic signed [23:0] rho_real_read;
+    logic signed [23:0] rho_imag_read;
+    select = 16'd1 << request.a_slot;
+    tap_real_read = '0;
+    tap_imag_read = '0;
+    rho_real_read = '0;
+    rho_imag_read = '0;
+    for (int lag = 1; lag <= 8; lag++) begin
+      tap_real_read = tap_real_read | (tap_real[lag] & {24{select[lag]}});
+      tap_imag_read = tap_imag_read | (tap_imag[lag] & {24{select[lag]}});
+      rho_real_read = rho_real_read | (rho_real[lag] & {24{select[lag]}});
+      rho_imag_read = rho_imag_read | (rho_imag[lag] & {24{select[lag]}});
+    end
+    case (request.a_source)
+      S_RHO_REAL:         request_a = rho_real_read;
+      S_RHO_IMAG:         request_a = rho_imag_read;
+      S_TAP_REAL:         request_a = tap_real_read;
+      S_TAP_IMAG:         request_a = tap_imag_read;
+      S_ROTATED_REAL:     request_a = request.a_slot[0] ? tap_imag_read : tap_real_read;
+      S_ROTATED_IMAG:     request_a = request.a_slot[0] ? tap_real_read : tap_imag_read;
+      S_BUS_REAL:         request_a = 24'(bus_real[request.a_slot[2:0]]);
+      S_BUS_IMAG:         request_a = 24'(bus_imag[request.a_slot[2:0]]);
+      S_HOLD_REAL:        request_a = hold_real;
+      S_HOLD_IMAG:        request_a = hold_imag;
+      S_HOLD_MIRROR_REAL: request_a = hold_mirror_real;
+      S_HOLD_MIRROR_IMAG: request_a = hold_mirror_imag;
+      S_VALUE:            request_a = value;
+      S_VALUE_REAL:       request_a = value_real;
+      S_VALUE_IMAG:       request_a = value_imag;
+      S_ERROR_SHORT:      request_a = error_short;
+      S_QUOTIENT:         request_a = 24'(quotient);
+      S_ERROR_QUOTIENT:   request_a = 24'(error_quotient);
+      default:            request_a = 24'd0;
+    endcase
+  end
+
+  always_comb begin
+    logic [15:0]        select;
+    logic signed [23:0] rho_real_read;
+    logic signed [23:0] rho_imag_read;
+    select = 16'd1 << request.b_slot;
+    rho_real_read = '0;
+    rho_imag_read = '0;
+    for (int lag = 1; lag <= 8; lag++) begin
+      rho_real_read = rho_real_read | (rho_real[lag] & {24{select[lag]}});
+      rho_imag_read = rho_imag_read | (rho_imag[lag] & {24{select[lag]}});
+    end
+    case (request.b_source)
+      S_ONE:        request_b = 24'd1;
+      S_POWER_19:   request_b = 24'd1 << 19;
+      S_POWER_22:   request_b = 24'd1 << 22;
+      S_QPSK_POINT: request_b = QPSK_POINT;
+      S_UNIT_POINT: request_b = UNIT_POINT;
+      S_RHO_REAL:   request_b = rho_real_read;
+      S_RHO_IMAG:   request_b = rho_imag_read;
+      S_VALUE:      request_b = value;
+      S_VALUE_REAL: request_b = value_real;
+      S_VALUE_IMAG: request_b = value_imag;
+      S_QUOTIENT:   request_b = 24'(quotient);
+      default:      request_b = 24'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      op.valid <= 1'b0;
+    end else begin
+      if (op_done)
+        op.valid <= 1'b0;
+      if (request_accept) begin
+        op.valid  <= 1'b1;
+        op.a      <= request_a;
+        op.b      <= request_b;
+        op.negate <= request.negate;
+        op.clear  <= request.clear;
+        op.load   <= request.load;
+        op.round  <= request.round;
+        op.amount <= request.amount;
+        op.limit  <= request.limit;
+        op.target <= request.target;
+        op.slot   <= request.slot;
+      end
+    end
+  end
 
   always_comb begin
     pass_next.valid = op.valid;
@@ -299,10 +460,18 @@ module fde_levinson (
 
   assign term_value = product_late.high ? 52'(product) <<< 12 : 52'(product);
   assign base = product_late.clear ? load_value : accumulator;
+  assign accumulator_term = product_late.negate ? ~term_value : term_value;
+
+  fde_prefix_adder #(.WIDTH(52)) u_accumulator (
+    .left     (base),
+    .right    (accumulator_term),
+    .carry_in (product_late.negate),
+    .sum      (accumulator_sum)
+  );
 
   always_ff @(posedge clk) begin
     if (product_late.valid)
-      accumulator <= product_late.negate ? base - term_value : base + term_value;
+      accumulator <= accumulator_sum;
     round_amount <= product_late.amount;
     round_limit  <= product_late.limit;
     round_target <= product_late.target;
@@ -318,11 +487,16 @@ module fde_levinson (
 
   // rounding, first stage: shift by one less than the amount in steps of eight
   assign shift_less = (round_amount == 6'd0) ? 6'd0 : round_amount - 6'd1;
-  assign coarse_mask = ~(52'hF_FFFF_FFFF_FFFF << {shift_less[5:3], 3'd0});
+  // prefix or of the accumulator, so that the sticky bit is one select
+  always_comb begin
+    coarse_below = accumulator;
+    for (int level = 0; level < 6; level++)
+      coarse_below = coarse_below | (coarse_below << (1 << level));
+  end
 
   always_ff @(posedge clk) begin
     coarse_value  <= accumulator >>> {shift_less[5:3], 3'd0};
-    coarse_sticky <= |(accumulator & coarse_mask);
+    coarse_sticky <= (shift_less[5:3] != 3'd0) && coarse_below[{shift_less[5:3], 3'd0} - 6'd1];
     coarse_fine   <= shift_less[2:0];
     coarse_exact  <= round_amount == 6'd0;
     coarse_limit  <= round_limit;
@@ -345,58 +519,115 @@ module fde_levinson (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      coarse_valid <= 1'b0;
-      fine_valid   <= 1'b0;
+      coarse_valid  <= 1'b0;
+      fine_valid    <= 1'b0;
+      rounded_valid <= 1'b0;
     end else begin
-      coarse_valid <= round_valid;
-      fine_valid   <= coarse_valid;
+      coarse_valid  <= round_valid;
+      fine_valid    <= coarse_valid;
+      rounded_valid <= fine_valid;
     end
   end
 
-  // third stage: round half to even and saturate
-  assign rounded = fine_quotient + 52'(fine_guard && (fine_sticky || fine_quotient[0]));
+  // third stage: the carries of the rounding increment inside each byte and the range of the
+  // quotient, so that the fourth stage only joins the bytes, saturates and writes
+  always_comb begin
+    logic run;
+    for (int byte_index = 0; byte_index < 7; byte_index++) begin
+      run = 1'b1;
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        if (8 * byte_index + bit_index < 52) begin
+          byte_carry[8*byte_index + bit_index] = run;
+          run = run && fine_quotient[8*byte_index + bit_index];
+        end
+      end
+      byte_ones[byte_index] = run;
+    end
+    case (fine_limit)
+      SAT24: begin
+        in_range = fine_quotient[51:23] == {29{fine_quotient[51]}};
+        at_maximum = fine_quotient[22:0] == 23'h7F_FFFF;
+      end
+      SAT18: begin
+        in_range = fine_quotient[51:17] == {35{fine_quotient[51]}};
+        at_maximum = fine_quotient[16:0] == 17'h1_FFFF;
+      end
+      SAT16: begin
+        in_range = fine_quotient[51:15] == {37{fine_quotient[51]}};
+        at_maximum = fine_quotient[14:0] == 15'h7FFF;
+      end
+      default: begin
+        in_range = fine_quotient[51:16] == 36'd0;
+        at_maximum = fine_quotient[15:0] == 16'hFFFF;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    rounded          <= fine_quotient;
+    rounded_up       <= fine_guard && (fine_sticky || fine_quotient[0]);
+    rounded_carry    <= byte_carry;
+    rounded_ones     <= byte_ones;
+    rounded_in_range <= in_range;
+    rounded_maximum  <= at_maximum;
+    rounded_limit    <= fine_limit;
+    rounded_target   <= fine_target;
+    rounded_slot     <= fine_slot;
+  end
 
   always_comb begin
-    result = rounded;
-    case (fine_limit)
+    logic carry;
+    logic [51:0] value;
+    logic        overflow;
+    carry = rounded_up;
+    for (int byte_index = 0; byte_index < 7; byte_index++) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        if (8 * byte_index + bit_index < 52)
+          value[8*byte_index + bit_index] = rounded[8*byte_index + bit_index] ^
+                                            (carry && rounded_carry[8*byte_index + bit_index]);
+      carry = carry && rounded_ones[byte_index];
+    end
+    overflow = !rounded_in_range || (rounded_maximum && rounded_up && !rounded[51]);
+    result = value;
+    case (rounded_limit)
       SAT24:
-        if (rounded[51:23] != {29{rounded[51]}})
+        if (overflow)
           result = rounded[51] ? -(52'sd1 <<< 23) : (52'sd1 <<< 23) - 52'sd1;
       SAT18:
-        if (rounded[51:17] != {35{rounded[51]}})
+        if (overflow)
           result = rounded[51] ? -(52'sd1 <<< 17) : (52'sd1 <<< 17) - 52'sd1;
       SAT16:
-        if (rounded[51:15] != {37{rounded[51]}})
+        if (overflow)
           result = rounded[51] ? -(52'sd1 <<< 15) : (52'sd1 <<< 15) - 52'sd1;
       UNSIGNED16:
         if (rounded[51])
           result = '0;
-        else if (rounded[51:16] != 36'd0)
+        else if (overflow)
           result = 52'sd65535;
       default: ;
     endcase
   end
 
-  assign pipe_idle = !op.valid && !pass.valid && !product_early.valid && !product_late.valid &&
-                     !round_valid && !coarse_valid && !fine_valid;
+  assign pipe_idle = !request.valid && !op.valid && !pass.valid && !product_early.valid && !product_late.valid &&
+                     !round_valid && !coarse_valid && !fine_valid && !rounded_valid;
 
   always_ff @(posedge clk) begin
-    if (fine_valid) begin
-      case (fine_target)
+    if (rounded_valid) begin
+      case (rounded_target)
         TO_RHO_ZERO:    rho_zero <= result[23:0];
-        TO_RHO_REAL:    rho_real[fine_slot] <= result[23:0];
-        TO_RHO_IMAG:    rho_imag[fine_slot] <= result[23:0];
+        TO_RHO_REAL:    rho_real[rounded_slot] <= result[23:0];
+        TO_RHO_IMAG:    rho_imag[rounded_slot] <= result[23:0];
         TO_ERROR_SHORT: error_short <= result[23:0];
         TO_VALUE_REAL:  value_real <= result[23:0];
         TO_VALUE_IMAG:  value_imag <= result[23:0];
         TO_VALUE:       value <= result[23:0];
         TO_NEXT_ERROR:  next_error <= result[43:0];
-        TO_TAP_REAL:    tap_real[fine_slot] <= result[23:0];
-        TO_TAP_IMAG:    tap_imag[fine_slot] <= result[23:0];
-        TO_BUS_REAL:    bus_real[fine_slot[2:0]] <= result[15:0];
-        TO_BUS_IMAG:    bus_imag[fine_slot[2:0]] <= result[15:0];
-        TO_SHARE_REAL:  share_real[fine_slot[2:0]] <= result[15:0];
-        TO_SHARE_IMAG:  share_imag[fine_slot[2:0]] <= result[15:0];
+        TO_TAP_REAL:    tap_real[rounded_slot] <= result[23:0];
+        TO_TAP_IMAG:    tap_imag[rounded_slot] <= result[23:0];
+        TO_BUS_REAL:    bus_real[rounded_slot[2:0]] <= result[15:0];
+        TO_BUS_IMAG:    bus_imag[rounded_slot[2:0]] <= result[15:0];
+        TO_SHARE_REAL:  share_real[rounded_slot[2:0]] <= result[15:0];
+        TO_SHARE_IMAG:  share_imag[rounded_slot[2:0]] <= result[15:0];
         TO_SCALE:       scale <= result[15:0];
         default: ;
       endcase
@@ -411,20 +642,49 @@ module fde_levinson (
       scale <= 16'hFFFF;
   end
 
+  // leading one of the zero lag, by byte and then within the byte
   always_comb begin
-    lag_top = 6'd0;
-    for (int bit_index = 0; bit_index < 46; bit_index++)
-      if (lag_real[bit_index])
-        lag_top = 6'(bit_index);
+    logic [47:0] wide;
+    logic [5:0]  byte_any;
+    logic [2:0]  byte_top [6];
+    logic [2:0]  top_byte;
+    wide = {2'b00, lag_real};
+    for (int byte_index = 0; byte_index < 6; byte_index++) begin
+      byte_any[byte_index] = |wide[8*byte_index +: 8];
+      byte_top[byte_index] = 3'd0;
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        if (wide[8*byte_index + bit_index])
+          byte_top[byte_index] = 3'(bit_index);
+    end
+    top_byte = 3'd0;
+    for (int byte_index = 0; byte_index < 6; byte_index++)
+      if (byte_any[byte_index])
+        top_byte = 3'(byte_index);
+    lag_top = {top_byte, byte_top[top_byte]};
   end
 
-  // rotation by j^-l of final tap l
+  // taps i and p - i for the update, read through decoded selects
   always_comb begin
-    swap = index[0];
+    logic [15:0] select;
+    logic [15:0] mirror_select;
+    select = 16'd1 << index;
+    mirror_select = 16'd1 << mirror;
+    hold_read_real = '0;
+    hold_read_imag = '0;
+    hold_read_mirror_real = '0;
+    hold_read_mirror_imag = '0;
+    for (int lag = 1; lag <= 8; lag++) begin
+      hold_read_real = hold_read_real | (tap_real[lag] & {24{select[lag]}});
+      hold_read_imag = hold_read_imag | (tap_imag[lag] & {24{select[lag]}});
+      hold_read_mirror_real = hold_read_mirror_real | (tap_real[lag] & {24{mirror_select[lag]}});
+      hold_read_mirror_imag = hold_read_mirror_imag | (tap_imag[lag] & {24{mirror_select[lag]}});
+    end
+  end
+
+  // rotation by j^-l of final tap l, the swap is in the operand select
+  always_comb begin
     negate_real = index[1:0] == 2'd2 || index[1:0] == 2'd3;
     negate_imag = index[1:0] == 2'd1 || index[1:0] == 2'd2;
-    rotated_real = swap ? tap_imag[index] : tap_real[index];
-    rotated_imag = swap ? tap_real[index] : tap_imag[index];
   end
 
   assign mirror = order - index;
@@ -443,15 +703,15 @@ module fde_levinson (
   always_ff @(posedge clk) begin
     if (reset) begin
       state          <= IDLE;
-      op.valid       <= 1'b0;
+      request.valid  <= 1'b0;
       recip_start    <= 1'b0;
       done           <= 1'b0;
       got_reciprocal <= 1'b0;
     end else begin
       recip_start <= 1'b0;
       done        <= 1'b0;
-      if (op_done)
-        op.valid <= 1'b0;
+      if (request_accept)
+        request.valid <= 1'b0;
 
       if (recip_done) begin
         quotient       <= recip_quotient;
@@ -472,18 +732,18 @@ module fde_levinson (
           end
         end
 
-        // the lag inputs are loaded four and five cycles later, so they must hold for six cycles
+        // the lag inputs are loaded five and six cycles later, so they must hold for seven cycles
         LAG_REAL: begin
           if (raw_index == 4'd0)
-            op <= operation('0, '0, 1'b0, 1'b1, FROM_LAG_REAL, 1'b1, 6'(lag_shift), EXACT, TO_RHO_ZERO, 4'd0);
+            request <= operation(S_ZERO, 4'd0, S_ZERO, 4'd0, 1'b0, 1'b1, FROM_LAG_REAL, 1'b1, 6'(lag_shift), EXACT, TO_RHO_ZERO, 4'd0);
           else
-            op <= operation('0, '0, 1'b0, 1'b1, FROM_LAG_REAL, 1'b1, 6'(lag_shift), SAT24, TO_RHO_REAL, raw_index);
+            request <= operation(S_ZERO, 4'd0, S_ZERO, 4'd0, 1'b0, 1'b1, FROM_LAG_REAL, 1'b1, 6'(lag_shift), SAT24, TO_RHO_REAL, raw_index);
           state <= LAG_IMAG;
         end
 
         LAG_IMAG: begin
           if (raw_index != 4'd0)
-            op <= operation('0, '0, 1'b0, 1'b1, FROM_LAG_IMAG, 1'b1, 6'(lag_shift), SAT24, TO_RHO_IMAG, raw_index);
+            request <= operation(S_ZERO, 4'd0, S_ZERO, 4'd0, 1'b0, 1'b1, FROM_LAG_IMAG, 1'b1, 6'(lag_shift), SAT24, TO_RHO_IMAG, raw_index);
           state <= IDLE;
         end
 
@@ -515,14 +775,14 @@ module fde_levinson (
         ACCUMULATE: begin
           if (issue_ready) begin
             if (part == 2'd2) begin
-              op    <= operation('0, '0, 1'b0, 1'b1, FROM_ERROR, 1'b1, exponent - 6'd22, EXACT, TO_ERROR_SHORT, 4'd0);
+              request <= operation(S_ZERO, 4'd0, S_ZERO, 4'd0, 1'b0, 1'b1, FROM_ERROR, 1'b1, exponent - 6'd22, EXACT, TO_ERROR_SHORT, 4'd0);
               state <= CORRECTION;
             end else if (index == 4'd0) begin
               if (part == 2'd0)
-                op <= operation(rho_real[order], 24'd1 << 19, 1'b0, 1'b1, FROM_ZERO, order == 4'd1,
+                request <= operation(S_RHO_REAL, order, S_POWER_19, 4'd0, 1'b0, 1'b1, FROM_ZERO, order == 4'd1,
                                 exponent - 6'd23, SAT24, TO_VALUE_REAL, 4'd0);
               else
-                op <= operation(rho_imag[order], 24'd1 << 19, 1'b1, 1'b1, FROM_ZERO, order == 4'd1,
+                request <= operation(S_RHO_IMAG, order, S_POWER_19, 4'd0, 1'b1, 1'b1, FROM_ZERO, order == 4'd1,
                                 exponent - 6'd23, SAT24, TO_VALUE_IMAG, 4'd0);
               index <= 4'd1;
               if (order == 4'd1) begin
@@ -531,13 +791,13 @@ module fde_levinson (
               end
             end else begin
               case ({part[0], term})
-                2'b00: op <= operation(tap_real[index], rho_real[mirror], 1'b0, 1'b0, FROM_ZERO, 1'b0,
+                2'b00: request <= operation(S_TAP_REAL, index, S_RHO_REAL, mirror, 1'b0, 1'b0, FROM_ZERO, 1'b0,
                                        exponent - 6'd23, SAT24, TO_VALUE_REAL, 4'd0);
-                2'b01: op <= operation(tap_imag[index], rho_imag[mirror], 1'b0, 1'b0, FROM_ZERO, index == order - 4'd1,
+                2'b01: request <= operation(S_TAP_IMAG, index, S_RHO_IMAG, mirror, 1'b0, 1'b0, FROM_ZERO, index == order - 4'd1,
                                        exponent - 6'd23, SAT24, TO_VALUE_REAL, 4'd0);
-                2'b10: op <= operation(tap_imag[index], rho_real[mirror], 1'b0, 1'b0, FROM_ZERO, 1'b0,
+                2'b10: request <= operation(S_TAP_IMAG, index, S_RHO_REAL, mirror, 1'b0, 1'b0, FROM_ZERO, 1'b0,
                                        exponent - 6'd23, SAT24, TO_VALUE_IMAG, 4'd0);
-                default: op <= operation(tap_real[index], rho_imag[mirror], 1'b1, 1'b0, FROM_ZERO, index == order - 4'd1,
+                default: request <= operation(S_TAP_REAL, index, S_RHO_IMAG, mirror, 1'b1, 1'b0, FROM_ZERO, index == order - 4'd1,
                                          exponent - 6'd23, SAT24, TO_VALUE_IMAG, 4'd0);
               endcase
               term <= !term;
@@ -555,14 +815,14 @@ module fde_levinson (
         // Newton step on the reciprocal of E'
         CORRECTION: begin
           if (pipe_idle) begin
-            op    <= operation(error_short, 24'(quotient), 1'b1, 1'b1, FROM_2_35, 1'b1, 6'd12, EXACT, TO_VALUE, 4'd0);
+            request <= operation(S_ERROR_SHORT, 4'd0, S_QUOTIENT, 4'd0, 1'b1, 1'b1, FROM_2_35, 1'b1, 6'd12, EXACT, TO_VALUE, 4'd0);
             state <= INVERSE;
           end
         end
 
         INVERSE: begin
           if (pipe_idle) begin
-            op    <= operation(24'(quotient), value, 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd13, EXACT, TO_VALUE, 4'd0);
+            request <= operation(S_QUOTIENT, 4'd0, S_VALUE, 4'd0, 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd13, EXACT, TO_VALUE, 4'd0);
             term  <= 1'b0;
             state <= REFLECT;
           end
@@ -570,10 +830,10 @@ module fde_levinson (
 
         REFLECT: begin
           if (!term && pipe_idle) begin
-            op   <= operation(value_real, value, 1'b1, 1'b1, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_VALUE_REAL, 4'd0);
+            request <= operation(S_VALUE_REAL, 4'd0, S_VALUE, 4'd0, 1'b1, 1'b1, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_VALUE_REAL, 4'd0);
             term <= 1'b1;
           end else if (term && issue_ready) begin
-            op    <= operation(value_imag, value, 1'b1, 1'b1, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_VALUE_IMAG, 4'd0);
+            request <= operation(S_VALUE_IMAG, 4'd0, S_VALUE, 4'd0, 1'b1, 1'b1, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_VALUE_IMAG, 4'd0);
             term  <= 1'b0;
             state <= MAGNITUDE;
           end
@@ -581,10 +841,10 @@ module fde_levinson (
 
         MAGNITUDE: begin
           if (!term && pipe_idle) begin
-            op   <= operation(value_real, value_real, 1'b1, 1'b1, FROM_2_44, 1'b0, 6'd22, SAT24, TO_VALUE, 4'd0);
+            request <= operation(S_VALUE_REAL, 4'd0, S_VALUE_REAL, 4'd0, 1'b1, 1'b1, FROM_2_44, 1'b0, 6'd22, SAT24, TO_VALUE, 4'd0);
             term <= 1'b1;
           end else if (term && issue_ready) begin
-            op    <= operation(value_imag, value_imag, 1'b1, 1'b0, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_VALUE, 4'd0);
+            request <= operation(S_VALUE_IMAG, 4'd0, S_VALUE_IMAG, 4'd0, 1'b1, 1'b0, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_VALUE, 4'd0);
             term  <= 1'b0;
             state <= FACTOR;
           end
@@ -598,7 +858,7 @@ module fde_levinson (
               part  <= 2'd0;
               state <= FINAL_TAPS;
             end else begin
-              op    <= operation(error_short, value, 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd44 - exponent, EXACT, TO_NEXT_ERROR, 4'd0);
+              request <= operation(S_ERROR_SHORT, 4'd0, S_VALUE, 4'd0, 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd44 - exponent, EXACT, TO_NEXT_ERROR, 4'd0);
               state <= CHECK_ERROR;
             end
           end
@@ -626,10 +886,10 @@ module fde_levinson (
             term  <= 1'b0;
             state <= NEW_TAP;
           end else if (issue_ready) begin
-            hold_real        <= tap_real[index];
-            hold_imag        <= tap_imag[index];
-            hold_mirror_real <= tap_real[mirror];
-            hold_mirror_imag <= tap_imag[mirror];
+            hold_real        <= hold_read_real;
+            hold_imag        <= hold_read_imag;
+            hold_mirror_real <= hold_read_mirror_real;
+            hold_mirror_imag <= hold_read_mirror_imag;
             step             <= 4'd0;
             state            <= UPDATE_ISSUE;
           end
@@ -639,18 +899,18 @@ module fde_levinson (
           if (issue_ready) begin
             step <= step + 4'd1;
             case (step)
-              4'd0: op <= operation(hold_real, 24'd1 << 22, 1'b0, 1'b1, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_REAL, index);
-              4'd1: op <= operation(hold_mirror_real, value_real, 1'b0, 1'b0, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_REAL, index);
-              4'd2: op <= operation(hold_mirror_imag, value_imag, 1'b0, 1'b0, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_TAP_REAL, index);
-              4'd3: op <= operation(hold_imag, 24'd1 << 22, 1'b0, 1'b1, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_IMAG, index);
-              4'd4: op <= operation(hold_mirror_real, value_imag, 1'b0, 1'b0, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_IMAG, index);
-              4'd5: op <= operation(hold_mirror_imag, value_real, 1'b1, 1'b0, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_TAP_IMAG, index);
-              4'd6: op <= operation(hold_mirror_real, 24'd1 << 22, 1'b0, 1'b1, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_REAL, mirror);
-              4'd7: op <= operation(hold_real, value_real, 1'b0, 1'b0, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_REAL, mirror);
-              4'd8: op <= operation(hold_imag, value_imag, 1'b0, 1'b0, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_TAP_REAL, mirror);
-              4'd9: op <= operation(hold_mirror_imag, 24'd1 << 22, 1'b0, 1'b1, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_IMAG, mirror);
-              4'd10: op <= operation(hold_real, value_imag, 1'b0, 1'b0, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_IMAG, mirror);
-              default: op <= operation(hold_imag, value_real, 1'b1, 1'b0, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_TAP_IMAG, mirror);
+              4'd0: request <= operation(S_HOLD_REAL, 4'd0, S_POWER_22, 4'd0, 1'b0, 1'b1, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_REAL, index);
+              4'd1: request <= operation(S_HOLD_MIRROR_REAL, 4'd0, S_VALUE_REAL, 4'd0, 1'b0, 1'b0, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_REAL, index);
+              4'd2: request <= operation(S_HOLD_MIRROR_IMAG, 4'd0, S_VALUE_IMAG, 4'd0, 1'b0, 1'b0, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_TAP_REAL, index);
+              4'd3: request <= operation(S_HOLD_IMAG, 4'd0, S_POWER_22, 4'd0, 1'b0, 1'b1, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_IMAG, index);
+              4'd4: request <= operation(S_HOLD_MIRROR_REAL, 4'd0, S_VALUE_IMAG, 4'd0, 1'b0, 1'b0, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_IMAG, index);
+              4'd5: request <= operation(S_HOLD_MIRROR_IMAG, 4'd0, S_VALUE_REAL, 4'd0, 1'b1, 1'b0, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_TAP_IMAG, index);
+              4'd6: request <= operation(S_HOLD_MIRROR_REAL, 4'd0, S_POWER_22, 4'd0, 1'b0, 1'b1, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_REAL, mirror);
+              4'd7: request <= operation(S_HOLD_REAL, 4'd0, S_VALUE_REAL, 4'd0, 1'b0, 1'b0, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_REAL, mirror);
+              4'd8: request <= operation(S_HOLD_IMAG, 4'd0, S_VALUE_IMAG, 4'd0, 1'b0, 1'b0, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_TAP_REAL, mirror);
+              4'd9: request <= operation(S_HOLD_MIRROR_IMAG, 4'd0, S_POWER_22, 4'd0, 1'b0, 1'b1, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_IMAG, mirror);
+              4'd10: request <= operation(S_HOLD_REAL, 4'd0, S_VALUE_IMAG, 4'd0, 1'b0, 1'b0, FROM_ZERO, 1'b0, 6'd22, SAT24, TO_TAP_IMAG, mirror);
+              default: request <= operation(S_HOLD_IMAG, 4'd0, S_VALUE_REAL, 4'd0, 1'b1, 1'b0, FROM_ZERO, 1'b1, 6'd22, SAT24, TO_TAP_IMAG, mirror);
             endcase
             if (step == 4'd11 || (step == 4'd5 && index == mirror)) begin
               index <= index + 4'd1;
@@ -663,9 +923,9 @@ module fde_levinson (
           if (issue_ready) begin
             term <= !term;
             if (!term)
-              op <= operation(value_real, 24'd1, 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd3, SAT24, TO_TAP_REAL, order);
+              request <= operation(S_VALUE_REAL, 4'd0, S_ONE, 4'd0, 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd3, SAT24, TO_TAP_REAL, order);
             else
-              op <= operation(value_imag, 24'd1, 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd3, SAT24, TO_TAP_IMAG, order);
+              request <= operation(S_VALUE_IMAG, 4'd0, S_ONE, 4'd0, 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd3, SAT24, TO_TAP_IMAG, order);
             if (term) begin
               state <= ORDER;
               error <= next_error;
@@ -680,9 +940,9 @@ module fde_levinson (
             if (issue_ready) begin
               part <= part + 2'd1;
               if (part == 2'd0)
-                op <= operation(tap_real[index], 24'd1, 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd5, SAT18, TO_TAP_REAL, index);
+                request <= operation(S_TAP_REAL, index, S_ONE, 4'd0, 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd5, SAT18, TO_TAP_REAL, index);
               else
-                op <= operation(tap_imag[index], 24'd1, 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd5, SAT18, TO_TAP_IMAG, index);
+                request <= operation(S_TAP_IMAG, index, S_ONE, 4'd0, 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd5, SAT18, TO_TAP_IMAG, index);
               if (part == 2'd1) begin
                 part  <= 2'd0;
                 index <= index + 4'd1;
@@ -700,9 +960,9 @@ module fde_levinson (
             if (issue_ready) begin
               part <= part + 2'd1;
               if (part == 2'd0)
-                op <= operation(rotated_real, 24'd1, negate_real, 1'b1, FROM_ZERO, 1'b1, 6'd2, SAT16, TO_BUS_REAL, index - 4'd1);
+                request <= operation(S_ROTATED_REAL, index, S_ONE, 4'd0, negate_real, 1'b1, FROM_ZERO, 1'b1, 6'd2, SAT16, TO_BUS_REAL, index - 4'd1);
               else
-                op <= operation(rotated_imag, 24'd1, negate_imag, 1'b1, FROM_ZERO, 1'b1, 6'd2, SAT16, TO_BUS_IMAG, index - 4'd1);
+                request <= operation(S_ROTATED_IMAG, index, S_ONE, 4'd0, negate_imag, 1'b1, FROM_ZERO, 1'b1, 6'd2, SAT16, TO_BUS_IMAG, index - 4'd1);
               if (part == 2'd1) begin
                 part  <= 2'd0;
                 index <= index + 4'd1;
@@ -721,10 +981,10 @@ module fde_levinson (
           if (pipe_idle || index != 4'd1 || part != 2'd0 || step != 4'd0) begin
             if (issue_ready) begin
               if (part == 2'd0)
-                op <= operation(24'(bus_real[index-4'd1]), 24'd1, UNIQUE_WORD[7'd64 + 7'(step) - 7'(index)],
+                request <= operation(S_BUS_REAL, index - 4'd1, S_ONE, 4'd0, UNIQUE_WORD[7'd64 + 7'(step) - 7'(index)],
                                 index == step + 4'd1, FROM_ZERO, index == 4'd8, 6'd0, SAT16, TO_SHARE_REAL, step);
               else
-                op <= operation(24'(bus_imag[index-4'd1]), 24'd1, UNIQUE_WORD[7'd64 + 7'(step) - 7'(index)],
+                request <= operation(S_BUS_IMAG, index - 4'd1, S_ONE, 4'd0, UNIQUE_WORD[7'd64 + 7'(step) - 7'(index)],
                                 index == step + 4'd1, FROM_ZERO, index == 4'd8, 6'd0, SAT16, TO_SHARE_IMAG, step);
               index <= index + 4'd1;
               if (index == 4'd8) begin
@@ -754,10 +1014,10 @@ module fde_levinson (
             if (issue_ready) begin
               step <= step + 4'd1;
               case (step[1:0])
-                2'd0: op <= operation(rotated_real, QPSK_POINT, negate_real, 1'b1, FROM_ZERO, 1'b0, 6'd17, SAT16, TO_BUS_REAL, index - 4'd1);
-                2'd1: op <= operation(rotated_imag, QPSK_POINT, !negate_imag, 1'b0, FROM_ZERO, 1'b1, 6'd17, SAT16, TO_BUS_REAL, index - 4'd1);
-                2'd2: op <= operation(rotated_real, QPSK_POINT, negate_real, 1'b1, FROM_ZERO, 1'b0, 6'd17, SAT16, TO_BUS_IMAG, index - 4'd1);
-                default: op <= operation(rotated_imag, QPSK_POINT, negate_imag, 1'b0, FROM_ZERO, 1'b1, 6'd17, SAT16, TO_BUS_IMAG, index - 4'd1);
+                2'd0: request <= operation(S_ROTATED_REAL, index, S_QPSK_POINT, 4'd0, negate_real, 1'b1, FROM_ZERO, 1'b0, 6'd17, SAT16, TO_BUS_REAL, index - 4'd1);
+                2'd1: request <= operation(S_ROTATED_IMAG, index, S_QPSK_POINT, 4'd0, !negate_imag, 1'b0, FROM_ZERO, 1'b1, 6'd17, SAT16, TO_BUS_REAL, index - 4'd1);
+                2'd2: request <= operation(S_ROTATED_REAL, index, S_QPSK_POINT, 4'd0, negate_real, 1'b1, FROM_ZERO, 1'b0, 6'd17, SAT16, TO_BUS_IMAG, index - 4'd1);
+                default: request <= operation(S_ROTATED_IMAG, index, S_QPSK_POINT, 4'd0, negate_imag, 1'b0, FROM_ZERO, 1'b1, 6'd17, SAT16, TO_BUS_IMAG, index - 4'd1);
               endcase
               if (step == 4'd3) begin
                 step  <= 4'd0;
@@ -790,7 +1050,7 @@ module fde_levinson (
 
         LLR_VARIANCE: begin
           if (got_reciprocal && !recip_start) begin
-            op    <= operation(24'(error_quotient), 24'(quotient), 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd3, EXACT, TO_VALUE, 4'd0);
+            request <= operation(S_ERROR_QUOTIENT, 4'd0, S_QUOTIENT, 4'd0, 1'b0, 1'b1, FROM_ZERO, 1'b1, 6'd3, EXACT, TO_VALUE, 4'd0);
             state <= LLR_SCALE;
           end
         end
@@ -799,9 +1059,12 @@ module fde_levinson (
         LLR_SCALE: begin
           if (step == 4'd0 && pipe_idle) begin
             step <= 4'd1;
-            if (llr_amount >= 0)
-              op <= operation(value, modulation ? QPSK_POINT : UNIT_POINT, 1'b0, 1'b1, FROM_ZERO, 1'b1,
-                              llr_amount[5:0], UNSIGNED16, TO_SCALE, 4'd0);
+            if (llr_amount >= 0 && modulation)
+              request <= operation(S_VALUE, 4'd0, S_QPSK_POINT, 4'd0, 1'b0, 1'b1, FROM_ZERO, 1'b1,
+                                   llr_amount[5:0], UNSIGNED16, TO_SCALE, 4'd0);
+            else if (llr_amount >= 0)
+              request <= operation(S_VALUE, 4'd0, S_UNIT_POINT, 4'd0, 1'b0, 1'b1, FROM_ZERO, 1'b1,
+                                   llr_amount[5:0], UNSIGNED16, TO_SCALE, 4'd0);
           end else if (step == 4'd1 && pipe_idle) begin
             step  <= 4'd0;
             state <= FINISH;

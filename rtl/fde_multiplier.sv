@@ -8,20 +8,104 @@ module fde_multiplier #(
   output logic signed [A_WIDTH+B_WIDTH-1:0] product
 );
 
-  localparam int LOW_WIDTH = B_WIDTH / 2;
-  localparam int HIGH_WIDTH = B_WIDTH - LOW_WIDTH;
+  localparam int ROWS = (B_WIDTH + 1) / 2;
+  localparam int WIDTH = A_WIDTH + B_WIDTH;
+  localparam int TOTAL = ROWS + 2;
 
-  logic signed [A_WIDTH+LOW_WIDTH:0]    low_product;
-  logic signed [A_WIDTH+HIGH_WIDTH-1:0] high_product;
+  // the rows are summed as unsigned values, and this constant removes their sign offsets
+  function automatic logic [WIDTH-1:0] offset();
+    logic [WIDTH-1:0] total;
+    total = '0;
+    for (int row = 0; row < ROWS; row++)
+      total = total - (WIDTH'(1) << (A_WIDTH + 2 * row));
+    return total;
+  endfunction
 
-  // split b so that each stage holds half of the partial-product tree
-  always_ff @(posedge clk) begin
-    low_product  <= a * $signed({1'b0, b[LOW_WIDTH-1:0]});
-    high_product <= a * $signed(b[B_WIDTH-1:LOW_WIDTH]);
+  localparam logic [WIDTH-1:0] OFFSET = offset();
+
+  logic [2*ROWS:0]   digits;
+  logic [WIDTH-1:0]  rows [TOTAL];
+  logic [WIDTH-1:0]  sum;
+  logic [WIDTH-1:0]  carry;
+  logic [WIDTH-1:0]  sum_q;
+  logic [WIDTH-1:0]  carry_q;
+  logic [WIDTH-1:0]  total;
+
+  // radix-4 Booth rows of a, each kept as its unsigned offset form
+  assign digits = {(2*ROWS)'(b), 1'b0};
+
+  always_comb begin
+    logic [WIDTH-1:0] negative;
+    negative = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      logic [2:0]       triple;
+      logic             one;
+      logic             two;
+      logic [A_WIDTH:0] magnitude;
+      logic [A_WIDTH:0] value;
+      triple = digits[2*row +: 3];
+      one = triple[0] ^ triple[1];
+      two = (triple == 3'b011) || (triple == 3'b100);
+      negative[2*row] = triple[2] && !(triple[1] && triple[0]);
+      magnitude = one ? {a[A_WIDTH-1], a} : (two ? {a, 1'b0} : '0);
+      value = negative[2*row] ? ~magnitude : magnitude;
+      rows[row] = WIDTH'({~value[A_WIDTH], value[A_WIDTH-1:0]}) << (2 * row);
+    end
+    rows[ROWS] = negative;
+    rows[ROWS+1] = OFFSET;
+  end
+
+  // carry-save tree down to two rows
+  always_comb begin
+    logic [WIDTH-1:0] work [TOTAL];
+    logic [WIDTH-1:0] next [TOTAL];
+    int               count;
+    int               made;
+    for (int row = 0; row < TOTAL; row++)
+      work[row] = rows[row];
+    count = TOTAL;
+    for (int level = 0; level < 8; level++) begin
+      made = 0;
+      for (int group = 0; group < TOTAL; group++) begin
+        if (3 * group + 2 < count) begin
+          next[made] = work[3*group] ^ work[3*group+1] ^ work[3*group+2];
+          next[made+1] = ((work[3*group] & work[3*group+1]) | (work[3*group] & work[3*group+2]) |
+                          (work[3*group+1] & work[3*group+2])) << 1;
+          made = made + 2;
+        end else if (3 * group < count) begin
+          for (int rest = 0; rest < 2; rest++) begin
+            if (3 * group + rest < count) begin
+              next[made] = work[3*group+rest];
+              made = made + 1;
+            end
+          end
+        end
+      end
+      if (count > 2) begin
+        for (int row = 0; row < TOTAL; row++)
+          if (row < made)
+            work[row] = next[row];
+        count = made;
+      end
+    end
+    sum = work[0];
+    carry = work[1];
   end
 
   always_ff @(posedge clk) begin
-    product <= $signed({high_product, {LOW_WIDTH{1'b0}}}) + low_product;
+    sum_q   <= sum;
+    carry_q <= carry;
+  end
+
+  fde_prefix_adder #(.WIDTH(WIDTH)) u_sum (
+    .left     (sum_q),
+    .right    (carry_q),
+    .carry_in (1'b0),
+    .sum      (total)
+  );
+
+  always_ff @(posedge clk) begin
+    product <= total;
   end
 
 endmodule

@@ -8,7 +8,7 @@ module fde_reciprocal (
   output logic [5:0]  exponent
 );
 
-  localparam int STAGES = 7;
+  localparam int STAGES = 14;
 
   logic [47:0] value_q;
   logic        valid_q;
@@ -20,6 +20,8 @@ module fde_reciprocal (
   logic        normal_zero;
   logic        normal_valid;
 
+  logic [47:0] below;
+  logic        sticky;
   logic [47:0] shifted;
   logic [16:0] rounded;
   logic        round_up;
@@ -36,6 +38,7 @@ module fde_reciprocal (
   logic        stage_valid [1:STAGES];
 
   logic [17:0] twice;
+  logic [18:0] final_difference;
   logic        final_up;
   logic [14:0] final_quotient;
 
@@ -50,12 +53,23 @@ module fde_reciprocal (
       valid_q <= start;
   end
 
-  // leading one
+  // leading one, by byte and then within the byte
   always_comb begin
-    top_bit = 6'd0;
-    for (int bit_index = 0; bit_index < 48; bit_index++)
-      if (value_q[bit_index])
-        top_bit = 6'(bit_index);
+    logic [5:0] byte_any;
+    logic [2:0] byte_top [6];
+    logic [2:0] top_byte;
+    for (int byte_index = 0; byte_index < 6; byte_index++) begin
+      byte_any[byte_index] = |value_q[8*byte_index +: 8];
+      byte_top[byte_index] = 3'd0;
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        if (value_q[8*byte_index + bit_index])
+          byte_top[byte_index] = 3'(bit_index);
+    end
+    top_byte = 3'd0;
+    for (int byte_index = 0; byte_index < 6; byte_index++)
+      if (byte_any[byte_index])
+        top_byte = 3'(byte_index);
+    top_bit = {top_byte, byte_top[top_byte]};
   end
 
   assign zero = (value_q == 48'd0);
@@ -67,9 +81,21 @@ module fde_reciprocal (
   end
 
   // sixteen-bit mantissa, rounded half to even
+  always_comb begin
+    below = normal_value;
+    for (int level = 0; level < 6; level++)
+      below = below | (below << (1 << level));
+  end
+
   assign shifted = normal_value << (6'd47 - normal_top);
-  assign round_up = shifted[31] && ((|shifted[30:0]) || shifted[32]);
-  assign rounded = {1'b0, shifted[47:32]} + 17'(round_up);
+  assign sticky = (normal_top >= 6'd17) && below[normal_top - 6'd17];
+  assign round_up = shifted[31] && (sticky || shifted[32]);
+  fde_prefix_adder #(.WIDTH(17)) u_mantissa (
+    .left     ({1'b0, shifted[47:32]}),
+    .right    (17'd0),
+    .carry_in (round_up),
+    .sum      (rounded)
+  );
 
   always_ff @(posedge clk) begin
     divisor_zero <= normal_zero;
@@ -82,7 +108,7 @@ module fde_reciprocal (
     end
   end
 
-  // restoring division of 2^28, two quotient bits a stage
+  // restoring division of 2^28, one quotient bit a stage
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_divide
     logic [16:0] remainder_in;
     logic [13:0] partial_in;
@@ -90,11 +116,9 @@ module fde_reciprocal (
     logic [5:0]  top_in;
     logic        zero_in;
     logic        valid_in;
-    logic [16:0] first_remainder;
-    logic        first_bit;
-    logic [16:0] second_remainder;
-    logic        second_bit;
-    logic [16:0] carried;
+    logic [17:0] difference;
+    logic        quotient_bit;
+    logic [16:0] remainder_out;
 
     if (stage == 0) begin : g_first
       assign remainder_in = 17'h08000;
@@ -112,17 +136,19 @@ module fde_reciprocal (
       assign valid_in = stage_valid[stage];
     end
 
-    always_comb begin
-      first_bit = remainder_in >= {1'b0, divisor_in};
-      first_remainder = first_bit ? remainder_in - {1'b0, divisor_in} : remainder_in;
-      carried = {first_remainder[15:0], 1'b0};
-      second_bit = carried >= {1'b0, divisor_in};
-      second_remainder = second_bit ? carried - {1'b0, divisor_in} : carried;
-    end
+    fde_prefix_adder #(.WIDTH(18)) u_subtract (
+      .left     ({1'b0, remainder_in}),
+      .right    (~{2'b00, divisor_in}),
+      .carry_in (1'b1),
+      .sum      (difference)
+    );
+
+    assign quotient_bit = !difference[17];
+    assign remainder_out = quotient_bit ? difference[16:0] : remainder_in;
 
     always_ff @(posedge clk) begin
-      remainder[stage+1]     <= (stage == STAGES - 1) ? second_remainder : {second_remainder[15:0], 1'b0};
-      partial[stage+1]       <= {partial_in[11:0], first_bit, second_bit};
+      remainder[stage+1]     <= (stage == STAGES - 1) ? remainder_out : {remainder_out[15:0], 1'b0};
+      partial[stage+1]       <= {partial_in[12:0], quotient_bit};
       stage_divisor[stage+1] <= divisor_in;
       stage_top[stage+1]     <= top_in;
       stage_zero[stage+1]    <= zero_in;
@@ -150,9 +176,23 @@ module fde_reciprocal (
 
   // final rounding of the quotient
   assign twice = {remainder[STAGES], 1'b0};
-  assign final_up = (twice > {2'b0, stage_divisor[STAGES]}) ||
+  // twice + ~divisor is not negative exactly when twice is above the divisor
+  fde_prefix_adder #(.WIDTH(19)) u_compare (
+    .left     ({1'b0, twice}),
+    .right    (~{3'b000, stage_divisor[STAGES]}),
+    .carry_in (1'b0),
+    .sum      (final_difference)
+  );
+
+  assign final_up = !final_difference[18] ||
                     ((twice == {2'b0, stage_divisor[STAGES]}) && partial[STAGES][0]);
-  assign final_quotient = {1'b0, partial[STAGES]} + 15'(final_up);
+
+  fde_prefix_adder #(.WIDTH(15)) u_quotient (
+    .left     ({1'b0, partial[STAGES]}),
+    .right    (15'd0),
+    .carry_in (final_up),
+    .sum      (final_quotient)
+  );
 
   always_ff @(posedge clk) begin
     if (stage_zero[STAGES]) begin

@@ -52,22 +52,6 @@ module fde_solver #(
     FINISH
   } state_t;
 
-  function automatic logic [19:0] align(input logic [12:0] quotient, input logic [3:0] amount);
-    logic [19:0] value;
-    logic [19:0] result;
-    logic [19:0] mask;
-    logic        guard;
-    logic        sticky;
-    value = {quotient, 7'd0};
-    if (amount == 4'd0)
-      return value;
-    result = value >> amount;
-    guard = value[amount - 4'd1];
-    mask = (20'd1 << (amount - 4'd1)) - 20'd1;
-    sticky = |(value & mask);
-    return result + 20'(guard && (sticky || result[0]));
-  endfunction
-
   state_t state;
 
   // estimate port, registered at the pins
@@ -112,7 +96,7 @@ module fde_solver #(
   logic        target;
 
   // reciprocal pass
-  logic [4:0]          recip_valid;
+  logic [5:0]          recip_valid;
   logic [4:0]          recip_parity;
   logic signed [15:0]  square_input_real;
   logic signed [15:0]  square_input_imag;
@@ -130,15 +114,26 @@ module fde_solver #(
   logic [3:0]          result_exponent;
 
   // lanes and twiddles
-  logic [2:0]          lane_valid;
-  logic [2:0]          lane_first;
+  logic [3:0]          lane_valid;
+  logic [3:0]          lane_first;
   logic [2:0]          lane_parity;
+  logic [2:0]          lane_taps;
+  logic [8:0]          issue_bin;
   logic [9*LANES-1:0]  twiddle_index;
   logic [17*LANES-1:0] twiddle_cosine;
   logic [17*LANES-1:0] twiddle_sine;
   logic [19:0]         aligned;
+  logic [19:0]         aligned_shifted;
+  logic                aligned_round;
+  logic [19:0]         aligned_sum;
+  logic [28:0]         zero_next;
+  logic [47:0]         power_sum;
+  logic [47:0]         response_real_save;
+  logic [47:0]         response_real_carry;
+  logic [47:0]         response_imag_save;
+  logic [47:0]         response_imag_carry;
   logic [28:0]         zero_sum;
-  logic [3:0]          lane_tap [LANES][3];
+  logic [3:0]          lane_tap [LANES][2];
   logic signed [20:0]  operand_real [LANES];
   logic signed [20:0]  operand_imag [LANES];
   logic signed [45:0]  sum_real [LANES];
@@ -150,6 +145,8 @@ module fde_solver #(
   logic                lag_write;
   logic [3:0]          lag_index;
   logic signed [45:0]  lag_real;
+  logic signed [45:0]  send_real;
+  logic signed [45:0]  send_imag;
   logic signed [45:0]  lag_imag;
   logic                levinson_recip_start;
   logic [47:0]         levinson_recip_value;
@@ -157,9 +154,9 @@ module fde_solver #(
   logic [287:0]        feedback;
 
   // coefficient pass
-  logic [6:0]          coef_last;
-  logic [6:0]          coef_parity;
-  logic [7:0]          coef_address [7];
+  logic [7:0]          coef_last;
+  logic [7:0]          coef_parity;
+  logic [7:0]          coef_address [8];
   logic signed [47:0]  response_real;
   logic signed [47:0]  response_imag;
   logic signed [47:0]  response_real_sum;
@@ -247,10 +244,10 @@ module fde_solver #(
         reciprocal_enable = issuing && !bin[0];
       end
       COEFFICIENTS: begin
-        channel_enable = coef_last[4] && !coef_parity[4];
-        channel_address = coef_address[4];
-        reciprocal_enable = coef_last[4] && !coef_parity[4];
-        reciprocal_address = coef_address[4];
+        channel_enable = coef_last[5] && !coef_parity[5];
+        channel_address = coef_address[5];
+        reciprocal_enable = coef_last[5] && !coef_parity[5];
+        reciprocal_address = coef_address[5];
       end
       default: ;
     endcase
@@ -346,8 +343,8 @@ module fde_solver #(
             end else if (int'(send_index) <= LANES && int'(sweep) * LANES + int'(send_index) <= 8) begin
               lag_write <= 1'b1;
               lag_index <= 4'(int'(sweep) * LANES + int'(send_index));
-              lag_real  <= sum_real[send_index - 4'd1];
-              lag_imag  <= sum_imag[send_index - 4'd1];
+              lag_real  <= send_real;
+              lag_imag  <= send_imag;
             end
           end
           if (drain == 4'd7) begin
@@ -427,8 +424,8 @@ module fde_solver #(
       recip_valid <= '0;
       pass_start  <= 1'b0;
     end else begin
-      recip_valid <= {recip_valid[3:0], state == RECIPROCALS && issuing};
-      pass_start  <= recip_valid[4];
+      recip_valid <= {recip_valid[4:0], state == RECIPROCALS && issuing};
+      pass_start  <= recip_valid[5];
     end
   end
 
@@ -436,15 +433,22 @@ module fde_solver #(
     recip_parity <= {recip_parity[3:0], bin[0]};
     if (recip_valid[0] && !recip_parity[0])
       channel_word <= channel_read;
-    if (coef_last[5] && !coef_parity[5])
+    if (coef_last[6] && !coef_parity[6])
       channel_word <= channel_read;
   end
 
   assign square_input_real = recip_parity[1] ? channel_word[47:32] : channel_word[15:0];
   assign square_input_imag = recip_parity[1] ? channel_word[63:48] : channel_word[31:16];
 
+  fde_prefix_adder #(.WIDTH(48)) u_power (
+    .left     (48'($unsigned(sum_real[0]))),
+    .right    (48'(variance)),
+    .carry_in (1'b0),
+    .sum      (power_sum)
+  );
+
   always_ff @(posedge clk) begin
-    pass_value <= 48'($unsigned(sum_real[0])) + 48'(variance);
+    pass_value <= power_sum;
   end
 
   assign unit_start = (state == RECURSION) ? levinson_recip_start : pass_start;
@@ -477,85 +481,171 @@ module fde_solver #(
     end
   end
 
+  // lane sum to send, through a decoded select
+  always_comb begin
+    logic [15:0] select;
+    select = 16'd1 << send_index;
+    send_real = '0;
+    send_imag = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_real = send_real | (sum_real[lane] & {46{select[lane+1]}});
+      send_imag = send_imag | (sum_imag[lane] & {46{select[lane+1]}});
+    end
+  end
+
   // lanes: lag bins or feedback taps
   always_ff @(posedge clk) begin
     if (reset) begin
       lane_valid <= '0;
       lane_first <= '0;
     end else begin
-      lane_valid <= {lane_valid[1:0], (state == LAG_BINS || state == COEFFICIENTS) && issuing};
-      lane_first <= {lane_first[1:0], (state == LAG_BINS) ? bin == 10'd0 : step == 4'd0};
+      lane_valid <= {lane_valid[2:0], (state == LAG_BINS || state == COEFFICIENTS) && issuing};
+      lane_first <= {lane_first[2:0], (state == LAG_BINS) ? bin == 10'd0 : step == 4'd0};
     end
   end
 
   always_ff @(posedge clk) begin
     lane_parity <= {lane_parity[1:0], bin[0]};
-    if (lane_valid[0] && !lane_parity[0] && state == LAG_BINS)
+    lane_taps   <= {lane_taps[1:0], state == COEFFICIENTS};
+    issue_bin   <= bin[8:0];
+    if (lane_valid[0] && !lane_taps[0] && !lane_parity[0])
       reciprocal_word <= reciprocal_read;
-    if (coef_last[5] && !coef_parity[5])
+    if (coef_last[6] && !coef_parity[6])
       reciprocal_word <= reciprocal_read;
-    aligned <= lane_parity[1] ? align({1'b1, reciprocal_word[27:16]}, reciprocal_word[31:28] - smallest)
-                              : align({1'b1, reciprocal_word[11:0]}, reciprocal_word[15:12] - smallest);
+    aligned <= aligned_sum;
   end
 
+  // reciprocal aligned to the smallest exponent of the pass
+  always_comb begin
+    logic [15:0] half;
+    logic [3:0]  amount;
+    logic [19:0] value;
+    logic [19:0] mask;
+    logic        guard;
+    logic        sticky;
+    half = lane_parity[1] ? reciprocal_word[31:16] : reciprocal_word[15:0];
+    amount = half[15:12] - smallest;
+    value = {1'b1, half[11:0], 7'd0};
+    aligned_shifted = value >> amount;
+    guard = (amount != 4'd0) && value[amount - 4'd1];
+    mask = (20'd1 << (amount - 4'd1)) - 20'd1;
+    sticky = |(value & mask);
+    aligned_round = guard && (sticky || aligned_shifted[0]);
+  end
+
+  fde_prefix_adder #(.WIDTH(20)) u_aligned (
+    .left     (aligned_shifted),
+    .right    (20'd0),
+    .carry_in (aligned_round),
+    .sum      (aligned_sum)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic               power;
-    logic signed [16:0] cosine;
-    logic signed [16:0] sine;
     logic [3:0]         tap;
-    logic [8:0]         product_index;
     logic signed [17:0] tap_real;
     logic signed [17:0] tap_imag;
+    logic signed [16:0] cosine;
+    logic signed [17:0] cosine_plus_sine;
+    logic signed [17:0] cosine_minus_sine;
+    logic signed [21:0] operand_sum;
+    logic signed [20:0] next_real;
+    logic signed [20:0] next_imag;
+    logic signed [16:0] next_cosine;
+    logic signed [16:0] next_sine;
+    logic signed [45:0] lane_real;
+    logic signed [45:0] lane_imag;
+    logic               squares;
+    logic [21:0]        next_sum;
+    logic [17:0]        next_plus;
+    logic [17:0]        next_minus;
 
-    // lane 0 also forms the channel power of the reciprocal pass
-    assign power = (lane == 0) && (state == RECIPROCALS);
-    assign cosine = power ? 17'(square_input_real) : twiddle_cosine[17*lane +: 17];
-    assign sine = power ? 17'(square_input_imag) : twiddle_sine[17*lane +: 17];
-
+    assign squares = (lane == 0);
     assign tap = (state == LAG_BINS) ? 4'(int'(sweep) * LANES + lane + 1) : 4'(int'(step) * LANES + lane + 1);
-    assign product_index = 9'(bin[8:0] * tap);
 
     always_ff @(posedge clk) begin
-      twiddle_index[9*lane +: 9] <= (tap > 4'd8) ? 9'd0 : product_index;
       lane_tap[lane][0] <= tap;
       lane_tap[lane][1] <= lane_tap[lane][0];
-      lane_tap[lane][2] <= lane_tap[lane][1];
+      twiddle_index[9*lane +: 9] <= (lane_tap[lane][0] > 4'd8) ? 9'd0 : 9'(issue_bin * lane_tap[lane][0]);
     end
 
-    // tap select a cycle ahead of the multiplier
+    // tap select a cycle ahead of the lane input register, through a decoded select
     always_ff @(posedge clk) begin
-      tap_real <= '0;
-      tap_imag <= '0;
-      if (lane_tap[lane][1] >= 4'd1 && lane_tap[lane][1] <= 4'd8) begin
-        tap_real <= $signed(feedback[36*(lane_tap[lane][1]-1) +: 18]);
-        tap_imag <= $signed(feedback[36*(lane_tap[lane][1]-1) + 18 +: 18]);
+      logic [15:0] select;
+      logic [17:0] real_read;
+      logic [17:0] imag_read;
+      select = 16'd1 << lane_tap[lane][1];
+      real_read = '0;
+      imag_read = '0;
+      for (int lag = 1; lag <= 8; lag++) begin
+        real_read = real_read | (feedback[36*(lag-1) +: 18] & {18{select[lag]}});
+        imag_read = imag_read | (feedback[36*(lag-1) + 18 +: 18] & {18{select[lag]}});
+      end
+      tap_real <= $signed(real_read);
+      tap_imag <= $signed(imag_read);
+    end
+
+    // lane input register and its sums, lane 0 also squares the channel in the reciprocal pass
+    always_comb begin
+      if (squares && recip_valid[1]) begin
+        next_real   = 21'(square_input_real);
+        next_imag   = 21'(square_input_imag);
+        next_cosine = 17'(square_input_real);
+        next_sine   = 17'(square_input_imag);
+      end else begin
+        next_real   = lane_taps[2] ? 21'(tap_real) : $signed({1'b0, aligned});
+        next_imag   = lane_taps[2] ? 21'(tap_imag) : 21'sd0;
+        next_cosine = twiddle_cosine[17*lane +: 17];
+        next_sine   = twiddle_sine[17*lane +: 17];
       end
     end
 
-    always_comb begin
-      operand_real[lane] = $signed({1'b0, aligned});
-      operand_imag[lane] = '0;
-      if (power) begin
-        operand_real[lane] = 21'(square_input_real);
-        operand_imag[lane] = 21'(square_input_imag);
-      end else if (state == COEFFICIENTS) begin
-        operand_real[lane] = 21'(tap_real);
-        operand_imag[lane] = 21'(tap_imag);
-      end
+    fde_prefix_adder #(.WIDTH(22)) u_operand_sum (
+      .left     (22'(next_real)),
+      .right    (22'(next_imag)),
+      .carry_in (1'b0),
+      .sum      (next_sum)
+    );
+
+    fde_prefix_adder #(.WIDTH(18)) u_plus (
+      .left     (18'(next_cosine)),
+      .right    (18'(next_sine)),
+      .carry_in (1'b0),
+      .sum      (next_plus)
+    );
+
+    fde_prefix_adder #(.WIDTH(18)) u_minus (
+      .left     (18'(next_cosine)),
+      .right    (~18'(next_sine)),
+      .carry_in (1'b1),
+      .sum      (next_minus)
+    );
+
+    always_ff @(posedge clk) begin
+      operand_real[lane] <= next_real;
+      operand_imag[lane] <= next_imag;
+      operand_sum        <= next_sum;
+      cosine             <= next_cosine;
+      cosine_plus_sine   <= next_plus;
+      cosine_minus_sine  <= next_minus;
     end
 
     fde_mac_lane u_lane (
-      .clk          (clk),
-      .reset        (reset),
-      .valid        (power ? recip_valid[1] : lane_valid[2]),
-      .first        (power || lane_first[2]),
-      .operand_real (operand_real[lane]),
-      .operand_imag (operand_imag[lane]),
-      .cosine       (cosine),
-      .sine         (sine),
-      .sum_real     (sum_real[lane]),
-      .sum_imag     (sum_imag[lane])
+      .clk               (clk),
+      .reset             (reset),
+      .valid             ((squares && recip_valid[2]) || lane_valid[3]),
+      .first             ((squares && recip_valid[2]) || lane_first[3]),
+      .operand_real      (operand_real[lane]),
+      .operand_imag      (operand_imag[lane]),
+      .operand_sum       (operand_sum),
+      .cosine            (cosine),
+      .cosine_plus_sine  (cosine_plus_sine),
+      .cosine_minus_sine (cosine_minus_sine),
+      .sum_real          (lane_real),
+      .sum_imag          (lane_imag)
     );
+
+    assign sum_real[lane] = lane_real;
+    assign sum_imag[lane] = lane_imag;
   end
 
   fde_twiddle #(.PORTS(LANES)) u_twiddle (
@@ -565,9 +655,16 @@ module fde_solver #(
     .sine   (twiddle_sine)
   );
 
+  fde_prefix_adder #(.WIDTH(29)) u_zero_sum (
+    .left     (lane_first[2] ? 29'd0 : zero_sum),
+    .right    (29'(aligned)),
+    .carry_in (1'b0),
+    .sum      (zero_next)
+  );
+
   always_ff @(posedge clk) begin
     if (state == LAG_BINS && sweep == 4'd0 && lane_valid[2])
-      zero_sum <= lane_first[2] ? 29'(aligned) : zero_sum + 29'(aligned);
+      zero_sum <= zero_next;
   end
 
   fde_levinson u_levinson (
@@ -599,39 +696,72 @@ module fde_solver #(
     if (reset) begin
       coef_last <= '0;
     end else begin
-      coef_last <= {coef_last[5:0], state == COEFFICIENTS && issuing && int'(step) == SWEEPS - 1};
+      coef_last <= {coef_last[6:0], state == COEFFICIENTS && issuing && int'(step) == SWEEPS - 1};
     end
   end
 
   always_ff @(posedge clk) begin
-    coef_parity     <= {coef_parity[5:0], bin[0]};
+    coef_parity     <= {coef_parity[6:0], bin[0]};
     coef_address[0] <= bin[8:1];
-    for (int stage = 1; stage < 7; stage++)
+    for (int stage = 1; stage < 8; stage++)
       coef_address[stage] <= coef_address[stage-1];
   end
 
+  // lane sums in carry-save form when there are three
   always_comb begin
-    response_real_sum = '0;
-    response_imag_sum = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      response_real_sum = response_real_sum + 48'(sum_real[lane]);
-      response_imag_sum = response_imag_sum + 48'(sum_imag[lane]);
+    logic [47:0] first_real;
+    logic [47:0] first_imag;
+    logic [47:0] second_real;
+    logic [47:0] second_imag;
+    logic [47:0] third_real;
+    logic [47:0] third_imag;
+    first_real = 48'(sum_real[0]);
+    first_imag = 48'(sum_imag[0]);
+    second_real = '0;
+    second_imag = '0;
+    third_real = '0;
+    third_imag = '0;
+    if (LANES > 1) begin
+      second_real = 48'(sum_real[LANES > 1 ? 1 : 0]);
+      second_imag = 48'(sum_imag[LANES > 1 ? 1 : 0]);
     end
+    if (LANES > 2) begin
+      third_real = 48'(sum_real[LANES > 2 ? 2 : 0]);
+      third_imag = 48'(sum_imag[LANES > 2 ? 2 : 0]);
+    end
+    response_real_save = first_real ^ second_real ^ third_real;
+    response_real_carry = ((first_real & second_real) | (first_real & third_real) | (second_real & third_real)) << 1;
+    response_imag_save = first_imag ^ second_imag ^ third_imag;
+    response_imag_carry = ((first_imag & second_imag) | (first_imag & third_imag) | (second_imag & third_imag)) << 1;
   end
+
+  fde_prefix_adder #(.WIDTH(48)) u_response_real (
+    .left     (response_real_save),
+    .right    (response_real_carry),
+    .carry_in (1'b0),
+    .sum      (response_real_sum)
+  );
+
+  fde_prefix_adder #(.WIDTH(48)) u_response_imag (
+    .left     (response_imag_save),
+    .right    (response_imag_carry),
+    .carry_in (1'b0),
+    .sum      (response_imag_sum)
+  );
 
   always_ff @(posedge clk) begin
     response_real <= response_real_sum;
     response_imag <= response_imag_sum;
   end
 
-  assign channel_half_real = coef_parity[6] ? channel_word[47:32] : channel_word[15:0];
-  assign channel_half_imag = coef_parity[6] ? channel_word[63:48] : channel_word[31:16];
-  assign reciprocal_half = coef_parity[6] ? reciprocal_word[31:16] : reciprocal_word[15:0];
+  assign channel_half_real = coef_parity[7] ? channel_word[47:32] : channel_word[15:0];
+  assign channel_half_imag = coef_parity[7] ? channel_word[63:48] : channel_word[31:16];
+  assign reciprocal_half = coef_parity[7] ? reciprocal_word[31:16] : reciprocal_word[15:0];
 
-  fde_solver_coefficient u_coefficient (
+  fde_solver_coefficient #(.SPACING(SWEEPS)) u_coefficient (
     .clk               (clk),
     .reset             (reset),
-    .valid             (coef_last[6]),
+    .valid             (coef_last[7]),
     .response_real     (response_real),
     .response_imag     (response_imag),
     .channel_real      (channel_half_real),

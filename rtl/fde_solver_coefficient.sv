@@ -1,4 +1,6 @@
-module fde_solver_coefficient (
+module fde_solver_coefficient #(
+  parameter int SPACING = 4
+) (
   input  logic               clk,
   input  logic               reset,
   input  logic               valid,
@@ -13,152 +15,234 @@ module fde_solver_coefficient (
   output logic signed [13:0] coefficient_imag
 );
 
-  function automatic logic signed [63:0] round_shift(input logic signed [63:0] value, input logic [5:0] amount);
-    logic signed [63:0] quotient_value;
-    logic [63:0]        mask;
-    logic               guard;
-    logic               sticky;
-    if (amount == 6'd0)
-      return value;
-    quotient_value = value >>> amount;
-    guard = value[amount - 6'd1];
-    mask = (64'd1 << (amount - 6'd1)) - 64'd1;
-    sticky = |(value & mask);
-    return quotient_value + 64'(guard && (sticky || quotient_value[0]));
-  endfunction
+  // first cycle of the gain times factor products, chosen so that they never meet the
+  // gain products of the next bin, which come every SPACING cycles
+  localparam int FIRST = (SPACING == 4) ? 5 : 4;
+  localparam int DELAY = FIRST + 5;
 
-  function automatic logic signed [17:0] sat18(input logic signed [63:0] value);
-    if (value > 64'sd131071)
-      return 18'sd131071;
-    if (value < -64'sd131072)
-      return -18'sd131072;
-    return value[17:0];
-  endfunction
-
-  function automatic logic signed [13:0] sat14(input logic signed [63:0] value);
-    if (value > 64'sd8191)
-      return 14'sd8191;
-    if (value < -64'sd8192)
-      return -14'sd8192;
-    return value[13:0];
-  endfunction
-
-  logic [8:0]         valid_delay;
-  logic signed [16:0] gain_input_real;
-  logic signed [16:0] gain_input_imag;
-  logic signed [30:0] gain_product_real;
-  logic signed [30:0] gain_product_imag;
+  logic [DELAY:0]     valid_delay;
+  logic               second_slot;
+  logic signed [17:0] left_real;
+  logic signed [17:0] left_imag;
+  logic signed [17:0] right_real;
+  logic signed [17:0] right_imag;
+  logic signed [35:0] product_real;
+  logic signed [35:0] product_imag;
   logic signed [17:0] factor_real;
   logic signed [17:0] factor_imag;
   logic signed [17:0] held_real;
   logic signed [17:0] held_imag;
   logic [3:0]         held_exponent;
   logic [3:0]         gain_shift;
-  logic [4:0]         amount;
-  logic [4:0]         output_amount;
   logic signed [17:0] gain_real;
   logic signed [17:0] gain_imag;
-  logic               second_pair;
-  logic signed [35:0] gain_real_product;
-  logic signed [35:0] gain_imag_product;
+  logic [3:0]         amount [FIRST+2:4];
+  logic [33:0]        factor_real_sum;
+  logic [33:0]        factor_imag_sum;
+  logic signed [35:0] gain_real_shifted;
+  logic signed [35:0] gain_imag_shifted;
+  logic               gain_real_round;
+  logic               gain_imag_round;
+  logic [33:0]        gain_real_value;
+  logic [33:0]        gain_imag_value;
+  logic               gain_real_up;
+  logic               gain_imag_up;
+  logic [3:0]         held_amount;
+  logic [33:0]        gain_real_sum;
+  logic [33:0]        gain_imag_sum;
+  logic [36:0]        difference;
+  logic [36:0]        total;
+  logic [24:0]        output_sum;
   logic signed [36:0] sum_real;
   logic signed [36:0] sum_imag;
   logic signed [36:0] sum_value;
+  logic [3:0]         sum_amount;
   logic signed [36:0] partial_value;
   logic               partial_sticky;
   logic               partial_tie;
+  logic signed [24:0] output_value;
+
+  function automatic logic signed [17:0] saturate18(input logic signed [33:0] value);
+    if (value > 34'sd131071)
+      return 18'sd131071;
+    if (value < -34'sd131072)
+      return -18'sd131072;
+    return value[17:0];
+  endfunction
+
+  function automatic logic signed [13:0] saturate14(input logic signed [24:0] value);
+    if (value > 25'sd8191)
+      return 14'sd8191;
+    if (value < -25'sd8192)
+      return -14'sd8192;
+    return value[13:0];
+  endfunction
 
   always_ff @(posedge clk) begin
     if (reset)
       valid_delay <= '0;
     else
-      valid_delay <= {valid_delay[7:0], valid};
+      valid_delay <= {valid_delay[DELAY-1:0], valid};
   end
 
-  assign coefficient_valid = valid_delay[8];
+  assign coefficient_valid = valid_delay[DELAY];
 
-  // conjugate channel times reciprocal mantissa
-  assign gain_input_real = 17'(channel_real);
-  assign gain_input_imag = -17'(channel_imag);
+  // two multipliers, the gain products in the cycle of the bin and the cross products later
+  always_ff @(posedge clk) begin
+    second_slot <= valid_delay[FIRST-1];
+  end
 
-  fde_multiplier #(.A_WIDTH(17), .B_WIDTH(14)) u_gain_real (
+  always_comb begin
+    left_real = gain_real;
+    left_imag = gain_imag;
+    right_real = held_real;
+    right_imag = held_imag;
+    if (second_slot) begin
+      right_real = held_imag;
+      right_imag = held_real;
+    end
+    if (valid) begin
+      left_real = 18'(channel_real);
+      left_imag = -18'(channel_imag);
+      right_real = $signed({5'd0, quotient});
+      right_imag = $signed({5'd0, quotient});
+    end
+  end
+
+  fde_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_real (
     .clk     (clk),
-    .a       (gain_input_real),
-    .b       ($signed({1'b0, quotient})),
-    .product (gain_product_real)
+    .a       (left_real),
+    .b       (right_real),
+    .product (product_real)
   );
 
-  fde_multiplier #(.A_WIDTH(17), .B_WIDTH(14)) u_gain_imag (
+  fde_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_imag (
     .clk     (clk),
-    .a       (gain_input_imag),
-    .b       ($signed({1'b0, quotient})),
-    .product (gain_product_imag)
+    .a       (left_imag),
+    .b       (right_imag),
+    .product (product_imag)
   );
 
-  // one plus the feedback response
+  // one plus the feedback response, rounded as rhe(B / 2^15) + 2^14, which is exact because
+  // 2^29 is a multiple of 2^15
+  fde_prefix_adder #(.WIDTH(34)) u_factor_real (
+    .left     (34'($signed(response_real[47:15]))),
+    .right    (34'd16384),
+    .carry_in (response_real[14] && (|response_real[13:0] || response_real[15])),
+    .sum      (factor_real_sum)
+  );
+
+  fde_prefix_adder #(.WIDTH(34)) u_factor_imag (
+    .left     (34'($signed(response_imag[47:15]))),
+    .right    (34'd0),
+    .carry_in (response_imag[14] && (|response_imag[13:0] || response_imag[15])),
+    .sum      (factor_imag_sum)
+  );
+
   always_ff @(posedge clk) begin
     if (valid) begin
-      factor_real   <= sat18(round_shift(64'(response_real) + (64'sd1 <<< 29), 6'd15));
-      factor_imag   <= sat18(round_shift(64'(response_imag), 6'd15));
+      factor_real   <= saturate18(factor_real_sum);
+      factor_imag   <= saturate18(factor_imag_sum);
       held_exponent <= exponent;
     end
   end
 
-  // gain rounded to eighteen bits with a shift that follows the exponent
+  // gain rounded by 2^shift, shift from 6 to 13, in two cycles
   assign gain_shift = 4'((5'(held_exponent) + 5'd12) >> 1);
+
+  always_comb begin
+    logic [35:0] mask;
+    gain_real_shifted = product_real >>> gain_shift;
+    gain_imag_shifted = product_imag >>> gain_shift;
+    mask = (36'd1 << (gain_shift - 4'd1)) - 36'd1;
+    gain_real_round = product_real[gain_shift - 4'd1] && (|(product_real & mask) || gain_real_shifted[0]);
+    gain_imag_round = product_imag[gain_shift - 4'd1] && (|(product_imag & mask) || gain_imag_shifted[0]);
+  end
 
   always_ff @(posedge clk) begin
     if (valid_delay[1]) begin
-      gain_real <= sat18(round_shift(64'(gain_product_real), 6'(gain_shift)));
-      gain_imag <= sat18(round_shift(64'(gain_product_imag), 6'(gain_shift)));
-      held_real <= factor_real;
-      held_imag <= factor_imag;
-      amount    <= 5'd18 + 5'(held_exponent) - 5'(gain_shift);
+      gain_real_value <= 34'(gain_real_shifted);
+      gain_imag_value <= 34'(gain_imag_shifted);
+      gain_real_up    <= gain_real_round;
+      gain_imag_up    <= gain_imag_round;
+      held_amount     <= 4'(5'd6 + 5'(held_exponent) - 5'(gain_shift));
     end
-    if (valid_delay[4])
-      output_amount <= amount;
   end
 
-  // gain times factor in two cycles on two multipliers
-  assign second_pair = valid_delay[3];
-
-  fde_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_gain_real_product (
-    .clk     (clk),
-    .a       (gain_real),
-    .b       (second_pair ? held_imag : held_real),
-    .product (gain_real_product)
+  fde_prefix_adder #(.WIDTH(34)) u_gain_real (
+    .left     (gain_real_value),
+    .right    (34'd0),
+    .carry_in (gain_real_up),
+    .sum      (gain_real_sum)
   );
 
-  fde_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_gain_imag_product (
-    .clk     (clk),
-    .a       (gain_imag),
-    .b       (second_pair ? held_real : held_imag),
-    .product (gain_imag_product)
+  fde_prefix_adder #(.WIDTH(34)) u_gain_imag (
+    .left     (gain_imag_value),
+    .right    (34'd0),
+    .carry_in (gain_imag_up),
+    .sum      (gain_imag_sum)
   );
 
   always_ff @(posedge clk) begin
-    if (valid_delay[4])
-      sum_real <= 37'(gain_real_product) - 37'(gain_imag_product);
-    if (valid_delay[5])
-      sum_imag <= 37'(gain_real_product) + 37'(gain_imag_product);
+    if (valid_delay[2]) begin
+      gain_real <= saturate18(gain_real_sum);
+      gain_imag <= saturate18(gain_imag_sum);
+      held_real <= factor_real;
+      held_imag <= factor_imag;
+      amount[4] <= held_amount;
+    end
+    for (int stage = 5; stage <= FIRST + 2; stage++)
+      amount[stage] <= amount[stage-1];
+  end
+
+  fde_prefix_adder #(.WIDTH(37)) u_difference (
+    .left     (37'(product_real)),
+    .right    (~37'(product_imag)),
+    .carry_in (1'b1),
+    .sum      (difference)
+  );
+
+  fde_prefix_adder #(.WIDTH(37)) u_total (
+    .left     (37'(product_real)),
+    .right    (37'(product_imag)),
+    .carry_in (1'b0),
+    .sum      (total)
+  );
+
+  always_ff @(posedge clk) begin
+    if (valid_delay[FIRST+1]) begin
+      sum_real   <= difference;
+      sum_amount <= amount[FIRST+2];
+    end
+    if (valid_delay[FIRST+2])
+      sum_imag <= total;
   end
 
   // output rounding in two stages, the variable part of the shift first
-  assign sum_value = valid_delay[5] ? sum_real : sum_imag;
+  assign sum_value = valid_delay[FIRST+2] ? sum_real : sum_imag;
 
   always_ff @(posedge clk) begin
-    partial_value  <= sum_value >>> (output_amount - 5'd12);
-    partial_sticky <= |(sum_value & ~(37'h1F_FFFF_FFFF << (output_amount - 5'd12)));
+    partial_value  <= sum_value >>> sum_amount;
+    partial_sticky <= |(sum_value & ~(37'h1F_FFFF_FFFF << sum_amount));
   end
 
   // the bits below the first stage make a tie at the second stage round up
   assign partial_tie = partial_sticky && partial_value[11:0] == 12'h800 && !partial_value[12];
 
+  fde_prefix_adder #(.WIDTH(25)) u_output (
+    .left     (partial_value[36:12]),
+    .right    (25'd0),
+    .carry_in (partial_value[11] && (|partial_value[10:0] || partial_value[12] || partial_tie)),
+    .sum      (output_sum)
+  );
+
+  assign output_value = output_sum;
+
   always_ff @(posedge clk) begin
-    if (valid_delay[6])
-      coefficient_real <= sat14(round_shift(64'(partial_value), 6'd12) + 64'(partial_tie));
-    if (valid_delay[7])
-      coefficient_imag <= sat14(round_shift(64'(partial_value), 6'd12) + 64'(partial_tie));
+    if (valid_delay[FIRST+3])
+      coefficient_real <= saturate14(output_value);
+    if (valid_delay[FIRST+4])
+      coefficient_imag <= saturate14(output_value);
   end
 
 endmodule

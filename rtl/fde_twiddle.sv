@@ -15,6 +15,8 @@ module fde_twiddle #(
     logic [1:0]         quadrant;
     logic [15:0]        near;
     logic [15:0]        far;
+    logic [16:0]        minus_near;
+    logic [16:0]        minus_far;
     logic signed [16:0] cosine_value;
     logic signed [16:0] sine_value;
 
@@ -39,6 +41,20 @@ module fde_twiddle #(
     end
 
     // quadrant symmetry
+    fde_prefix_adder #(.WIDTH(17)) u_minus_near (
+      .left     (~{1'b0, near}),
+      .right    (17'd0),
+      .carry_in (1'b1),
+      .sum      (minus_near)
+    );
+
+    fde_prefix_adder #(.WIDTH(17)) u_minus_far (
+      .left     (~{1'b0, far}),
+      .right    (17'd0),
+      .carry_in (1'b1),
+      .sum      (minus_far)
+    );
+
     always_comb begin
       case (quadrant)
         2'd0: begin
@@ -46,24 +62,22 @@ module fde_twiddle #(
           sine_value   = $signed({1'b0, near});
         end
         2'd1: begin
-          cosine_value = -$signed({1'b0, near});
+          cosine_value = $signed(minus_near);
           sine_value   = $signed({1'b0, far});
         end
         2'd2: begin
-          cosine_value = -$signed({1'b0, far});
-          sine_value   = -$signed({1'b0, near});
+          cosine_value = $signed(minus_far);
+          sine_value   = $signed(minus_near);
         end
         default: begin
           cosine_value = $signed({1'b0, near});
-          sine_value   = -$signed({1'b0, far});
+          sine_value   = $signed(minus_far);
         end
       endcase
     end
 
-    always_ff @(posedge clk) begin
-      cosine[17*port +: 17] <= cosine_value;
-      sine[17*port +: 17]   <= sine_value;
-    end
+    assign cosine[17*port +: 17] = cosine_value;
+    assign sine[17*port +: 17] = sine_value;
   end
 
 endmodule

@@ -11,7 +11,7 @@ python3 "$ROOT/tests/unit/solver/generate_cases.py" "$BUILD/cases"
 SOURCES="$ROOT/tests/unit/solver/tb_fde_solver.sv
   $ROOT/rtl/fde_solver.sv $ROOT/rtl/fde_levinson.sv $ROOT/rtl/fde_reciprocal.sv
   $ROOT/rtl/fde_mac_lane.sv $ROOT/rtl/fde_multiplier.sv $ROOT/rtl/fde_twiddle.sv
-  $ROOT/rtl/fde_sine_table.sv $ROOT/rtl/fde_solver_coefficient.sv
+  $ROOT/rtl/fde_sine_table.sv $ROOT/rtl/fde_solver_coefficient.sv $ROOT/rtl/fde_prefix_adder.sv
   $ROOT/rtl/fde_sram_256x64.sv $ROOT/rtl/fde_sram_256x32.sv
   $ROOT/tests/models/fakeram7_256x32.v $ROOT/tests/models/fakeram_256x64.v"
 
