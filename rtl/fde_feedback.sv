@@ -192,6 +192,54 @@ module fde_feedback (
     capture_data <= read_data;
   end
 
+  // Term selects, one register per term and lag, each masked at D for
+  // the first pairs of a block. Terms that share a decision take opposite
+  // polarities so that synthesis keeps both copies and no decision bit
+  // drives more than one term.
+  function automatic logic [3:0] term_select(input logic [1:0] symbol_decision, input logic enable);
+    logic swap;
+    swap = symbol_decision[0] ^ symbol_decision[1];
+    return enable ? {~symbol_decision[1], ~symbol_decision[0], swap, ~swap} : 4'd0;
+  endfunction
+
+  logic [3:0] decision_next;
+  logic [3:0] decision;
+  logic [3:0] lag_3_select_a_q;
+  logic [3:0] lag_3_select_b_q;
+  logic [3:0] lag_3_select_a_inverted_q;
+  logic [3:0] lag_3_select_b_inverted_q;
+  logic [3:0] lag_4_select_a_q;
+  logic [3:0] lag_4_select_b_q;
+  logic [3:0] lag_4_select_b_inverted_q;
+
+  always_ff @(posedge capture_clk) begin
+    lag_3_select_a_q <= term_select(decision_next[1:0], read_pair >= 8'd3);
+    lag_3_select_b_q <= term_select(decision_next[3:2], read_pair >= 8'd3);
+    lag_3_select_a_inverted_q <= ~term_select(decision_next[1:0], read_pair >= 8'd3);
+    lag_3_select_b_inverted_q <= ~term_select(decision_next[3:2], read_pair >= 8'd3);
+    lag_4_select_a_q <= term_select(decision[1:0], read_pair >= 8'd4);
+    lag_4_select_b_q <= term_select(decision[3:2], read_pair >= 8'd4);
+    lag_4_select_b_inverted_q <= ~term_select(decision[3:2], read_pair >= 8'd4);
+  end
+
+  logic [3:0] lag_2_select_a_q;
+  logic [3:0] lag_2_select_b_q;
+  logic [3:0] lag_2_select_a_inverted_q;
+  logic [3:0] lag_2_select_b_inverted_q;
+
+  always_ff @(posedge presum_clk) begin
+    lag_2_select_a_q <= term_select(decision_next[1:0], capture_pair >= 8'd2);
+    lag_2_select_b_q <= term_select(decision_next[3:2], capture_pair >= 8'd2);
+    lag_2_select_a_inverted_q <= ~term_select(decision_next[1:0], capture_pair >= 8'd2);
+    lag_2_select_b_inverted_q <= ~term_select(decision_next[3:2], capture_pair >= 8'd2);
+  end
+
+  logic [3:0] soft_select_q;
+
+  always_ff @(posedge loop_clk) begin
+    soft_select_q <= term_select(decision_next[1:0], 1'b1);
+  end
+
   // partial sum over pairs k-3 and k-4, with derotation and share
   logic [255:0] capture_taps;
   logic [255:0] capture_share;
@@ -200,20 +248,20 @@ module fde_feedback (
   logic [1:0][19:0] presum_a_carry;
   logic [1:0][19:0] presum_b_sum;
   logic [1:0][19:0] presum_b_carry;
-  logic [3:0]   decision;
-  logic [3:0]   history;
+  logic [6:0][3:0] older_select;
 
   assign capture_taps = ({256{capture_use[0]}} & set_taps[0]) | ({256{capture_use[1]}} & set_taps[1]);
   assign capture_share = ({256{capture_use[0]}} & set_share[0]) | ({256{capture_use[1]}} & set_share[1]);
   assign capture_modulation = (capture_use[0] & set_modulation[0]) | (capture_use[1] & set_modulation[1]);
+  assign older_select = {~lag_4_select_b_inverted_q, ~lag_3_select_a_inverted_q, ~lag_3_select_b_inverted_q,
+                         lag_4_select_a_q, lag_4_select_b_q, lag_3_select_a_q, lag_3_select_b_q};
 
   fde_feedback_partial u_partial (
     .samples        (capture_data),
     .pair           (capture_pair),
     .taps           (capture_taps),
     .share          (capture_share),
-    .history_0      (decision),
-    .history_1      (history),
+    .select         (older_select),
     .a_sum_real     (presum_a_sum[0]),
     .a_sum_imag     (presum_a_sum[1]),
     .a_carry_real   (presum_a_carry[0]),
@@ -227,7 +275,6 @@ module fde_feedback (
   logic        presum_valid;
   logic        presum_first;
   logic        presum_last;
-  logic [7:0]  presum_pair;
   logic        presum_tag;
   logic [1:0]  presum_use;
   logic        presum_modulation;
@@ -246,7 +293,6 @@ module fde_feedback (
       presum_first <= capture_first;
       presum_last <= capture_last;
     end
-    presum_pair <= capture_pair;
     presum_tag <= capture_tag;
     presum_use <= capture_use;
     presum_modulation <= capture_modulation;
@@ -256,18 +302,18 @@ module fde_feedback (
     presum_b_carry_q <= presum_b_carry;
   end
 
-  // taps over pair k-2: taps 3 and 4 for symbol 2k, taps 4 and 5 for 2k+1
+  // Taps over pair k-2 (taps 3 and 4 for symbol 2k, 4 and 5 for 2k+1). The
+  // taps of this stage and the next two are registered with their pair, so
+  // no set select fans out into the loop.
   logic [31:0] presum_tap_3;
   logic [31:0] presum_tap_4;
   logic [31:0] presum_tap_5;
-  logic [3:0]  recent_select_a;
-  logic [3:0]  recent_select_b;
 
-  assign presum_tap_3 = ({32{presum_use[0]}} & set_taps[0][95:64]) | ({32{presum_use[1]}} & set_taps[1][95:64]);
-  assign presum_tap_4 = ({32{presum_use[0]}} & set_taps[0][127:96]) | ({32{presum_use[1]}} & set_taps[1][127:96]);
-  assign presum_tap_5 = ({32{presum_use[0]}} & set_taps[0][159:128]) | ({32{presum_use[1]}} & set_taps[1][159:128]);
-  assign recent_select_a = (presum_pair >= 8'd2) ? (4'd1 << decision[1:0]) : 4'd0;
-  assign recent_select_b = (presum_pair >= 8'd2) ? (4'd1 << decision[3:2]) : 4'd0;
+  always_ff @(posedge presum_clk) begin
+    presum_tap_3 <= capture_taps[95:64];
+    presum_tap_4 <= capture_taps[127:96];
+    presum_tap_5 <= capture_taps[159:128];
+  end
 
   logic [19:0] recent_real [4];
   logic [19:0] recent_imag [4];
@@ -276,7 +322,7 @@ module fde_feedback (
 
   fde_feedback_term u_a_tap_3 (
     .tap        (presum_tap_3),
-    .select     (recent_select_b),
+    .select     (lag_2_select_b_q),
     .real_value (recent_real[0]),
     .real_carry (recent_real_carry[0]),
     .imag_value (recent_imag[0]),
@@ -285,7 +331,7 @@ module fde_feedback (
 
   fde_feedback_term u_a_tap_4 (
     .tap        (presum_tap_4),
-    .select     (recent_select_a),
+    .select     (lag_2_select_a_q),
     .real_value (recent_real[1]),
     .real_carry (recent_real_carry[1]),
     .imag_value (recent_imag[1]),
@@ -294,7 +340,7 @@ module fde_feedback (
 
   fde_feedback_term u_b_tap_4 (
     .tap        (presum_tap_4),
-    .select     (recent_select_b),
+    .select     (~lag_2_select_b_inverted_q),
     .real_value (recent_real[2]),
     .real_carry (recent_real_carry[2]),
     .imag_value (recent_imag[2]),
@@ -303,15 +349,16 @@ module fde_feedback (
 
   fde_feedback_term u_b_tap_5 (
     .tap        (presum_tap_5),
-    .select     (recent_select_a),
+    .select     (~lag_2_select_a_inverted_q),
     .real_value (recent_real[3]),
     .real_carry (recent_real_carry[3]),
     .imag_value (recent_imag[3]),
     .imag_carry (recent_imag_carry[3])
   );
 
-  // two carry-save levels, each carry row taking one term's carry in its
-  // empty low bit, then the carry-propagate adder
+  // Two carry-save levels, each carry row taking one term's carry in its
+  // empty low bit, then the carry-propagate adder. The adder's input rows
+  // are kept as nets so that synthesis builds it as written.
   function automatic logic [39:0] compress(input logic [19:0] x, input logic [19:0] y, input logic [19:0] z, input logic carry_in);
     logic [19:0] majority;
     majority = (x & y) | (x & z) | (y & z);
@@ -328,7 +375,7 @@ module fde_feedback (
     logic        first_carry;
     logic        second_carry;
     logic [39:0] level_1;
-    logic [39:0] level_2;
+    (* keep *) logic [39:0] level_2;
 
     if (part == 0) begin : g_a_real
       assign {sum_row, carry_row} = {presum_a_sum_q[0], presum_a_carry_q[0]};
@@ -404,9 +451,11 @@ module fde_feedback (
   logic [19:0] loop_b_carry_imag;
   logic [1:0]  loop_b_carry_in;
 
-  assign partial_tap_1 = ({32{partial_use[0]}} & set_taps[0][31:0]) | ({32{partial_use[1]}} & set_taps[1][31:0]);
-  assign partial_tap_2 = ({32{partial_use[0]}} & set_taps[0][63:32]) | ({32{partial_use[1]}} & set_taps[1][63:32]);
-  assign partial_tap_3 = ({32{partial_use[0]}} & set_taps[0][95:64]) | ({32{partial_use[1]}} & set_taps[1][95:64]);
+  always_ff @(posedge partial_clk) begin
+    partial_tap_1 <= ({32{presum_use[0]}} & set_taps[0][31:0]) | ({32{presum_use[1]}} & set_taps[1][31:0]);
+    partial_tap_2 <= ({32{presum_use[0]}} & set_taps[0][63:32]) | ({32{presum_use[1]}} & set_taps[1][63:32]);
+    partial_tap_3 <= presum_tap_3;
+  end
 
   fde_feedback_loop u_loop (
     .clk            (loop_clk),
@@ -429,8 +478,8 @@ module fde_feedback (
     .b_carry_real   (loop_b_carry_real),
     .b_carry_imag   (loop_b_carry_imag),
     .b_carry_in     (loop_b_carry_in),
-    .decision       (decision),
-    .history        (history)
+    .decision_next  (decision_next),
+    .decision       (decision)
   );
 
   logic       loop_valid;
@@ -455,14 +504,16 @@ module fde_feedback (
     loop_modulation <= partial_modulation;
   end
 
-  // soft-value stage; decision holds the decisions of the pair in this stage
+  // soft-value stage
   logic [31:0] loop_tap_1;
   logic [19:0] soft_a_real;
   logic [19:0] soft_a_imag;
   logic [19:0] soft_b_real;
   logic [19:0] soft_b_imag;
 
-  assign loop_tap_1 = ({32{loop_use[0]}} & set_taps[0][31:0]) | ({32{loop_use[1]}} & set_taps[1][31:0]);
+  always_ff @(posedge loop_clk) begin
+    loop_tap_1 <= partial_tap_1;
+  end
 
   fde_feedback_soft u_soft (
     .clk          (soft_clk),
@@ -477,7 +528,7 @@ module fde_feedback (
     .b_carry_imag (loop_b_carry_imag),
     .b_carry_in   (loop_b_carry_in),
     .tap_1        (loop_tap_1),
-    .decision_a   (decision[1:0]),
+    .tap_select   (soft_select_q),
     .soft_a_real  (soft_a_real),
     .soft_a_imag  (soft_a_imag),
     .soft_b_real  (soft_b_real),

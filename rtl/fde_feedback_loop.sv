@@ -19,13 +19,13 @@ module fde_feedback_loop (
   output logic [19:0] b_carry_real,
   output logic [19:0] b_carry_imag,
   output logic [1:0]  b_carry_in,
-  output logic [3:0]  decision,
-  output logic [3:0]  history
+  output logic [3:0]  decision_next,
+  output logic [3:0]  decision
 );
 
-  // The decisions of the previous pair are held as one-hot term selects,
-  // already masked for the first pair of a block, so that a loop register
-  // drives a term multiplexer directly. Symbol 2k+1 reads an inverted copy,
+  // The decisions of the previous pair are held as term selects, already
+  // masked for the first pair of a block, so that a loop register drives a
+  // term multiplexer directly. Symbol 2k+1 reads an inverted copy,
   // which halves the load on each register and is not merged by synthesis.
   logic [3:0] select_a_q;
   logic [3:0] select_b_q;
@@ -60,10 +60,12 @@ module fde_feedback_loop (
     .imag_carry (a_tap_2_imag_carry)
   );
 
-  logic [19:0] a_next_sum_real;
-  logic [19:0] a_next_sum_imag;
-  logic [19:0] a_next_carry_real;
-  logic [19:0] a_next_carry_imag;
+  // The carry-save rows are kept as nets so that synthesis builds each
+  // sign tree on them as written instead of restructuring the whole loop.
+  (* keep *) logic [19:0] a_next_sum_real;
+  (* keep *) logic [19:0] a_next_sum_imag;
+  (* keep *) logic [19:0] a_next_carry_real;
+  (* keep *) logic [19:0] a_next_carry_imag;
   logic [19:0] a_total_real;
   logic [19:0] a_total_imag;
 
@@ -137,15 +139,16 @@ module fde_feedback_loop (
   logic [3:0] candidate_imag;
 
   for (genvar candidate = 0; candidate < 4; candidate++) begin : g_candidate
-    localparam logic [3:0] SELECT = 4'(1 << candidate);
+    localparam logic [1:0] DECISION = 2'(candidate);
+    localparam logic [3:0] SELECT = {~DECISION[1], ~DECISION[0], DECISION[0] ^ DECISION[1], ~(DECISION[0] ^ DECISION[1])};
     logic [19:0] tap_real;
     logic [19:0] tap_imag;
     logic        tap_real_carry;
     logic        tap_imag_carry;
-    logic [19:0] sum_real;
-    logic [19:0] sum_imag;
-    logic [19:0] carry_real;
-    logic [19:0] carry_imag;
+    (* keep *) logic [19:0] sum_real;
+    (* keep *) logic [19:0] sum_imag;
+    (* keep *) logic [19:0] carry_real;
+    (* keep *) logic [19:0] carry_imag;
     logic [19:0] total_real;
     logic [19:0] total_imag;
 
@@ -186,12 +189,14 @@ module fde_feedback_loop (
   assign decision_b[0] = candidate_real[decision_a];
   assign decision_b[1] = modulation ? candidate_imag[decision_a] : candidate_real[decision_a];
 
+  assign decision_next = {decision_b, decision_a};
+
   // loop registers
   logic [3:0] select_a_next;
   logic [3:0] select_b_next;
 
-  assign select_a_next = next_first ? 4'd0 : (4'd1 << decision_a);
-  assign select_b_next = next_first ? 4'd0 : (4'd1 << decision_b);
+  assign select_a_next = next_first ? 4'd0 : {~decision_a[1], ~decision_a[0], decision_a[0] ^ decision_a[1], ~(decision_a[0] ^ decision_a[1])};
+  assign select_b_next = next_first ? 4'd0 : {~decision_b[1], ~decision_b[0], decision_b[0] ^ decision_b[1], ~(decision_b[0] ^ decision_b[1])};
 
   always_ff @(posedge clk) begin
     select_a_q <= select_a_next;
@@ -202,8 +207,7 @@ module fde_feedback_loop (
 
   // carry-save sums and decisions for the soft-value stage and older taps
   always_ff @(posedge clk) begin
-    decision <= {decision_b, decision_a};
-    history <= decision;
+    decision <= decision_next;
     a_sum_real <= a_next_sum_real;
     a_sum_imag <= a_next_sum_imag;
     a_carry_real <= a_next_carry_real;

@@ -3,8 +3,7 @@ module fde_feedback_partial (
   input  logic [7:0]   pair,
   input  logic [255:0] taps,
   input  logic [255:0] share,
-  input  logic [3:0]   history_0,
-  input  logic [3:0]   history_1,
+  input  logic [6:0][3:0] select,
   output logic [19:0]  a_sum_real,
   output logic [19:0]  a_sum_imag,
   output logic [19:0]  a_carry_real,
@@ -63,24 +62,13 @@ module fde_feedback_partial (
   assign share_b_real = {20{share_enable}} & ~{{4{share_b[15]}}, share_b[15:0]};
   assign share_b_imag = {20{share_enable}} & ~{{4{share_b[31]}}, share_b[31:16]};
 
-  // taps over pairs k-3 (history_0) and k-4 (history_1), each present once
-  // that pair exists in the block
-  logic [3:0] select_0_a;
-  logic [3:0] select_0_b;
-  logic [3:0] select_1_a;
-  logic [3:0] select_1_b;
-
-  assign select_0_a = (pair >= 8'd3) ? (4'd1 << history_0[1:0]) : 4'd0;
-  assign select_0_b = (pair >= 8'd3) ? (4'd1 << history_0[3:2]) : 4'd0;
-  assign select_1_a = (pair >= 8'd4) ? (4'd1 << history_1[1:0]) : 4'd0;
-  assign select_1_b = (pair >= 8'd4) ? (4'd1 << history_1[3:2]) : 4'd0;
-
   // symbol 2k: taps 5 and 6 over pair k-3, taps 7 and 8 over pair k-4;
-  // symbol 2k+1: taps 6 and 7 over pair k-3, tap 8 over pair k-4
+  // symbol 2k+1: taps 6 and 7 over pair k-3, tap 8 over pair k-4.
+  // Each term has a registered select of its own, already masked for the
+  // first pairs of a block, so no decision bit fans out across the terms.
   localparam int TERMS = 7;
 
   logic [31:0] term_tap [TERMS];
-  logic [3:0]  term_select [TERMS];
   logic [19:0] term_real [TERMS];
   logic [19:0] term_imag [TERMS];
   logic [TERMS-1:0] term_real_carry;
@@ -94,18 +82,10 @@ module fde_feedback_partial (
   assign term_tap[5] = taps[223:192];
   assign term_tap[6] = taps[255:224];
 
-  assign term_select[0] = select_0_b;
-  assign term_select[1] = select_0_a;
-  assign term_select[2] = select_1_b;
-  assign term_select[3] = select_1_a;
-  assign term_select[4] = select_0_b;
-  assign term_select[5] = select_0_a;
-  assign term_select[6] = select_1_b;
-
   for (genvar index = 0; index < TERMS; index++) begin : g_term
     fde_feedback_term u_term (
       .tap        (term_tap[index]),
-      .select     (term_select[index]),
+      .select     (select[index]),
       .real_value (term_real[index]),
       .real_carry (term_real_carry[index]),
       .imag_value (term_imag[index]),

@@ -9,7 +9,10 @@ module fde_llr_scale (
   output logic [31:0] llr_word
 );
 
-  localparam int WIDTH = 37;
+  // The product is kept modulo 2^26, which holds it exactly whenever its
+  // magnitude is below 2^24. Larger products are caught from the operand
+  // lengths alone and saturate.
+  localparam int WIDTH = 26;
 
   // three operands to a sum and a carry row, as {carry, sum}
   function automatic logic [2*WIDTH-1:0] compress(input logic [WIDTH-1:0] x, input logic [WIDTH-1:0] y, input logic [WIDTH-1:0] z);
@@ -45,13 +48,16 @@ module fde_llr_scale (
     assign digit_two[digit] = (high & ~middle & ~low) | (~high & middle & low);
   end
 
-  // Each partial product row stands for its signed value, with the sign bit
-  // inverted and the sum of -2^(20+2j) over all rows folded into one
-  // constant, together with half an LSB of the result for rounding.
-  localparam logic [WIDTH-1:0] ROW_OFFSET = 37'h0a_aab0_8000;
+  // scale_reach[k] is set when the scale has a bit at k or above
+  logic [15:0] scale_reach;
+
+  for (genvar k = 0; k < 16; k++) begin : g_reach
+    assign scale_reach[k] = |scale[15:k];
+  end
 
   logic [WIDTH-1:0] sum_q [4];
   logic [WIDTH-1:0] carry_q [4];
+  logic [1:0]       saturate_q [4];
   logic [19:0]      soft_value [4];
 
   assign soft_value[0] = soft_a_real;
@@ -61,43 +67,62 @@ module fde_llr_scale (
 
   for (genvar index = 0; index < 4; index++) begin : g_product
     logic [20:0]      extended;
-    logic [WIDTH-1:0] operand [11];
-    logic [WIDTH-1:0] negative;
+    logic [WIDTH-1:0] operand [9];
 
     assign extended = {soft_value[index][19], soft_value[index]};
 
+    // Row j stands at 2j with its sign bit inverted. The +1 of a negated
+    // row goes into the empty low bits of the next row, and the constant
+    // that corrects the sign bits, with half an LSB of the result for
+    // rounding, goes into row 0's top bits and free bits of rows 1 and 8.
     for (genvar digit = 0; digit < 9; digit++) begin : g_row
+      localparam logic [WIDTH-1:0] SPARE = (digit == 1) ? 26'h280_0000 : ((digit == 8) ? 26'h000_8000 : 26'h0);
       logic [20:0] row;
+
       assign row = ((digit_one[digit] ? extended : 21'd0) | (digit_two[digit] ? {extended[19:0], 1'b0} : 21'd0)) ^ {21{digit_negative[digit]}};
-      assign operand[digit] = WIDTH'({~row[20], row[19:0]}) << (2 * digit);
-      assign negative[2*digit] = digit_negative[digit];
-      assign negative[2*digit+1] = 1'b0;
+
+      if (digit == 0) begin : g_first
+        assign operand[digit] = WIDTH'({~row[20], row[20], row[20], row[19:0]});
+      end else begin : g_other
+        assign operand[digit] = (WIDTH'({~row[20], row[19:0]}) << (2 * digit))
+                              | (WIDTH'(digit_negative[digit-1]) << (2 * digit - 2))
+                              | SPARE;
+      end
     end
 
-    assign negative[WIDTH-1:18] = '0;
-    assign operand[9] = negative;
-    assign operand[10] = ROW_OFFSET;
-
-    // eleven operands to two in five carry-save levels
+    // nine operands to two in four carry-save levels
     logic [2*WIDTH-1:0] level_1 [3];
     logic [2*WIDTH-1:0] level_2 [2];
-    logic [2*WIDTH-1:0] level_3 [2];
+    logic [2*WIDTH-1:0] level_3;
     logic [2*WIDTH-1:0] level_4;
-    logic [2*WIDTH-1:0] level_5;
 
     assign level_1[0] = compress(operand[0], operand[1], operand[2]);
     assign level_1[1] = compress(operand[3], operand[4], operand[5]);
     assign level_1[2] = compress(operand[6], operand[7], operand[8]);
     assign level_2[0] = compress(level_1[0][WIDTH-1:0], level_1[0][2*WIDTH-1:WIDTH], level_1[1][WIDTH-1:0]);
     assign level_2[1] = compress(level_1[1][2*WIDTH-1:WIDTH], level_1[2][WIDTH-1:0], level_1[2][2*WIDTH-1:WIDTH]);
-    assign level_3[0] = compress(level_2[0][WIDTH-1:0], level_2[0][2*WIDTH-1:WIDTH], level_2[1][WIDTH-1:0]);
-    assign level_3[1] = compress(level_2[1][2*WIDTH-1:WIDTH], operand[9], operand[10]);
-    assign level_4 = compress(level_3[0][WIDTH-1:0], level_3[0][2*WIDTH-1:WIDTH], level_3[1][WIDTH-1:0]);
-    assign level_5 = compress(level_4[WIDTH-1:0], level_4[2*WIDTH-1:WIDTH], level_3[1][2*WIDTH-1:WIDTH]);
+    assign level_3 = compress(level_2[0][WIDTH-1:0], level_2[0][2*WIDTH-1:WIDTH], level_2[1][WIDTH-1:0]);
+    assign level_4 = compress(level_3[WIDTH-1:0], level_3[2*WIDTH-1:WIDTH], level_2[1][2*WIDTH-1:WIDTH]);
+
+    // The magnitude is at least 2^(a+b-2) for operands of a and b bits, so
+    // a + b >= 25 saturates. The soft value's length is taken from its
+    // one's complement, which is never longer than its magnitude.
+    logic [19:0] magnitude;
+    logic [11:0] reach;
+    logic        overflow;
+
+    assign magnitude = soft_value[index] ^ {20{soft_value[index][19]}};
+
+    for (genvar position = 8; position < 20; position++) begin : g_reach
+      assign reach[position-8] = magnitude[position] & scale_reach[23-position];
+    end
+
+    assign overflow = |reach;
 
     always_ff @(posedge clk) begin
-      sum_q[index] <= level_5[WIDTH-1:0];
-      carry_q[index] <= level_5[2*WIDTH-1:WIDTH];
+      sum_q[index] <= level_4[WIDTH-1:0];
+      carry_q[index] <= level_4[2*WIDTH-1:WIDTH];
+      saturate_q[index] <= {overflow & soft_value[index][19], overflow & ~soft_value[index][19]};
     end
   end
 
@@ -120,9 +145,12 @@ module fde_llr_scale (
     );
 
     assign tie = (total[15:0] == 16'd0);
-    assign in_range = (total[36:23] == {14{total[23]}});
+    assign in_range = (total[25:23] == {3{total[23]}});
 
-    assign llr[index] = in_range ? {total[23:17], total[16] & ~tie} : (total[36] ? 8'h80 : 8'h7f);
+    assign llr[index] = saturate_q[index][0] ? 8'h7f
+                      : saturate_q[index][1] ? 8'h80
+                      : in_range ? {total[23:17], total[16] & ~tie}
+                      : (total[25] ? 8'h80 : 8'h7f);
   end
 
   // the second LLR of a pi/2-BPSK symbol is zero

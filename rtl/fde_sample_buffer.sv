@@ -73,7 +73,6 @@ module fde_sample_buffer (
   logic [7:0] write_pair;
   logic       write_active;
   logic       write_tag;
-  logic [1:0] slot_full;
   logic [1:0] slot_tag;
   logic       block_start;
   logic       block_abandon;
@@ -92,11 +91,9 @@ module fde_sample_buffer (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_slot <= 1'b0;
       write_pair <= '0;
       write_active <= 1'b0;
     end else if (store_last) begin
-      write_slot <= ~write_slot;
       write_pair <= '0;
       write_active <= 1'b0;
     end else if (store) begin
@@ -111,36 +108,95 @@ module fde_sample_buffer (
     end
   end
 
-  // dropped-block markers owed to the filter, counted by tag
-  logic [1:0] drop_count [2];
-  logic       drop_pending;
-  logic       drop_issue;
-  logic       drop_issue_tag;
+  // Slot and dropped-block state is read by the stalled read side, so it is
+  // kept as counts on gated clocks. A write-side count changes only through
+  // its gate enable, and a gated register never samples a free-running
+  // register on the edge at which that register changes.
+  logic [1:0] written_count;
+  logic [1:0] released_count;
+  logic [1:0] issued_count;
+  logic       written_clk;
 
-  assign drop_pending = (drop_count[0] != 2'd0) | (drop_count[1] != 2'd0);
-  assign drop_issue_tag = (drop_count[0] == 2'd0);
+  assign write_slot = written_count[0];
 
-  for (genvar tag = 0; tag < 2; tag++) begin : g_drop
-    logic drop_add;
-    logic drop_remove;
-    assign drop_add = block_abandon & (write_tag == tag);
-    assign drop_remove = drop_issue & (drop_issue_tag == tag);
+  fde_clock_gate u_gate_written (
+    .clk         (clk),
+    .enable      (store_last | reset),
+    .test_enable (scan_en),
+    .gated_clk   (written_clk)
+  );
 
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        drop_count[tag] <= '0;
-      end else begin
-        drop_count[tag] <= drop_count[tag] + 2'(drop_add) - 2'(drop_remove);
-      end
+  // write_tag is set at a block's first pair, never at its last
+  always_ff @(posedge written_clk) begin
+    if (reset) begin
+      written_count <= '0;
+    end else begin
+      written_count <= written_count + 2'd1;
+    end
+    if (~write_slot) begin
+      slot_tag[0] <= write_tag;
+    end
+    if (write_slot) begin
+      slot_tag[1] <= write_tag;
     end
   end
+
+  // dropped-block markers owed to the filter, counted by tag
+  logic [1:0] abandoned_count_0;
+  logic [1:0] abandoned_count_1;
+  logic [1:0] dropped_count_0;
+  logic [1:0] dropped_count_1;
+  logic [1:0] drop_owed_0;
+  logic [1:0] drop_owed_1;
+  logic       abandon_0_clk;
+  logic       abandon_1_clk;
+  logic       drop_pending;
+  logic       drop_issue_tag;
+
+  fde_clock_gate u_gate_abandon_0 (
+    .clk         (clk),
+    .enable      ((block_abandon & ~write_tag) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (abandon_0_clk)
+  );
+
+  fde_clock_gate u_gate_abandon_1 (
+    .clk         (clk),
+    .enable      ((block_abandon & write_tag) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (abandon_1_clk)
+  );
+
+  always_ff @(posedge abandon_0_clk) begin
+    if (reset) begin
+      abandoned_count_0 <= '0;
+    end else begin
+      abandoned_count_0 <= abandoned_count_0 + 2'd1;
+    end
+  end
+
+  always_ff @(posedge abandon_1_clk) begin
+    if (reset) begin
+      abandoned_count_1 <= '0;
+    end else begin
+      abandoned_count_1 <= abandoned_count_1 + 2'd1;
+    end
+  end
+
+  assign drop_owed_0 = abandoned_count_0 - dropped_count_0;
+  assign drop_owed_1 = abandoned_count_1 - dropped_count_1;
+  assign drop_pending = (drop_owed_0 != 2'd0) | (drop_owed_1 != 2'd0);
+  assign drop_issue_tag = (drop_owed_0 == 2'd0);
 
   // Ready leaves room for the pair being written, the pair that may transfer
   // in this cycle and the next one, because the ready pin is a register.
   logic ready_next;
 
-  assign ready_next = ~slot_full[write_slot]
-                    & ((write_pair <= 8'd253) | ~slot_full[~write_slot])
+  logic [1:0] full_count;
+
+  assign full_count = written_count - released_count;
+  assign ready_next = (full_count != 2'd2)
+                    & ((write_pair <= 8'd253) | (full_count == 2'd0))
                     & ~drop_pending
                     & ~block_abandon;
 
@@ -163,7 +219,6 @@ module fde_sample_buffer (
   logic       issue_tag;
   logic       read_slot;
   logic       read_start;
-  logic       slot_release;
 
   fde_clock_gate u_gate_read (
     .clk         (clk),
@@ -172,12 +227,12 @@ module fde_sample_buffer (
     .gated_clk   (read_clk)
   );
 
-  assign read_start = ~(issue_valid & ~issue_last) & ~drop_pending & slot_full[read_slot_next];
-  assign drop_issue = advance & ~(issue_valid & ~issue_last) & drop_pending;
+  assign read_slot_next = issued_count[0];
+  assign read_start = ~(issue_valid & ~issue_last) & ~drop_pending & (issued_count != written_count);
 
   always_ff @(posedge read_clk) begin
     if (reset) begin
-      read_slot_next <= 1'b0;
+      issued_count <= '0;
       issue_valid <= 1'b0;
       issue_first <= 1'b0;
       issue_last <= 1'b0;
@@ -189,7 +244,7 @@ module fde_sample_buffer (
       issue_first <= 1'b0;
       issue_last <= 1'b1;
     end else if (read_start) begin
-      read_slot_next <= ~read_slot_next;
+      issued_count <= issued_count + 2'd1;
       issue_valid <= 1'b1;
       issue_first <= 1'b1;
       issue_last <= 1'b0;
@@ -206,6 +261,16 @@ module fde_sample_buffer (
     if (~(issue_valid & ~issue_last)) begin
       issue_slot <= read_slot_next;
       issue_tag <= drop_pending ? drop_issue_tag : slot_tag[read_slot_next];
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (reset) begin
+      dropped_count_0 <= '0;
+      dropped_count_1 <= '0;
+    end else if (~(issue_valid & ~issue_last) & drop_pending) begin
+      dropped_count_0 <= dropped_count_0 + {1'b0, ~drop_issue_tag};
+      dropped_count_1 <= dropped_count_1 + {1'b0, drop_issue_tag};
     end
   end
 
@@ -227,20 +292,11 @@ module fde_sample_buffer (
 
   // A slot is freed when the filter captures its last pair, not when the
   // address is issued, because a stall may still need to read it again.
-  assign slot_release = advance & read_valid & read_last;
-
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        slot_full[slot] <= 1'b0;
-      end else if (store_last & (write_slot == slot)) begin
-        slot_full[slot] <= 1'b1;
-      end else if (slot_release & (read_slot == slot)) begin
-        slot_full[slot] <= 1'b0;
-      end
-      if (store_last & (write_slot == slot)) begin
-        slot_tag[slot] <= write_tag;
-      end
+  always_ff @(posedge read_clk) begin
+    if (reset) begin
+      released_count <= '0;
+    end else if (read_valid & read_last) begin
+      released_count <= released_count + 2'd1;
     end
   end
 

@@ -34,37 +34,52 @@ for bench in feedback buffer; do
 
   sources=("${rtl_filter[@]}")
   tops=(-s "tb_$bench")
+  sources+=("$here/tb_${bench}_probe.sv")
+  tops+=(-s "tb_${bench}_probe")
   if [ "$bench" = buffer ]; then
     sources+=("${rtl_buffer[@]}")
-  else
-    sources+=("$here/tb_feedback_probe.sv")
-    tops+=(-s tb_feedback_probe)
   fi
   iverilog -g2012 -o "$build/tb_$bench.vvp" "${tops[@]}" "${sources[@]}" "${models[@]}" "$here/tb_$bench.sv"
   vvp -n "$build/tb_$bench.vvp" "+vectors=$vectors" "+ntb_random_seed=$seed" | tee "$build/tb_$bench.log"
   grep -q "^UNIT PASS" "$build/tb_$bench.log" || status=1
 done
 
-# With NETLIST=1 the filter is also run as Yosys reads it, flattened and
-# simulated by Verilator, whose ordering of gated clocks differs from Icarus.
+# With NETLIST=1 both benches also run on the units as Yosys reads them,
+# flattened and simulated by Verilator, whose ordering of gated clocks
+# differs from Icarus.
 if [ "${NETLIST:-0}" = 1 ]; then
   netlist="$build/netlist"
   mkdir -p "$netlist"
-  cat > "$netlist/read.ys" <<SCRIPT
+  for unit in fde_feedback fde_sample_buffer; do
+    if [ "$unit" = fde_feedback ]; then
+      unit_rtl=("${rtl_filter[@]}")
+    else
+      unit_rtl=("${rtl_buffer[@]}" "$root/rtl/fde_clock_gate.sv")
+    fi
+    cat > "$netlist/$unit.ys" <<SCRIPT
 read_verilog -lib $root/tests/models/ICGx2_ASAP7_75t_L.v
-read_slang --top fde_feedback ${rtl_filter[*]}
-hierarchy -top fde_feedback
+read_verilog -lib $root/tests/models/fakeram7_256x32.v
+read_slang --top $unit ${unit_rtl[*]}
+hierarchy -top $unit
 proc
 flatten
 techmap
 opt_clean
-write_verilog -noattr $netlist/fde_feedback.v
+write_verilog -noattr $netlist/$unit.v
 SCRIPT
-  yosys -q -l "$netlist/read.log" "$netlist/read.ys" > /dev/null
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
-    --top-module tb_feedback -Mdir "$netlist/obj" -o tb_feedback \
-    "$netlist/fde_feedback.v" "$root/tests/models/ICGx2_ASAP7_75t_L.v" "$here/tb_feedback.sv" > "$netlist/verilator.log" 2>&1
-  "$netlist/obj/tb_feedback" "+vectors=$build/vectors_feedback" "+verilator+seed+$seed" | tee "$build/tb_netlist.log"
-  grep -q "^UNIT PASS" "$build/tb_netlist.log" || status=1
+    yosys -q -l "$netlist/$unit.log" "$netlist/$unit.ys" > /dev/null
+  done
+
+  for bench in feedback buffer; do
+    sources=("$netlist/fde_feedback.v" "$root/tests/models/ICGx2_ASAP7_75t_L.v")
+    if [ "$bench" = buffer ]; then
+      sources+=("$netlist/fde_sample_buffer.v" "$root/tests/models/fakeram7_256x32.v")
+    fi
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
+      --top-module "tb_$bench" -Mdir "$netlist/obj_$bench" -o "tb_$bench" \
+      "${sources[@]}" "$here/tb_$bench.sv" > "$netlist/verilator_$bench.log" 2>&1
+    "$netlist/obj_$bench/tb_$bench" "+vectors=$build/vectors_$bench" "+verilator+seed+$seed" | tee "$build/tb_netlist_$bench.log"
+    grep -q "^UNIT PASS" "$build/tb_netlist_$bench.log" || status=1
+  done
 fi
 exit $status

@@ -244,10 +244,6 @@ module tb_buffer;
     if (!reset && tag_pop) begin
       queued_tags--;
     end
-    if (!reset && u_filter.u_skid.hold && u_filter.u_skid.skid_valid && u_filter.u_skid.push) begin
-      errors++;
-      $display("error: output skid buffer overflow at cycle %0d", cycle);
-    end
   end
 
   // cycles from the first read address to its LLR word, once on an idle pipeline
