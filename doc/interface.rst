@@ -4,7 +4,9 @@ Jeromite-FDE interface
 The equalizer ``fde`` has five valid/ready interfaces on ``clk``, a register
 port on ``clk_reg``, two clocks with their resets, and the scan ports. Every
 engine and decoder input is registered at its pin and every output leaves a
-register, so no path runs from an input pin to an output pin. Budgets are the
+register, so no path runs from an input pin to an output pin. ``dec_ready`` and
+``eng_prod_ready`` also reach their output skid buffers directly, because a
+transfer happens in the cycle in which valid and ready are both high. Budgets are the
 delays outside the equalizer, as input and output delays against the port's
 clock, with a minimum of zero.
 

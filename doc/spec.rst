@@ -140,20 +140,31 @@ QPSK points. The solver pre-rotates the taps to match. A tap times a decision
 is then a sign change or an exchange of the real and imaginary parts, chosen
 by the decision. Each cycle decides symbols 2k and 2k+1.
 
-The feedback over decisions of cycle k-2 and older is summed one cycle ahead
-into a registered partial sum for each symbol. Inside the loop, the two
-decisions of cycle k-1 select the terms of taps 1 and 2 for symbol 2k and of
-taps 2 and 3 for symbol 2k+1. The new decision of symbol 2k selects the term
-of tap 1 for symbol 2k+1. Each sum is kept in carry-save form, and a decision
-is the sign of the real and of the imaginary part, taken by a carry-lookahead
-sign path. The loop from the decision registers back to themselves is
-therefore two carry-save levels and two sign paths in series. The decision
-registers drive only the selects of the newest three taps. The older taps
-take their decisions from a delayed copy, to keep the load on the loop low.
+The feedback is split by the age of the decisions it uses. Taps over decisions
+of cycles k-3 and k-4 are summed two stages ahead of the loop, together with
+the derotation and the unique word's share, and kept in carry-save form. Taps
+over the decisions of cycle k-2 are added one stage ahead. Inside the loop, the
+two decisions of cycle k-1 select the terms of taps 1 and 2 for symbol 2k and
+of taps 2 and 3 for symbol 2k+1. The term of tap 1 for symbol 2k+1 depends on
+the decision of symbol 2k, which is made in the same cycle, so the loop forms
+symbol 2k+1's sign for both possible decisions of 2k and lets the decision of
+2k choose. A decision is the sign of the real and of the imaginary part of a
+carry-save sum, taken by a carry-lookahead sign tree.
+
+The loop registers do not hold raw decisions. Each holds a one-hot term select
+(straight, exchanged, or negated in the real or the imaginary part), already
+masked for the first pair of a block, so a tap times a decision costs one
+and-or level. Every group of consumers (the loop, the taps of cycles k-2, k-3
+and k-4, and the soft-value stage) has its own registered copy of the selects,
+so that no decision bit drives more than a few tens of loads. The loop from the
+select registers back to themselves is one term level, two carry-save levels
+and one sign tree.
 
 The full soft value is formed one stage after the decision and scaled to two
-8-bit LLRs for each symbol. A two-entry skid buffer feeds the output
-registers.
+8-bit LLRs for each symbol over two stages (a radix-4 Booth product kept modulo
+2^26 with an exact overflow flag, then the final add, rounding and saturation).
+A two-entry skid buffer feeds the output registers. From the read address of a
+pair to ``dec_valid`` is eight cycles with ``dec_ready`` high.
 
 Solver
 ~~~~~~
@@ -416,6 +427,13 @@ read and every filter stage, and takes effect in the next cycle. The engine's
 A pipeline advances in a cycle in which its ready register is high, its output
 skid buffer is empty, or the compute reset is asserted. Otherwise every stage
 of it holds.
+
+The ready pin itself also reaches the output skid buffer, and only it. A
+transfer happens in the cycle in which valid and ready are both high at the
+pins, so the skid buffer must know in that cycle whether its head word has
+left, to present the next one or to keep the word that the pipeline delivers.
+Its pop and load logic therefore takes the ready pin directly, a few gates
+deep. Every other use, the stall included, takes the registered ready.
 
 The stall drives the enables of a few clock gates, one for each group of
 stages, and the address select of the macros that the pipeline reads. It does
@@ -790,9 +808,10 @@ A stage that starts at a macro output loses the access time with its 10%
 derate (240 ps) instead of a clock-to-Q, and keeps about 570 ps. That is why
 macro outputs are registered before much logic is done on them.
 
-The decision loop is two carry-save levels and two carry-lookahead sign paths,
-about 550 ps at SS, which leaves about 150 ps of the stage for the decision
-registers' load and their wires. The trial-netlist run gives its placed slack.
+The decision loop is one term level, two carry-save levels and one
+carry-lookahead sign tree, with the choice between the two candidate signs of
+symbol 2k+1 after it. Its delay is reported from the trial-netlist run in
+runs/.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -817,7 +836,9 @@ Port budgets
 An engine or decoder port has room for a pin buffer and a short wire, but not
 for logic and a route along the strip. Every engine and decoder input is
 therefore registered at its pin, and every output leaves a register at its
-pin with no logic after it. The port registers must lie within 44 ps (5% of
+pin with no logic after it. The one exception is the ready of each output
+interface, which also drives its skid buffer's pop and load logic (see
+*Stall and back-pressure*). The port registers must lie within 44 ps (5% of
 the period) of the mean clock arrival, at every corner. They sit at pins from
 the estimator at the west edge to the decoder at the east end, so the clock
 tree balances them around its entry at the north midpoint.

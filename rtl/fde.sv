@@ -1,5 +1,5 @@
 module fde #(
-  parameter int SOLVER_LANES = 2
+  parameter int SOLVER_LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
