@@ -46,8 +46,9 @@ e = n + 1, so that 1 / x is close to q x 2^-(e+12), with q between 4096 and 8191
 A zero input gives the largest code, q = 8191 and e = 0.
 
 The unit normalizes in two stages, divides by restoring subtraction at one
-quotient bit a stage over fourteen stages, and rounds in a last stage. A
-result leaves 18 cycles after its input, and a new input can enter every
+quotient bit a stage over fourteen stages, and rounds in two last stages, the
+comparison of the remainder first and the increment of the quotient second. A
+result leaves 19 cycles after its input, and a new input can enter every
 cycle.
 
 Reciprocal pass
@@ -85,18 +86,36 @@ Lanes
 A lane multiplies a complex operand x by the conjugate twiddle c - j s and
 accumulates the product. It uses three multipliers, for c (xr + xi),
 xi (c - s) and xr (c + s), so that the real part is the first product less the
-second and the imaginary part the first less the third. The sums xr + xi,
-c + s and c - s are formed in the lane's input register. In the lag sweeps the
+second and the imaginary part the first less the third. In the lag sweeps the
 operand is a[k] with xi = 0, in the coefficient pass it is a final tap b_l,
 and in the reciprocal pass lane 0 takes x = c = Hr and s = Hi, which gives
 abs(H)^2 as the real part. The arithmetic is exact, so the split into three
 products does not change any result.
 
-Every multiplier in the solver forms radix-4 Booth rows, reduces them with a
-carry-save tree in its first stage and adds the two remaining rows with a
-prefix adder in its second. The lane accumulators, the recursion accumulator
-and the wider sums also use prefix adders, because a rippled carry over more
-than about 20 bits does not fit one cycle at the slow corner.
+The sums c + s and c - s are formed in the lane's input register. The sum
+xr + xi is formed a stage earlier, with the tap select in the coefficient pass
+and with the channel word in the reciprocal pass, and in the lag sweeps it is
+a[k] itself. The twiddle table stage also holds the negated table values,
+which are constants of the table index like the values themselves.
+
+Every multiplier in the solver forms radix-4 Booth rows and reduces them with
+a carry-save tree in its first stage. The lane multipliers stop there and hand
+the two rows, extended to 46 bits, to the lane accumulator, which stays in
+carry-save form. Each cycle it reduces the six rows of a product pair and of
+its own state to two, and the plus ones of the two subtracted rows enter at
+the free low bits of the carries. The two rows of the state are added in two
+further stages. Every 16-bit chunk is added with and without a carry in the
+first, and the second selects along the chunk carries.
+
+Chunked additions of the same kind, with chunks of 14 to 17 bits, serve the
+recursion multiplier, the coefficient multipliers at N = 1 and N = 2 and the
+sum of r_0. The power of the reciprocal
+pass and the response B[k] of the coefficient pass are added from the lane rows
+directly, after the rows have been reduced and registered. The power is added
+on 34 bits and the response on 42, which is exact because the power stays below
+2^34 and the response below 2^38 in magnitude. A carry rippled over more than
+about 16 bits does not fit one cycle at the slow corner, so the coefficient
+multipliers at N = 3 and the recursion accumulator use prefix adders.
 
 Levinson recursion
 ------------------
@@ -153,7 +172,9 @@ unit has written its operand. The tap update of order p copies the old pair
 b_i, b_(p-i) before it issues the twelve products of that pair, so that no
 write can overtake a read, and the pairs follow each other without a pause.
 
-The lags are loaded straight from the solver's lag registers five and six
+The multiplier takes three cycles, because its sum is formed in two chunked
+stages, and the load value of the accumulator is chosen a stage ahead of the
+sum. The lags are taken straight from the solver's lag registers six and seven
 cycles after ``lag_write``, so the solver sends one lag every eight cycles.
 
 Tap set
@@ -214,8 +235,11 @@ cycles.
 
 Two multipliers serve every bin. They form the two gain products in the cycle
 that the bin arrives and the four products of G and D in two later cycles,
-four cycles later for N = 1 and N = 3 and five for N = 2. Bins arrive every
+five cycles later for N = 1 and N = 2 and four for N = 3. Bins arrive every
 ceil(8/N) cycles, so these slots never meet the gain products of a later bin.
+At N = 3 every multiplier cycle is taken, so the multipliers add their rows in
+one stage there, because a third stage would let the gain of the next bin
+overwrite G before its second cross product.
 
 Sequence and cycle counts
 -------------------------
@@ -232,23 +256,24 @@ after that.
 ==========================  ==================  ======  ======  ======
 Step                        Cycles              N = 1   N = 2   N = 3
 ==========================  ==================  ======  ======  ======
-reciprocal pass             537                 537     537     537
+reciprocal pass             539                 539     539     539
 lag sweeps                  see below           4,240   2,156   1,643
-recursion, taps, scale      1,411 BPSK,         1,474   1,474   1,471
-                            1,474 QPSK
+recursion, taps, scale      1,476 BPSK,         1,540   1,540   1,536
+                            1,540 QPSK
 grant                       4 in this case      4       4       4
-coefficient pass            512 ceil(8/N) + 20  4,115   2,068   1,555
+coefficient pass            512 ceil(8/N) + 22  4,118   2,070   1,556
 start and end               5                   5       5       5
-solve (estimate to ready)                       10,375  6,244   5,215
+solve (estimate to ready)                       10,446  6,314   5,283
 ==========================  ==================  ======  ======  ======
 
-A lag sweep takes 521 cycles for its 512 bins and the pipeline, and each lag
-handed to the recursion takes 8 more. The figures are the QPSK case
-``multipath_qpsk`` of the solver unit testbench (``tests/unit/solver/run.sh``),
-in which the grant came 4 cycles after the request. The coefficient pass is
-one cycle shorter at N = 1 and N = 3, where the coefficient unit forms its
-cross products a cycle earlier. BPSK solves are 63 cycles shorter, and a solve
-with the feedback disabled skips the orders of the recursion (5,046 cycles
+A lag sweep takes 521 cycles for its 512 bins and the pipeline, and the
+recursion's intake takes 8 cycles for each of its 1 + N ceil(8/N) lag slots.
+The figures are the QPSK case ``multipath_qpsk`` of the solver unit testbench
+(``tests/unit/solver/run.sh``), in which the grant came 4 cycles after the
+request. The coefficient pass is two cycles shorter at N = 3, where the
+coefficient multipliers add in one stage and the cross products start a cycle
+earlier. BPSK solves are 64 cycles shorter, and a solve
+with the feedback disabled skips the orders of the recursion (5,059 cycles
 at N = 2).
 
 Limits

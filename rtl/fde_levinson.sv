@@ -254,11 +254,13 @@ module fde_levinson (
   logic signed [23:0]  pass_a;
   logic signed [12:0]  pass_b;
   pass_t               product_early;
+  pass_t               product_middle;
   pass_t               product_late;
   logic signed [36:0]  product;
   logic signed [51:0]  term_value;
   logic signed [51:0]  base;
   logic signed [51:0]  load_value;
+  logic signed [51:0]  load_late;
   logic signed [51:0]  accumulator;
 
   // rounding unit
@@ -308,7 +310,7 @@ module fde_levinson (
   logic               negate_real;
   logic               negate_imag;
 
-  fde_multiplier #(.A_WIDTH(24), .B_WIDTH(13)) u_multiplier (
+  fde_multiplier #(.A_WIDTH(24), .B_WIDTH(13), .SPLIT_SUM(1'b1)) u_multiplier (
     .clk     (clk),
     .a       (pass_a),
     .b       (pass_b),
@@ -432,12 +434,14 @@ module fde_levinson (
       high_pending <= 1'b0;
       pass.valid <= 1'b0;
       product_early.valid <= 1'b0;
+      product_middle.valid <= 1'b0;
       product_late.valid <= 1'b0;
     end else begin
       high_pending <= op.valid && !op_done;
       pass <= pass_next;
       product_early <= pass;
-      product_late <= product_early;
+      product_middle <= product_early;
+      product_late <= product_middle;
     end
   end
 
@@ -446,9 +450,9 @@ module fde_levinson (
     pass_b <= pass_next.high ? $signed({op.b[23], op.b[23:12]}) : $signed({1'b0, op.b[11:0]});
   end
 
-  // accumulator
+  // accumulator, its load value chosen a stage ahead
   always_comb begin
-    case (product_late.load)
+    case (product_middle.load)
       FROM_ERROR:    load_value = 52'(error);
       FROM_LAG_REAL: load_value = 52'(lag_real);
       FROM_LAG_IMAG: load_value = 52'(lag_imag);
@@ -459,7 +463,11 @@ module fde_levinson (
   end
 
   assign term_value = product_late.high ? 52'(product) <<< 12 : 52'(product);
-  assign base = product_late.clear ? load_value : accumulator;
+  always_ff @(posedge clk) begin
+    load_late <= load_value;
+  end
+
+  assign base = product_late.clear ? load_late : accumulator;
   assign accumulator_term = product_late.negate ? ~term_value : term_value;
 
   fde_prefix_adder #(.WIDTH(52)) u_accumulator (
@@ -608,7 +616,8 @@ module fde_levinson (
     endcase
   end
 
-  assign pipe_idle = !request.valid && !op.valid && !pass.valid && !product_early.valid && !product_late.valid &&
+  assign pipe_idle = !request.valid && !op.valid && !pass.valid && !product_early.valid && !product_middle.valid &&
+                     !product_late.valid &&
                      !round_valid && !coarse_valid && !fine_valid && !rounded_valid;
 
   always_ff @(posedge clk) begin
@@ -732,7 +741,7 @@ module fde_levinson (
           end
         end
 
-        // the lag inputs are loaded five and six cycles later, so they must hold for seven cycles
+        // the lag inputs are taken six and seven cycles after lag_write, so they must hold for eight cycles
         LAG_REAL: begin
           if (raw_index == 4'd0)
             request <= operation(S_ZERO, 4'd0, S_ZERO, 4'd0, 1'b0, 1'b1, FROM_LAG_REAL, 1'b1, 6'(lag_shift), EXACT, TO_RHO_ZERO, 4'd0);

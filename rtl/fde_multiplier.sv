@@ -1,15 +1,18 @@
 module fde_multiplier #(
   parameter int A_WIDTH = 16,
-  parameter int B_WIDTH = 16
+  parameter int B_WIDTH = 16,
+  parameter int WIDTH = A_WIDTH + B_WIDTH,
+  parameter bit CARRY_SAVE = 1'b0,
+  parameter bit SPLIT_SUM = 1'b0
 ) (
-  input  logic                              clk,
-  input  logic signed [A_WIDTH-1:0]         a,
-  input  logic signed [B_WIDTH-1:0]         b,
-  output logic signed [A_WIDTH+B_WIDTH-1:0] product
+  input  logic                      clk,
+  input  logic signed [A_WIDTH-1:0] a,
+  input  logic signed [B_WIDTH-1:0] b,
+  output logic signed [WIDTH-1:0]   product,
+  output logic [WIDTH-1:0]          product_carry
 );
 
   localparam int ROWS = (B_WIDTH + 1) / 2;
-  localparam int WIDTH = A_WIDTH + B_WIDTH;
   localparam int TOTAL = ROWS + 2;
 
   // the rows are summed as unsigned values, and this constant removes their sign offsets
@@ -97,15 +100,62 @@ module fde_multiplier #(
     carry_q <= carry;
   end
 
-  fde_prefix_adder #(.WIDTH(WIDTH)) u_sum (
-    .left     (sum_q),
-    .right    (carry_q),
-    .carry_in (1'b0),
-    .sum      (total)
-  );
+  // with CARRY_SAVE the two rows leave after the first stage, modulo 2^WIDTH
+  if (CARRY_SAVE) begin : g_rows
+    assign product = sum_q;
+    assign product_carry = carry_q;
+    assign total = '0;
+  end else if (SPLIT_SUM) begin : g_split
+    localparam int CHUNK = 16;
+    localparam int CHUNKS = (WIDTH + CHUNK - 1) / CHUNK;
 
-  always_ff @(posedge clk) begin
-    product <= total;
+    logic [CHUNK*CHUNKS-1:0] partial;
+    logic [CHUNK*CHUNKS-1:0] increment;
+    logic [CHUNKS-1:0]       chunk_carry;
+    logic [CHUNKS-1:0]       increment_carry;
+
+    // the sum in chunks over two stages, each chunk with and without a carry first, then a
+    // select along the chunk carries
+    always_ff @(posedge clk) begin
+      logic [CHUNK*CHUNKS-1:0] left;
+      logic [CHUNK*CHUNKS-1:0] right;
+      logic [CHUNK+1:0]        raised;
+      left = (CHUNK*CHUNKS)'(sum_q);
+      right = (CHUNK*CHUNKS)'(carry_q);
+      for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+        {chunk_carry[chunk], partial[CHUNK*chunk +: CHUNK]} <=
+          (CHUNK+1)'(left[CHUNK*chunk +: CHUNK]) + (CHUNK+1)'(right[CHUNK*chunk +: CHUNK]);
+        raised = {1'b0, left[CHUNK*chunk +: CHUNK], 1'b1} + {1'b0, right[CHUNK*chunk +: CHUNK], 1'b1};
+        {increment_carry[chunk], increment[CHUNK*chunk +: CHUNK]} <= raised[CHUNK+1:1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      logic                    carry_in;
+      logic [CHUNK*CHUNKS-1:0] joined;
+      carry_in = 1'b0;
+      for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+        joined[CHUNK*chunk +: CHUNK] = carry_in ? increment[CHUNK*chunk +: CHUNK] : partial[CHUNK*chunk +: CHUNK];
+        carry_in = carry_in ? increment_carry[chunk] : chunk_carry[chunk];
+      end
+      product <= joined[WIDTH-1:0];
+    end
+
+    assign total = '0;
+    assign product_carry = '0;
+  end else begin : g_sum
+    fde_prefix_adder #(.WIDTH(WIDTH)) u_sum (
+      .left     (sum_q),
+      .right    (carry_q),
+      .carry_in (1'b0),
+      .sum      (total)
+    );
+
+    always_ff @(posedge clk) begin
+      product <= total;
+    end
+
+    assign product_carry = '0;
   end
 
 endmodule

@@ -40,6 +40,11 @@ module fde_reciprocal (
   logic [17:0] twice;
   logic [18:0] final_difference;
   logic        final_up;
+  logic        rounding_up;
+  logic [13:0] rounding_partial;
+  logic [5:0]  rounding_top;
+  logic        rounding_zero;
+  logic        rounding_valid;
   logic [14:0] final_quotient;
 
   always_ff @(posedge clk) begin
@@ -136,12 +141,20 @@ module fde_reciprocal (
       assign valid_in = stage_valid[stage];
     end
 
-    fde_prefix_adder #(.WIDTH(18)) u_subtract (
-      .left     ({1'b0, remainder_in}),
-      .right    (~{2'b00, divisor_in}),
-      .carry_in (1'b1),
-      .sum      (difference)
-    );
+    // difference in two halves, the upper one with and without the borrow of the lower
+    always_comb begin
+      logic [17:0] left;
+      logic [17:0] right;
+      logic [9:0]  lower;
+      logic [9:0]  upper;
+      logic [10:0] upper_raised;
+      left = {1'b0, remainder_in};
+      right = ~{2'b00, divisor_in};
+      lower = {1'b0, left[8:0]} + {1'b0, right[8:0]} + 10'd1;
+      upper = {1'b0, left[17:9]} + {1'b0, right[17:9]};
+      upper_raised = {1'b0, left[17:9], 1'b1} + {1'b0, right[17:9], 1'b1};
+      difference = {lower[9] ? upper_raised[9:1] : upper[8:0], lower[8:0]};
+    end
 
     assign quotient_bit = !difference[17];
     assign remainder_out = quotient_bit ? difference[16:0] : remainder_in;
@@ -166,11 +179,13 @@ module fde_reciprocal (
     if (reset) begin
       normal_valid  <= 1'b0;
       divisor_valid <= 1'b0;
-      done          <= 1'b0;
+      rounding_valid <= 1'b0;
+      done           <= 1'b0;
     end else begin
       normal_valid  <= valid_q;
       divisor_valid <= normal_valid;
-      done          <= stage_valid[STAGES];
+      rounding_valid <= stage_valid[STAGES];
+      done           <= rounding_valid;
     end
   end
 
@@ -187,23 +202,30 @@ module fde_reciprocal (
   assign final_up = !final_difference[18] ||
                     ((twice == {2'b0, stage_divisor[STAGES]}) && partial[STAGES][0]);
 
+  always_ff @(posedge clk) begin
+    rounding_up      <= final_up;
+    rounding_partial <= partial[STAGES];
+    rounding_top     <= stage_top[STAGES];
+    rounding_zero    <= stage_zero[STAGES];
+  end
+
   fde_prefix_adder #(.WIDTH(15)) u_quotient (
-    .left     ({1'b0, partial[STAGES]}),
+    .left     ({1'b0, rounding_partial}),
     .right    (15'd0),
-    .carry_in (final_up),
+    .carry_in (rounding_up),
     .sum      (final_quotient)
   );
 
   always_ff @(posedge clk) begin
-    if (stage_zero[STAGES]) begin
+    if (rounding_zero) begin
       quotient <= 13'd8191;
       exponent <= 6'd0;
     end else if (final_quotient[13]) begin
       quotient <= 13'd4096;
-      exponent <= stage_top[STAGES];
+      exponent <= rounding_top;
     end else begin
       quotient <= final_quotient[12:0];
-      exponent <= stage_top[STAGES] + 6'd1;
+      exponent <= rounding_top + 6'd1;
     end
   end
 

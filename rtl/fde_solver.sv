@@ -96,17 +96,19 @@ module fde_solver #(
   logic        target;
 
   // reciprocal pass
-  logic [5:0]          recip_valid;
+  logic [6:0]          recip_valid;
   logic [4:0]          recip_parity;
   logic signed [15:0]  square_input_real;
   logic signed [15:0]  square_input_imag;
+  logic [33:0]         square_sums;
+  logic signed [16:0]  square_input_sum;
   logic                unit_start;
   logic [47:0]         unit_value;
   logic                unit_done;
   logic [12:0]         unit_quotient;
   logic [5:0]          unit_exponent;
   logic                pass_start;
-  logic [47:0]         pass_value;
+  logic [33:0]         pass_value;
   logic [9:0]          result_count;
   logic [15:0]         result_low;
   logic [15:0]         result_word;
@@ -126,13 +128,33 @@ module fde_solver #(
   logic [19:0]         aligned_shifted;
   logic                aligned_round;
   logic [19:0]         aligned_sum;
+  logic                zero_clear;
+  logic                zero_enable;
+  logic [28:0]         zero_save;
+  logic [28:0]         zero_carry;
   logic [28:0]         zero_next;
-  logic [47:0]         power_sum;
-  logic [47:0]         response_real_save;
-  logic [47:0]         response_real_carry;
-  logic [47:0]         response_imag_save;
-  logic [47:0]         response_imag_carry;
+  logic                zero_low_carry;
+  logic [28:15]        zero_increment;
   logic [28:0]         zero_sum;
+  logic [33:0]         power_save;
+  logic [33:0]         power_carry_row;
+  logic [33:0]         power_partial;
+  logic [33:17]        power_increment;
+  logic                power_carry;
+  logic [41:0]         response_real_partial;
+  logic [41:0]         response_imag_partial;
+  logic [41:0]         response_real_increment;
+  logic [41:0]         response_imag_increment;
+  logic [2:0]          response_real_carry;
+  logic [2:0]          response_imag_carry;
+  logic [2:0]          response_real_carry_increment;
+  logic [2:0]          response_imag_carry_increment;
+  logic [1:0][45:0]    rows_real [LANES];
+  logic [1:0][45:0]    rows_imag [LANES];
+  logic [41:0]         response_rows_real [6];
+  logic [41:0]         reduced_real [2];
+  logic [41:0]         reduced_imag [2];
+  logic [41:0]         response_rows_imag [6];
   logic [3:0]          lane_tap [LANES][2];
   logic signed [20:0]  operand_real [LANES];
   logic signed [20:0]  operand_imag [LANES];
@@ -154,13 +176,11 @@ module fde_solver #(
   logic [287:0]        feedback;
 
   // coefficient pass
-  logic [7:0]          coef_last;
-  logic [7:0]          coef_parity;
-  logic [7:0]          coef_address [8];
+  logic [8:0]          coef_last;
+  logic [8:0]          coef_parity;
+  logic [7:0]          coef_address [9];
   logic signed [47:0]  response_real;
   logic signed [47:0]  response_imag;
-  logic signed [47:0]  response_real_sum;
-  logic signed [47:0]  response_imag_sum;
   logic                coefficient_valid;
   logic signed [13:0]  coefficient_real;
   logic signed [13:0]  coefficient_imag;
@@ -168,7 +188,8 @@ module fde_solver #(
   logic [27:0]         coefficient_low;
   logic [8:0]          written;
   logic [15:0]         channel_half_real;
-  logic [15:0]         channel_half_imag;
+  logic [33:0]         channel_negative;
+  logic [16:0]         channel_half_negative;
   logic [15:0]         reciprocal_half;
 
   fde_sram_256x64 u_channel (
@@ -244,10 +265,10 @@ module fde_solver #(
         reciprocal_enable = issuing && !bin[0];
       end
       COEFFICIENTS: begin
-        channel_enable = coef_last[5] && !coef_parity[5];
-        channel_address = coef_address[5];
-        reciprocal_enable = coef_last[5] && !coef_parity[5];
-        reciprocal_address = coef_address[5];
+        channel_enable = coef_last[6] && !coef_parity[6];
+        channel_address = coef_address[6];
+        reciprocal_enable = coef_last[6] && !coef_parity[6];
+        reciprocal_address = coef_address[6];
       end
       default: ;
     endcase
@@ -424,8 +445,16 @@ module fde_solver #(
       recip_valid <= '0;
       pass_start  <= 1'b0;
     end else begin
-      recip_valid <= {recip_valid[4:0], state == RECIPROCALS && issuing};
-      pass_start  <= recip_valid[5];
+      recip_valid <= {recip_valid[5:0], state == RECIPROCALS && issuing};
+      pass_start  <= recip_valid[6];
+    end
+  end
+
+  // Hr + Hi of both bins of the word, so that no adder lies ahead of the lane input
+  always_ff @(posedge clk) begin
+    if (recip_valid[0] && !recip_parity[0]) begin
+      square_sums[16:0]  <= 17'($signed(channel_read[15:0])) + 17'($signed(channel_read[31:16]));
+      square_sums[33:17] <= 17'($signed(channel_read[47:32])) + 17'($signed(channel_read[63:48]));
     end
   end
 
@@ -433,26 +462,48 @@ module fde_solver #(
     recip_parity <= {recip_parity[3:0], bin[0]};
     if (recip_valid[0] && !recip_parity[0])
       channel_word <= channel_read;
-    if (coef_last[6] && !coef_parity[6])
+    if (coef_last[7] && !coef_parity[7])
       channel_word <= channel_read;
+  end
+
+  // the gain takes -Hi, negated here so that no carry chain lies ahead of its multiplier
+  always_ff @(posedge clk) begin
+    if (coef_last[7] && !coef_parity[7]) begin
+      channel_negative[16:0]  <= -17'($signed(channel_read[31:16]));
+      channel_negative[33:17] <= -17'($signed(channel_read[63:48]));
+    end
   end
 
   assign square_input_real = recip_parity[1] ? channel_word[47:32] : channel_word[15:0];
   assign square_input_imag = recip_parity[1] ? channel_word[63:48] : channel_word[31:16];
+  assign square_input_sum = recip_parity[1] ? square_sums[33:17] : square_sums[16:0];
 
-  fde_prefix_adder #(.WIDTH(48)) u_power (
-    .left     (48'($unsigned(sum_real[0]))),
-    .right    (48'(variance)),
-    .carry_in (1'b0),
-    .sum      (power_sum)
-  );
+  // abs(H)^2 plus the noise variance stays below 2^34, so the rows of lane 0 are added
+  // on 34 bits in two chunks, the upper one with and without the carry
+  always_ff @(posedge clk) begin
+    logic [33:0] majority;
+    power_save <= rows_real[0][0][33:0] ^ rows_real[0][1][33:0] ^ 34'(variance);
+    majority = (rows_real[0][0][33:0] & rows_real[0][1][33:0]) | (rows_real[0][0][33:0] & 34'(variance)) |
+               (rows_real[0][1][33:0] & 34'(variance));
+    power_carry_row <= {majority[32:0], 1'b0};
+  end
 
   always_ff @(posedge clk) begin
-    pass_value <= power_sum;
+    logic [33:0] save;
+    logic [33:0] carry;
+    save = power_save;
+    carry = power_carry_row;
+    {power_carry, power_partial[16:0]} <= 18'(save[16:0]) + 18'(carry[16:0]);
+    power_partial[33:17] <= save[33:17] + carry[33:17];
+    power_increment <= save[33:17] + carry[33:17] + 17'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    pass_value <= {power_carry ? power_increment : power_partial[33:17], power_partial[16:0]};
   end
 
   assign unit_start = (state == RECURSION) ? levinson_recip_start : pass_start;
-  assign unit_value = (state == RECURSION) ? levinson_recip_value : pass_value;
+  assign unit_value = (state == RECURSION) ? levinson_recip_value : 48'(pass_value);
 
   fde_reciprocal u_reciprocal_unit (
     .clk      (clk),
@@ -510,7 +561,7 @@ module fde_solver #(
     issue_bin   <= bin[8:0];
     if (lane_valid[0] && !lane_taps[0] && !lane_parity[0])
       reciprocal_word <= reciprocal_read;
-    if (coef_last[6] && !coef_parity[6])
+    if (coef_last[7] && !coef_parity[7])
       reciprocal_word <= reciprocal_read;
     aligned <= aligned_sum;
   end
@@ -544,6 +595,7 @@ module fde_solver #(
     logic [3:0]         tap;
     logic signed [17:0] tap_real;
     logic signed [17:0] tap_imag;
+    logic signed [18:0] tap_sum;
     logic signed [16:0] cosine;
     logic signed [17:0] cosine_plus_sine;
     logic signed [17:0] cosine_minus_sine;
@@ -582,6 +634,7 @@ module fde_solver #(
       end
       tap_real <= $signed(real_read);
       tap_imag <= $signed(imag_read);
+      tap_sum  <= 19'($signed(real_read)) + 19'($signed(imag_read));
     end
 
     // lane input register and its sums, lane 0 also squares the channel in the reciprocal pass
@@ -599,12 +652,15 @@ module fde_solver #(
       end
     end
 
-    fde_prefix_adder #(.WIDTH(22)) u_operand_sum (
-      .left     (22'(next_real)),
-      .right    (22'(next_imag)),
-      .carry_in (1'b0),
-      .sum      (next_sum)
-    );
+    // the operand sum xr + xi is formed ahead, and in the lag sweeps xi is zero
+    always_comb begin
+      if (squares && recip_valid[1])
+        next_sum = 22'(square_input_sum);
+      else if (lane_taps[2])
+        next_sum = 22'(tap_sum);
+      else
+        next_sum = 22'({1'b0, aligned});
+    end
 
     fde_prefix_adder #(.WIDTH(18)) u_plus (
       .left     (18'(next_cosine)),
@@ -640,12 +696,23 @@ module fde_solver #(
       .cosine            (cosine),
       .cosine_plus_sine  (cosine_plus_sine),
       .cosine_minus_sine (cosine_minus_sine),
+      .real_rows         (rows_real[lane]),
+      .imag_rows         (rows_imag[lane]),
       .sum_real          (lane_real),
       .sum_imag          (lane_imag)
     );
 
+    assign response_rows_real[2*lane] = rows_real[lane][0][41:0];
+    assign response_rows_real[2*lane+1] = rows_real[lane][1][41:0];
+    assign response_rows_imag[2*lane] = rows_imag[lane][0][41:0];
+    assign response_rows_imag[2*lane+1] = rows_imag[lane][1][41:0];
     assign sum_real[lane] = lane_real;
     assign sum_imag[lane] = lane_imag;
+  end
+
+  for (genvar row = 2 * LANES; row < 6; row++) begin : g_unused_row
+    assign response_rows_real[row] = '0;
+    assign response_rows_imag[row] = '0;
   end
 
   fde_twiddle #(.PORTS(LANES)) u_twiddle (
@@ -655,16 +722,35 @@ module fde_solver #(
     .sine   (twiddle_sine)
   );
 
-  fde_prefix_adder #(.WIDTH(29)) u_zero_sum (
-    .left     (lane_first[2] ? 29'd0 : zero_sum),
-    .right    (29'(aligned)),
-    .carry_in (1'b0),
-    .sum      (zero_next)
-  );
+  // sum of the aligned reciprocals for r_0, in carry-save form
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      zero_clear  <= 1'b0;
+      zero_enable <= 1'b0;
+    end else begin
+      zero_clear  <= lane_first[1];
+      zero_enable <= state == LAG_BINS && sweep == 4'd0 && lane_valid[1];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (state == LAG_BINS && sweep == 4'd0 && lane_valid[2])
-      zero_sum <= zero_next;
+    logic [28:0] save;
+    logic [28:0] carry;
+    logic [28:0] majority;
+    save = zero_clear ? 29'd0 : zero_save;
+    carry = zero_clear ? 29'd0 : zero_carry;
+    majority = (save & carry) | (save & 29'(aligned)) | (carry & 29'(aligned));
+    if (zero_enable) begin
+      zero_save  <= save ^ carry ^ 29'(aligned);
+      zero_carry <= {majority[27:0], 1'b0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    {zero_low_carry, zero_next[14:0]} <= 16'(zero_save[14:0]) + 16'(zero_carry[14:0]);
+    zero_next[28:15] <= zero_save[28:15] + zero_carry[28:15];
+    zero_increment <= zero_save[28:15] + zero_carry[28:15] + 14'd1;
+    zero_sum <= {zero_low_carry ? zero_increment : zero_next[28:15], zero_next[14:0]};
   end
 
   fde_levinson u_levinson (
@@ -696,76 +782,102 @@ module fde_solver #(
     if (reset) begin
       coef_last <= '0;
     end else begin
-      coef_last <= {coef_last[6:0], state == COEFFICIENTS && issuing && int'(step) == SWEEPS - 1};
+      coef_last <= {coef_last[7:0], state == COEFFICIENTS && issuing && int'(step) == SWEEPS - 1};
     end
   end
 
   always_ff @(posedge clk) begin
-    coef_parity     <= {coef_parity[6:0], bin[0]};
+    coef_parity     <= {coef_parity[7:0], bin[0]};
     coef_address[0] <= bin[8:1];
-    for (int stage = 1; stage < 8; stage++)
+    for (int stage = 1; stage < 9; stage++)
       coef_address[stage] <= coef_address[stage-1];
   end
 
-  // lane sums in carry-save form when there are three
-  always_comb begin
-    logic [47:0] first_real;
-    logic [47:0] first_imag;
-    logic [47:0] second_real;
-    logic [47:0] second_imag;
-    logic [47:0] third_real;
-    logic [47:0] third_imag;
-    first_real = 48'(sum_real[0]);
-    first_imag = 48'(sum_imag[0]);
-    second_real = '0;
-    second_imag = '0;
-    third_real = '0;
-    third_imag = '0;
-    if (LANES > 1) begin
-      second_real = 48'(sum_real[LANES > 1 ? 1 : 0]);
-      second_imag = 48'(sum_imag[LANES > 1 ? 1 : 0]);
+  // bin response from the rows of every lane, on 42 bits because it stays below 2^38 in
+  // magnitude, reduced to two registered rows and added in chunks of 14 bits, each chunk
+  // with and without a carry in one stage and selected in the next
+  always_ff @(posedge clk) begin
+    logic [41:0] work_real [6];
+    logic [41:0] work_imag [6];
+    logic [41:0] majority;
+    int          count;
+    for (int row = 0; row < 6; row++) begin
+      work_real[row] = response_rows_real[row];
+      work_imag[row] = response_rows_imag[row];
     end
-    if (LANES > 2) begin
-      third_real = 48'(sum_real[LANES > 2 ? 2 : 0]);
-      third_imag = 48'(sum_imag[LANES > 2 ? 2 : 0]);
+    count = 2 * LANES;
+    for (int level = 0; level < 4; level++) begin
+      if (count > 2) begin
+        majority = (work_real[0] & work_real[1]) | (work_real[0] & work_real[2]) | (work_real[1] & work_real[2]);
+        work_real[0] = work_real[0] ^ work_real[1] ^ work_real[2];
+        work_real[1] = {majority[40:0], 1'b0};
+        majority = (work_imag[0] & work_imag[1]) | (work_imag[0] & work_imag[2]) | (work_imag[1] & work_imag[2]);
+        work_imag[0] = work_imag[0] ^ work_imag[1] ^ work_imag[2];
+        work_imag[1] = {majority[40:0], 1'b0};
+        for (int row = 2; row < 5; row++) begin
+          work_real[row] = work_real[row+1];
+          work_imag[row] = work_imag[row+1];
+        end
+        count = count - 1;
+      end
     end
-    response_real_save = first_real ^ second_real ^ third_real;
-    response_real_carry = ((first_real & second_real) | (first_real & third_real) | (second_real & third_real)) << 1;
-    response_imag_save = first_imag ^ second_imag ^ third_imag;
-    response_imag_carry = ((first_imag & second_imag) | (first_imag & third_imag) | (second_imag & third_imag)) << 1;
+    for (int row = 0; row < 2; row++) begin
+      reduced_real[row] <= work_real[row];
+      reduced_imag[row] <= work_imag[row];
+    end
   end
-
-  fde_prefix_adder #(.WIDTH(48)) u_response_real (
-    .left     (response_real_save),
-    .right    (response_real_carry),
-    .carry_in (1'b0),
-    .sum      (response_real_sum)
-  );
-
-  fde_prefix_adder #(.WIDTH(48)) u_response_imag (
-    .left     (response_imag_save),
-    .right    (response_imag_carry),
-    .carry_in (1'b0),
-    .sum      (response_imag_sum)
-  );
 
   always_ff @(posedge clk) begin
-    response_real <= response_real_sum;
-    response_imag <= response_imag_sum;
+    logic [41:0] work_real [2];
+    logic [41:0] work_imag [2];
+    for (int row = 0; row < 2; row++) begin
+      work_real[row] = reduced_real[row];
+      work_imag[row] = reduced_imag[row];
+    end
+    for (int chunk = 0; chunk < 3; chunk++) begin
+      logic [15:0] raised;
+      {response_real_carry[chunk], response_real_partial[14*chunk +: 14]} <=
+        15'(work_real[0][14*chunk +: 14]) + 15'(work_real[1][14*chunk +: 14]);
+      raised = {1'b0, work_real[0][14*chunk +: 14], 1'b1} + {1'b0, work_real[1][14*chunk +: 14], 1'b1};
+      {response_real_carry_increment[chunk], response_real_increment[14*chunk +: 14]} <= raised[15:1];
+      {response_imag_carry[chunk], response_imag_partial[14*chunk +: 14]} <=
+        15'(work_imag[0][14*chunk +: 14]) + 15'(work_imag[1][14*chunk +: 14]);
+      raised = {1'b0, work_imag[0][14*chunk +: 14], 1'b1} + {1'b0, work_imag[1][14*chunk +: 14], 1'b1};
+      {response_imag_carry_increment[chunk], response_imag_increment[14*chunk +: 14]} <= raised[15:1];
+    end
   end
 
-  assign channel_half_real = coef_parity[7] ? channel_word[47:32] : channel_word[15:0];
-  assign channel_half_imag = coef_parity[7] ? channel_word[63:48] : channel_word[31:16];
-  assign reciprocal_half = coef_parity[7] ? reciprocal_word[31:16] : reciprocal_word[15:0];
+  always_ff @(posedge clk) begin
+    logic        carry_real;
+    logic        carry_imag;
+    logic [41:0] total_real;
+    logic [41:0] total_imag;
+    carry_real = 1'b0;
+    carry_imag = 1'b0;
+    for (int chunk = 0; chunk < 3; chunk++) begin
+      total_real[14*chunk +: 14] = carry_real ? response_real_increment[14*chunk +: 14] :
+                                                response_real_partial[14*chunk +: 14];
+      total_imag[14*chunk +: 14] = carry_imag ? response_imag_increment[14*chunk +: 14] :
+                                                response_imag_partial[14*chunk +: 14];
+      carry_real = carry_real ? response_real_carry_increment[chunk] : response_real_carry[chunk];
+      carry_imag = carry_imag ? response_imag_carry_increment[chunk] : response_imag_carry[chunk];
+    end
+    response_real <= 48'($signed(total_real));
+    response_imag <= 48'($signed(total_imag));
+  end
+
+  assign channel_half_real = coef_parity[8] ? channel_word[47:32] : channel_word[15:0];
+  assign channel_half_negative = coef_parity[8] ? channel_negative[33:17] : channel_negative[16:0];
+  assign reciprocal_half = coef_parity[8] ? reciprocal_word[31:16] : reciprocal_word[15:0];
 
   fde_solver_coefficient #(.SPACING(SWEEPS)) u_coefficient (
     .clk               (clk),
     .reset             (reset),
-    .valid             (coef_last[7]),
+    .valid             (coef_last[8]),
     .response_real     (response_real),
     .response_imag     (response_imag),
     .channel_real      (channel_half_real),
-    .channel_imag      (channel_half_imag),
+    .channel_negative  (channel_half_negative),
     .quotient          ({1'b1, reciprocal_half[11:0]}),
     .exponent          (reciprocal_half[15:12]),
     .coefficient_valid (coefficient_valid),

@@ -7,7 +7,7 @@ module fde_solver_coefficient #(
   input  logic signed [47:0] response_real,
   input  logic signed [47:0] response_imag,
   input  logic signed [15:0] channel_real,
-  input  logic signed [15:0] channel_imag,
+  input  logic signed [16:0] channel_negative,
   input  logic [12:0]        quotient,
   input  logic [3:0]         exponent,
   output logic               coefficient_valid,
@@ -15,10 +15,14 @@ module fde_solver_coefficient #(
   output logic signed [13:0] coefficient_imag
 );
 
-  // first cycle of the gain times factor products, chosen so that they never meet the
-  // gain products of the next bin, which come every SPACING cycles
-  localparam int FIRST = (SPACING == 4) ? 5 : 4;
-  localparam int DELAY = FIRST + 5;
+  // products are summed in two chunked stages except at a spacing of three, where every
+  // multiplier cycle is taken and a third stage would let the next gain overwrite this
+  // one before its second cross product. the cross products start in cycle FIRST, so
+  // that they never meet the gain products of the next bin, which come every SPACING cycles
+  localparam bit SPLIT = (SPACING != 3);
+  localparam int LATE = SPLIT ? 1 : 0;
+  localparam int FIRST = (SPACING == 3) ? 4 : 5;
+  localparam int DELAY = FIRST + 5 + LATE;
 
   logic [DELAY:0]     valid_delay;
   logic               second_slot;
@@ -103,20 +107,20 @@ module fde_solver_coefficient #(
     end
     if (valid) begin
       left_real = 18'(channel_real);
-      left_imag = -18'(channel_imag);
+      left_imag = 18'(channel_negative);
       right_real = $signed({5'd0, quotient});
       right_imag = $signed({5'd0, quotient});
     end
   end
 
-  fde_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_real (
+  fde_multiplier #(.A_WIDTH(18), .B_WIDTH(18), .SPLIT_SUM(SPLIT)) u_real (
     .clk     (clk),
     .a       (left_real),
     .b       (right_real),
     .product (product_real)
   );
 
-  fde_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_imag (
+  fde_multiplier #(.A_WIDTH(18), .B_WIDTH(18), .SPLIT_SUM(SPLIT)) u_imag (
     .clk     (clk),
     .a       (left_imag),
     .b       (right_imag),
@@ -160,7 +164,7 @@ module fde_solver_coefficient #(
   end
 
   always_ff @(posedge clk) begin
-    if (valid_delay[1]) begin
+    if (valid_delay[1+LATE]) begin
       gain_real_value <= 34'(gain_real_shifted);
       gain_imag_value <= 34'(gain_imag_shifted);
       gain_real_up    <= gain_real_round;
@@ -184,7 +188,7 @@ module fde_solver_coefficient #(
   );
 
   always_ff @(posedge clk) begin
-    if (valid_delay[2]) begin
+    if (valid_delay[2+LATE]) begin
       gain_real <= saturate18(gain_real_sum);
       gain_imag <= saturate18(gain_imag_sum);
       held_real <= factor_real;
@@ -210,16 +214,16 @@ module fde_solver_coefficient #(
   );
 
   always_ff @(posedge clk) begin
-    if (valid_delay[FIRST+1]) begin
+    if (valid_delay[FIRST+1+LATE]) begin
       sum_real   <= difference;
       sum_amount <= amount[FIRST+2];
     end
-    if (valid_delay[FIRST+2])
+    if (valid_delay[FIRST+2+LATE])
       sum_imag <= total;
   end
 
   // output rounding in two stages, the variable part of the shift first
-  assign sum_value = valid_delay[FIRST+2] ? sum_real : sum_imag;
+  assign sum_value = valid_delay[FIRST+2+LATE] ? sum_real : sum_imag;
 
   always_ff @(posedge clk) begin
     partial_value  <= sum_value >>> sum_amount;
@@ -239,9 +243,9 @@ module fde_solver_coefficient #(
   assign output_value = output_sum;
 
   always_ff @(posedge clk) begin
-    if (valid_delay[FIRST+3])
+    if (valid_delay[FIRST+3+LATE])
       coefficient_real <= saturate14(output_value);
-    if (valid_delay[FIRST+4])
+    if (valid_delay[FIRST+4+LATE])
       coefficient_imag <= saturate14(output_value);
   end
 

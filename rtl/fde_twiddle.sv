@@ -33,27 +33,18 @@ module fde_twiddle #(
       .value (far_value)
     );
 
-    // table lookup
+    // table lookup, the negated values too because they are constants of the offset as well
     always_ff @(posedge clk) begin
-      quadrant <= port_index[8:7];
-      near     <= {1'b0, near_value};
-      far      <= (offset == 7'd0) ? 16'd32768 : {1'b0, far_value};
+      logic [15:0] far_next;
+      far_next   = (offset == 7'd0) ? 16'd32768 : {1'b0, far_value};
+      quadrant   <= port_index[8:7];
+      near       <= {1'b0, near_value};
+      far        <= far_next;
+      minus_near <= -17'({1'b0, near_value});
+      minus_far  <= -17'(far_next);
     end
 
     // quadrant symmetry
-    fde_prefix_adder #(.WIDTH(17)) u_minus_near (
-      .left     (~{1'b0, near}),
-      .right    (17'd0),
-      .carry_in (1'b1),
-      .sum      (minus_near)
-    );
-
-    fde_prefix_adder #(.WIDTH(17)) u_minus_far (
-      .left     (~{1'b0, far}),
-      .right    (17'd0),
-      .carry_in (1'b1),
-      .sum      (minus_far)
-    );
 
     always_comb begin
       case (quadrant)
