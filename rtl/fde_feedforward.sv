@@ -117,16 +117,12 @@ module fde_feedforward (
     return {level3[1][2*WIDTH-1:WIDTH], level4};
   endfunction
 
-  // final sum, rounding and saturation
+  // rounding and saturation of the final sum
   // The rows already carry the rounding constant 2^10, so a tie leaves the low
   // eleven bits of the sum at zero and only the even result remains to be forced.
-  function automatic logic [13:0] round_saturate(logic [3*WIDTH-1:0] rows);
-    logic [2*WIDTH-1:0] level5;
-    word_t              total;
-    logic [15:0]        rounded;
+  function automatic logic [13:0] round_saturate(word_t total);
+    logic [15:0] rounded;
 
-    level5 = add3(rows[0 +: WIDTH], rows[WIDTH +: WIDTH], rows[2*WIDTH +: WIDTH]);
-    total = level5[WIDTH-1:0] + level5[2*WIDTH-1:WIDTH];
     rounded = total[WIDTH-1:11];
     if (total[10:0] == 11'd0)
       rounded[0] = 1'b0;
@@ -347,9 +343,26 @@ module fde_feedforward (
     end
   end
 
+  // three rows to two, then a prefix adder, so the sum settles in log depth
+  word_t round_total [4];
+
+  for (genvar index = 0; index < 4; index++) begin : g_round
+    logic [2*WIDTH-1:0] rows;
+
+    assign rows = add3(multiply_terms[index][0 +: WIDTH], multiply_terms[index][WIDTH +: WIDTH],
+                       multiply_terms[index][2*WIDTH +: WIDTH]);
+
+    fde_prefix_adder #(.WIDTH(WIDTH)) u_adder (
+      .left     (rows[WIDTH-1:0]),
+      .right    (rows[2*WIDTH-1:WIDTH]),
+      .carry_in (1'b0),
+      .sum      (round_total[index])
+    );
+  end
+
   always_ff @(posedge round_clk)
     for (int index = 0; index < 4; index++)
-      round_data[14*index +: 14] <= round_saturate(multiply_terms[index]);
+      round_data[14*index +: 14] <= round_saturate(round_total[index]);
 
   // output skid buffer, the head drives the pins
   logic        push;

@@ -10,7 +10,7 @@ seeds=${*:-1}
 mkdir -p "$build"
 
 iverilog -g2012 -o "$build/tb_feedforward.vvp" -s tb_feedforward \
-  "$here/tb_feedforward.sv" "$rtl/fde_feedforward.sv" "$rtl/fde_coefficient_banks.sv" \
+  "$here/tb_feedforward.sv" "$rtl/fde_feedforward.sv" "$rtl/fde_prefix_adder.sv" "$rtl/fde_coefficient_banks.sv" \
   "$rtl/fde_clock_gate.sv" "$rtl/fde_sram_256x64.sv" "$models/ICGx2_ASAP7_75t_L.v" "$models/fakeram_256x64.v" \
   2>&1 | grep -v "sorry: constant selects" || true
 iverilog -g2012 -o "$build/tb_set_control.vvp" -s tb_set_control \
