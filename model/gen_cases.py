@@ -32,6 +32,7 @@ SOLVES = [
     (3, 0, 1, 0),
     (1, 1, 1, NOISE_MAX),
     (0, 0, 1, 0),
+    (4, 1, 1, 0),
 ]
 
 # solve case that each pool block is made realistic for
@@ -64,11 +65,15 @@ def make_channels():
 
     # |H|^2 = 2 at bin 100 against about 2^27 elsewhere
     null[100] = (1, 1)
+    # magnitudes sweep from 2^-15 to about 0.76 in steps of 2^(1/35), so the reciprocal's
+    # normalization meets every leading-one position above the noise floor
+    sweep = [(int(round(2 ** (k / 35))), 0) for k in range(SYMBOLS)]
     return [
         quantize_channel(np.fft.fft(first), 0.5),
         quantize_channel(np.fft.fft(second), 0.5),
         null,
         [(0, 0)] * SYMBOLS,
+        sweep,
     ]
 
 

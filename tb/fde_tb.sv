@@ -3,9 +3,9 @@
 module fde_tb;
 
   localparam int POOL = 3;
-  localparam int SETS = 8;
-  localparam int CASES = 7;
-  localparam int CHANNELS = 4;
+  localparam int SETS = 9;
+  localparam int CASES = 8;
+  localparam int CHANNELS = 5;
   localparam int PAIRS = 256;
   localparam int LLR_PAIRS = 224;
   localparam int MAX_SOLVES = 32;
@@ -38,6 +38,7 @@ module fde_tb;
   localparam int CASE_ZERO_CHANNEL = 4;
   localparam int CASE_NOISE_MAX = 5;
   localparam int CASE_RESET_VALUES = 6;
+  localparam int CASE_SWEEP = 7;
 
   logic clk;
   logic clk_reg;
@@ -1178,6 +1179,10 @@ module fde_tb;
     send_estimate(CASE_NOISE_MAX);
     wait_solves_ended(3);
     wait_position_decoded(3, 2);
+    configure(CASE_SWEEP);
+    send_estimate(CASE_SWEEP);
+    wait_solves_ended(4);
+    wait_position_decoded(4, 2);
     drain();
   endtask
 
