@@ -45,18 +45,18 @@ by their ``+test=`` plusarg.
    * - R6
      - Precomputed candidate tables, 80 complex values a set, needed 5,760 to 7,680 flops outside every budget line, and more wires than the about 2,100 horizontal tracks across the middle section.
      - high
-     - No tables. The loop adds the three newest terms in carry-save form and decides from sign bits, about 550 ps at SS. Older terms are summed a cycle ahead. The widest bus across the middle section is the tap set, 531 wires.
-     - trial-netlist run record in runs/ (loop slack, congestion of the middle section), floorplan check in CI
+     - No tables. The loop adds the three newest terms in carry-save form and decides from sign bits, planned at about 550 ps at SS and placed at 849 ps (trial 3). Older terms are summed a cycle or two ahead. The widest bus across the middle section is the tap set, 531 wires.
+     - run records trial 2 (global route of the middle section, no overflow) and trial 3 (loop path -16.5 ps placed), floorplan check in CI
    * - R7
      - The core was sized from the placed cell count, while synthesis is expected to give about 38,000 cells. A 276 x 69 um core then starts at 44% utilization, not 52%, and the outline cannot move after RTL freeze.
      - medium
      - The core is sized from the first synthesis's area after the swap to scan flops, and the bands and sections follow from it.
-     - first-synthesis run record in runs/, floorplan check in CI (starting utilization)
+     - run record trial 1 (first synthesis), floorplan check in CI (starting utilization 52.0% in trial 3)
    * - R8
      - The solver's 18,600 cells in 0 to 85 um start at 68% density, and at 85% on a correctly sized core. The placer would spill the solver east and stretch the twiddle and tap-set nets.
      - medium
      - The sections are split by cell area, at 0 to 115, 115 to 175 and 175 to 270 um in the first estimate, each near 44%.
-     - placement run record in runs/, floorplan check in CI (section density)
+     - run record trial 3 (layout picture by unit), floorplan check in CI (section density)
    * - R9
      - With blocks offered at exactly 1.76 Gsymbol/s, a fixed 20 us window holds 68 or 69 completions by phase, so a perfect design reads 1,740.8 Msymbol/s in a quarter of phases.
      - medium

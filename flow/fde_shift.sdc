@@ -1,0 +1,10 @@
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# shift mode holds the scan enable high and the synchronized resets inactive
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [file normalize [info script]]] fde_ports.sdc]

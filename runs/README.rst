@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run of the flow. WNS, TNS and hold are at SS with ideal clocks
+and placement parasitics, at the last stage reached. Hold is against ideal
+clocks with a 10 ps repair margin. Overflow is the global route's, DRC is not
+reached yet. The record of each run gives its tool lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - lanes
+     - stage reached
+     - cells (synthesis / placed)
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - core (um)
+   * - trial 1 (trial-1-first-synthesis.rst)
+     - 434c7c3
+     - 2
+     - repair, ten iterations
+     - 92,337 / not placed
+     - -416.5
+     - -893.8
+     - +10.3
+     - not run
+     - not run
+     - 348.6 x 88.6
+   * - trial 1, one lane (same record)
+     - 434c7c3
+     - 1
+     - synthesis
+     - 81,424 / not placed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - trial 2 (trial-2-one-lane.rst)
+     - d5923ba
+     - 1
+     - detailed placement, global route
+     - 64,145 / 66,782
+     - -116.4
+     - -38.6
+     - +10.6
+     - 0
+     - not run
+     - 313.6 x 79.9
+   * - trial 2, LVT only (same record)
+     - d5923ba
+     - 1
+     - global placement
+     - 64,242 / not placed
+     - -220.8
+     - -37.5
+     -
+     - not run
+     - not run
+     - 313.6 x 79.9
+   * - trial 3 (trial-3-placed.rst)
+     - 1a9944e
+     - 1
+     - detailed placement
+     - 68,297 / 67,745
+     - -31.9
+     - -0.82
+     - +9.7
+     - not run
+     - not run
+     - 322.3 x 82.1
