@@ -1039,6 +1039,22 @@ module fde_tb;
     wait_solves_ended(1);
     wait_position_decoded(1, 2);
     check_settings(CASE_BPSK);
+
+    // resets of the shortest allowed length just after a solve ends, swept
+    // across the status handshake of that end, so that some end while the
+    // register side still acknowledges the handshake that the reset cut short
+    for (int offset = 0; offset < 32; offset += 4) begin
+      send_estimate(CASE_BPSK);
+      wait_solves_ended(1);
+      wait_cycles(offset);
+      assert_compute_reset();
+      wait_cycles(16);
+      release_compute_reset();
+      send_estimate(CASE_BPSK);
+      wait_solves_ended(1);
+      wait_position_decoded(1, 1);
+    end
+    check_settings(CASE_BPSK);
     drain();
   endtask
 
