@@ -108,6 +108,21 @@ Stall net (placement parasitics; the routed figure needs the routed database)::
 Each stall register drives two to five gates, which reach 17 and 13 clock-gate
 enables and macro address selects, with 242 and 351 ps of slack.
 
+Checks on this database
+-----------------------
+
+::
+
+    CHECK scan PASS 16 chains, 10605 of 10605 scan flops, 0 without scan, lengths 131 to 699, each flushed at its traced length and inversion
+    PASS  exceptions   3 of 3 items passed, 157 s
+    PASS  constrained  19 of 19 items passed, 157 s
+    PASS  sdc          21 of 21 items passed, 158 s
+    floorplan check passed
+
+The sign-off lines come from ``signoff run signoff/fde.toml --early
+build/fde/3_2_stitched.odb`` in both modes and every corner; chain 15 holds the
+131 ``clk_reg`` flops and the other chains the ``clk`` flops.
+
 Result
 ------
 

@@ -27,7 +27,7 @@ the sign-off run are still to come. `signoff/pending` lists every open check.
 | compute clock at SS, 0.63 V, 100 C | 889 ps, setup uncertainty 27 ps | WNS -31.9 ps, TNS -0.82 ns after detailed placement (ideal clocks, placement parasitics) | trial 3, 1a9944e |
 | hold | 8 ps uncertainty, also at FF | +9.7 ps against ideal clocks | trial 3, 1a9944e |
 | register clock | 200 MHz, asynchronous to `clk` | crossing bounded to 889 ps; register-port paths +607.5 ps slack | trial 3, 1a9944e |
-| modes | `func`, and `shift` at 100 MHz | one SDC each; `signoff run --early` passes on the stitched database | trial 3, 1a9944e |
+| modes | `func`, and `shift` at 100 MHz | one SDC each; `signoff run --early` on the stitched database passes sdc (21 items), constrained (19) and exceptions (3) | trial 3, 1a9944e |
 | port budgets | 360 ps engine and decoder, 440 ps estimator, 2.5 ns register port | in both SDCs through `at_mean_arrival`; port-register skew needs the clock tree | not measured |
 | feedforward latency | at most 7 cycles | 6 cycles | bench `workload`, 1a9944e |
 | line rate, `dec_ready` low on 15% of cycles | at least 1,760 Msymbol/s | 2,166 Msymbol/s, no lost or repeated symbol | bench `workload`, 1a9944e |
@@ -37,7 +37,7 @@ the sign-off run are still to come. `signoff/pending` lists every open check.
 | starting utilization | 52% | 52.0%, core 322.3 x 82.1 um | trial 3, 1a9944e |
 | SLVT share | at most 35% of cells | 8.2% of placed cells | trial 3, 1a9944e |
 | static IR drop | 3% per rail | not run (needs the routed database and the workload's power) | none |
-| scan | full scan, 16 chains, shift at 100 MHz | 16 chains of 131 to 699 flops, one clock each; flush simulation in `checks/scan` | trial 3, 1a9944e |
+| scan | full scan, 16 chains, shift at 100 MHz | 16 chains of 131 to 699 flops, one clock each; all 10,605 scan flops flush (`checks/scan` on the placed database) | trial 3, 1a9944e |
 | stall net | fanout, buffer depth and slack from the routed database | placed figures only: `dec_ready_q` drives 2 gates (17 gate enables and address selects), +242 ps; `prod_ready_q` 5 gates (13), +351 ps | trial 3, 1a9944e |
 
 The run records in `runs/` give the tool lines behind each figure. Bench
