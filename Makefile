@@ -102,6 +102,7 @@ test:
 	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench -j $(NUM_CORES)
 	$(MAKE) early-check
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
 
 signoff: place
 	signoff run signoff/fde.toml
