@@ -328,7 +328,11 @@ A pair or word without its first flag is accepted and dropped while the
 receiving unit waits for the start of a block or an estimate. That is the case
 after a reset and after the last pair or word of the previous one. A pair with
 ``eng_bin_first`` always starts a new block, and a word with ``est_first``
-restarts the estimate at word 0. An engine that
+restarts the estimate at word 0. Because ``est_ready`` is a register and the
+equalizer learns of a transfer only a cycle later, ``est_ready`` drops for one
+cycle whenever word 255 may have been taken, and rises again if it was not.
+An estimator must therefore never take a low ``est_ready`` as the end of an
+estimate. An engine that
 sends blocks of any other length, or does not return every block, leaves the
 equalizer's output unspecified until the next compute reset.
 

@@ -206,7 +206,7 @@ the set that it produces carries them. The steps are listed below.
      - 4,096 / N
 
 B[k] is the frequency response of the feedback taps. N complex MAC lanes
-(the top parameter ``SOLVER_LANES``, 1 to 3, planned at 2) share one twiddle
+(the top parameter ``SOLVER_LANES``, 1 to 3, planned at 2 and set to 1) share one twiddle
 generator, which is a quarter-wave table of 128 entries. When feedback is
 disabled the taps and the share are zero and B[k] = 0.
 
@@ -779,8 +779,12 @@ cycles.
      - 20%
 
 N is set between 1 and 3 after the first synthesis, to bring the placed design
-nearest 50,000 cells. The workload run gives ``FIGURE solve_cycles``, counted
-from the transfer of the last estimate word to ``est_ready`` high.
+nearest 50,000 cells. The first synthesis came out far above the plan at every
+N (run record *Trial 1*), so N is 1. The table gives the plan's cycle counts.
+The built solver takes more, because its recursion and divider are pipelined
+deeper; the chapter *Solver arithmetic* gives its counts. The workload run
+gives ``FIGURE solve_cycles``, counted from the transfer of the last estimate
+word to ``est_ready`` high.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -897,7 +901,9 @@ Cell budget
 
 A lane is about 3,500 cells, so N = 1 and N = 3 give about 33,000 and 40,000.
 Placement adds buffers, the clock tree and hold cells, which brings the
-placed count to about 50,000. SLVT cells may make up at most 35% of the placed
+placed count to about 50,000. These are the plan's budgets. The measured
+counts are in the run records in runs/, where the solver and the filter come
+out well above their lines. SLVT cells may make up at most 35% of the placed
 cells, and LVT cells are not limited.
 
 Static IR drop
