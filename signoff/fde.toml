@@ -82,41 +82,37 @@ scheme = "qualified"
 from = ["u_registers.settings_hold", "u_registers.u_crossing.status_hold"]
 reason = "held data, captured only once the synchronized request is seen and stable until it is acknowledged"
 
-# the top's bumps stand 50 um apart on each rail, in two rows across the strip. Each bump feeds its M9 strap
-# at three points under a 16 um pad.
+# the top's bumps stand 50 um apart on each rail, in two rows across the strip, and each feeds its M9 strap at
+# three points under a 16 um pad. The points follow the M9 straps of a 326.6 x 86.4 um die and move with the outline.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 35.36, 14.44], ["M9", 35.36, 21.44], ["M9", 35.36, 28.44],
-  ["M9", 35.36, 64.44], ["M9", 35.36, 71.44], ["M9", 35.36, 78.44],
-  ["M9", 85.76, 14.44], ["M9", 85.76, 21.44], ["M9", 85.76, 28.44],
-  ["M9", 85.76, 64.44], ["M9", 85.76, 71.44], ["M9", 85.76, 78.44],
-  ["M9", 136.16, 14.44], ["M9", 136.16, 21.44], ["M9", 136.16, 28.44],
-  ["M9", 136.16, 64.44], ["M9", 136.16, 71.44], ["M9", 136.16, 78.44],
-  ["M9", 186.56, 14.44], ["M9", 186.56, 21.44], ["M9", 186.56, 28.44],
-  ["M9", 186.56, 64.44], ["M9", 186.56, 71.44], ["M9", 186.56, 78.44],
-  ["M9", 236.96, 14.44], ["M9", 236.96, 21.44], ["M9", 236.96, 28.44],
-  ["M9", 236.96, 64.44], ["M9", 236.96, 71.44], ["M9", 236.96, 78.44],
-  ["M9", 287.36, 14.44], ["M9", 287.36, 21.44], ["M9", 287.36, 28.44],
-  ["M9", 287.36, 64.44], ["M9", 287.36, 71.44], ["M9", 287.36, 78.44],
-  ["M9", 337.76, 14.44], ["M9", 337.76, 21.44], ["M9", 337.76, 28.44],
-  ["M9", 337.76, 64.44], ["M9", 337.76, 71.44], ["M9", 337.76, 78.44],
+  ["M9", 35.36, 11.20], ["M9", 35.36, 18.20], ["M9", 35.36, 25.20],
+  ["M9", 35.36, 61.20], ["M9", 35.36, 68.20], ["M9", 35.36, 75.20],
+  ["M9", 85.76, 11.20], ["M9", 85.76, 18.20], ["M9", 85.76, 25.20],
+  ["M9", 85.76, 61.20], ["M9", 85.76, 68.20], ["M9", 85.76, 75.20],
+  ["M9", 136.16, 11.20], ["M9", 136.16, 18.20], ["M9", 136.16, 25.20],
+  ["M9", 136.16, 61.20], ["M9", 136.16, 68.20], ["M9", 136.16, 75.20],
+  ["M9", 186.56, 11.20], ["M9", 186.56, 18.20], ["M9", 186.56, 25.20],
+  ["M9", 186.56, 61.20], ["M9", 186.56, 68.20], ["M9", 186.56, 75.20],
+  ["M9", 236.96, 11.20], ["M9", 236.96, 18.20], ["M9", 236.96, 25.20],
+  ["M9", 236.96, 61.20], ["M9", 236.96, 68.20], ["M9", 236.96, 75.20],
+  ["M9", 287.36, 11.20], ["M9", 287.36, 18.20], ["M9", 287.36, 25.20],
+  ["M9", 287.36, 61.20], ["M9", 287.36, 68.20], ["M9", 287.36, 75.20],
 ]
 sources.VSS = [
-  ["M9", 8.16, 14.44], ["M9", 8.16, 21.44], ["M9", 8.16, 28.44],
-  ["M9", 8.16, 64.44], ["M9", 8.16, 71.44], ["M9", 8.16, 78.44],
-  ["M9", 58.56, 14.44], ["M9", 58.56, 21.44], ["M9", 58.56, 28.44],
-  ["M9", 58.56, 64.44], ["M9", 58.56, 71.44], ["M9", 58.56, 78.44],
-  ["M9", 108.96, 14.44], ["M9", 108.96, 21.44], ["M9", 108.96, 28.44],
-  ["M9", 108.96, 64.44], ["M9", 108.96, 71.44], ["M9", 108.96, 78.44],
-  ["M9", 159.36, 14.44], ["M9", 159.36, 21.44], ["M9", 159.36, 28.44],
-  ["M9", 159.36, 64.44], ["M9", 159.36, 71.44], ["M9", 159.36, 78.44],
-  ["M9", 209.76, 14.44], ["M9", 209.76, 21.44], ["M9", 209.76, 28.44],
-  ["M9", 209.76, 64.44], ["M9", 209.76, 71.44], ["M9", 209.76, 78.44],
-  ["M9", 260.16, 14.44], ["M9", 260.16, 21.44], ["M9", 260.16, 28.44],
-  ["M9", 260.16, 64.44], ["M9", 260.16, 71.44], ["M9", 260.16, 78.44],
-  ["M9", 310.56, 14.44], ["M9", 310.56, 21.44], ["M9", 310.56, 28.44],
-  ["M9", 310.56, 64.44], ["M9", 310.56, 71.44], ["M9", 310.56, 78.44],
-  ["M9", 360.96, 14.44], ["M9", 360.96, 21.44], ["M9", 360.96, 28.44],
-  ["M9", 360.96, 64.44], ["M9", 360.96, 71.44], ["M9", 360.96, 78.44],
+  ["M9", 8.16, 11.20], ["M9", 8.16, 18.20], ["M9", 8.16, 25.20],
+  ["M9", 8.16, 61.20], ["M9", 8.16, 68.20], ["M9", 8.16, 75.20],
+  ["M9", 58.56, 11.20], ["M9", 58.56, 18.20], ["M9", 58.56, 25.20],
+  ["M9", 58.56, 61.20], ["M9", 58.56, 68.20], ["M9", 58.56, 75.20],
+  ["M9", 108.96, 11.20], ["M9", 108.96, 18.20], ["M9", 108.96, 25.20],
+  ["M9", 108.96, 61.20], ["M9", 108.96, 68.20], ["M9", 108.96, 75.20],
+  ["M9", 159.36, 11.20], ["M9", 159.36, 18.20], ["M9", 159.36, 25.20],
+  ["M9", 159.36, 61.20], ["M9", 159.36, 68.20], ["M9", 159.36, 75.20],
+  ["M9", 209.76, 11.20], ["M9", 209.76, 18.20], ["M9", 209.76, 25.20],
+  ["M9", 209.76, 61.20], ["M9", 209.76, 68.20], ["M9", 209.76, 75.20],
+  ["M9", 260.16, 11.20], ["M9", 260.16, 18.20], ["M9", 260.16, 25.20],
+  ["M9", 260.16, 61.20], ["M9", 260.16, 68.20], ["M9", 260.16, 75.20],
+  ["M9", 310.56, 11.20], ["M9", 310.56, 18.20], ["M9", 310.56, 25.20],
+  ["M9", 310.56, 61.20], ["M9", 310.56, 68.20], ["M9", 310.56, 75.20],
 ]
