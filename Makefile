@@ -27,8 +27,8 @@ define stage
 	fi
 endef
 
-.PHONY: all synth place test signoff check-floorplan check-floorplan-bad early-check clean FORCE
-all: place
+.PHONY: all synth place cts route final test signoff check-routed check-clock-tree-bad check-floorplan check-floorplan-bad early-check clean FORCE
+all: final
 
 # synthesis
 # ORFS runs only yosys here. DFFHQx4 has no scan twin, so it is barred on the command line, where the platform
@@ -79,6 +79,65 @@ $(BUILD)/3_4_placed.odb: $(BUILD)/3_3_repaired.odb FORCE
 
 place: $(BUILD)/3_4_placed.odb
 
+# clock tree, and hold in shift mode
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_4_placed.odb FORCE
+	$(call stage,$@,flow/setup.tcl flow/clock_balance.tcl flow/cts.tcl $(SDC_FILES) $<,$(OPENROAD) -log $(BUILD)/4_1_cts.log flow/cts.tcl > /dev/null)
+
+$(BUILD)/4_2_cts_shift.odb: $(BUILD)/4_1_cts.odb FORCE
+	$(call stage,$@,flow/setup.tcl flow/shift_hold.tcl $(SDC_FILES) $<,\
+	  STAGE_IN=4_1_cts STAGE_OUT=4_2_cts_shift SHIFT_SDC=$(SHIFT_SDC) $(OPENROAD) -log $(BUILD)/4_2_cts_shift.log flow/shift_hold.tcl > /dev/null)
+
+cts: $(BUILD)/4_2_cts_shift.odb
+
+# routing
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_2_cts_shift.odb FORCE
+	$(call stage,$@,flow/setup.tcl flow/global_route.tcl $(SDC_FILES) $<,$(OPENROAD) -log $(BUILD)/5_1_grt.log flow/global_route.tcl > /dev/null)
+
+$(BUILD)/5_2_grt_shift.odb: $(BUILD)/5_1_grt.odb FORCE
+	$(call stage,$@,flow/setup.tcl flow/shift_hold.tcl $(SDC_FILES) $<,\
+	  STAGE_IN=5_1_grt STAGE_OUT=5_2_grt_shift STAGE_ROUTED=1 SHIFT_SDC=$(SHIFT_SDC) $(OPENROAD) -log $(BUILD)/5_2_grt_shift.log flow/shift_hold.tcl > /dev/null)
+
+$(BUILD)/5_3_route.odb: $(BUILD)/5_2_grt_shift.odb FORCE
+	$(call stage,$@,flow/setup.tcl flow/detail_route.tcl $<,$(OPENROAD) -log $(BUILD)/5_3_route.log flow/detail_route.tcl > /dev/null)
+
+route: $(BUILD)/5_3_route.odb
+
+# timing ECO on the routed database, against its extraction
+$(BUILD)/5_3_route.spef: $(BUILD)/5_3_route.odb FORCE
+	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/extract.tcl $(SDC_FILES) $<,\
+	  STAGE_IN=5_3_route $(OPENROAD) -log $(BUILD)/5_3_extract.log flow/extract.tcl > /dev/null)
+
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_route.spef FORCE
+	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/eco.tcl $(SDC_FILES) $(BUILD)/5_3_route.odb $<,\
+	  $(OPENROAD) -log $(BUILD)/5_4_eco.log flow/eco.tcl > /dev/null)
+
+# fill, the hand-off database and the GDS
+# the GDS is streamed from the DEF; klayout finds the LEFs relative to the DEF's folder, so the technology file is
+# written there.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach f,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+GDS_CELLS = $(foreach f,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f)_220121a.gds)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_4_eco.odb FORCE
+	$(call stage,$@,flow/setup.tcl flow/final.tcl $<,$(OPENROAD) -log $(BUILD)/6_final.log flow/final.tcl > /dev/null)
+
+$(BUILD)/6_final.spef: $(BUILD)/6_final.odb FORCE
+	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/extract.tcl $(SDC_FILES) $<,\
+	  STAGE_IN=6_final $(OPENROAD) -log $(BUILD)/6_extract.log flow/extract.tcl > /dev/null)
+
+# the fakeram macros have no layout in the kit, so their cells stay empty in the GDS
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb FORCE
+	$(call stage,$@,$(BUILD)/6_final.def flow/routed_image.py,\
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD) > $(BUILD)/6_gds.log 2>&1 && \
+	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fde -rd in_def=$(BUILD)/6_final.def \
+	    -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/6_gds.log 2>&1 && \
+	  $(PYTHON_EXE) flow/routed_image.py $(BUILD)/6_final.def $(BUILD)/6_final.png)
+
+final: $(BUILD)/6_final.gds $(BUILD)/6_final.spef
+
 # checks on the globally placed design
 # A constraint that matches nothing is only a warning in OpenSTA, so the logs are searched for it.
 early-check: $(BUILD)/3_2_stitched.odb
@@ -104,8 +163,32 @@ test:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 
-signoff: place
-	signoff run signoff/fde.toml
+# own checks on the hand-off database ('checks/README.rst'); each runs even when an earlier one fails, and the
+# target fails if any did
+check-routed: $(BUILD)/6_final.gds $(BUILD)/6_final.spef
+	@mkdir -p $(BUILD)/checks; failed=0; \
+	python3 checks/clock_tree.py $(BUILD)/6_final.odb --build $(BUILD)/checks/clock_tree || failed=1; \
+	CHECK_DESIGN=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef openroad -no_init -exit -threads 2 \
+	  checks/stall_net.tcl 2>&1 | tee $(BUILD)/checks/stall_net.log | grep -E '^(CHECK|stall|dec_|prod_)' ; \
+	  grep -q '^CHECK stall_net PASS' $(BUILD)/checks/stall_net.log || failed=1; \
+	python3 checks/scan/scan_chains.py $(BUILD)/6_final.odb || failed=1; \
+	python3 checks/slvt_share.py $(BUILD)/6_final.odb || failed=1; \
+	python3 checks/utilization.py $(BUILD)/2_2_floorplan.odb $(BUILD)/6_final.odb || failed=1; \
+	exit $$failed
+
+# the clock tree check must fail on a tree whose port register is clocked late
+check-clock-tree-bad: $(BUILD)/4_2_cts_shift.odb
+	@mkdir -p $(BUILD)/checks
+	CHECK_DESIGN=$(BUILD)/4_2_cts_shift.odb CHECK_OUT=$(BUILD)/checks/clock_tree_late_port.odb \
+	  openroad -no_init -exit tests/cases/checks/clock_tree_late_port.tcl > /dev/null
+	if python3 checks/clock_tree.py $(BUILD)/checks/clock_tree_late_port.odb --build $(BUILD)/checks/clock_tree_bad; then \
+	  echo "the clock tree check passed a late port register"; exit 1; fi
+	@echo "the clock tree check failed on the bad case, as it must"
+
+# every level from the committed files to the GDS, then the sign-off command, recorded, and the own checks
+signoff: final
+	signoff run signoff/fde.toml --record -j $(NUM_CORES)
+	$(MAKE) check-routed
 
 clean:
 	rm -rf $(BUILD)

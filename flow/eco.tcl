@@ -1,0 +1,75 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] timing_session.tcl]
+
+# Timing ECO on the routed database: the last setup and hold misses against extracted wires are repaired, the cells
+# that moved or changed are legalised, and only their nets are routed again.
+# The extraction is read from a SPEF written by an earlier session, since extract_parasitics drops the router's
+# patches from the database in memory.
+read_db $build/5_3_route.odb
+load_timing
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_3_route.spef
+}
+puts "routed, before the ECO"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+set block [ord::get_db_block]
+
+# each instance's master, place and orientation, and each net's pins, before the edits
+proc snapshot {} {
+  set cells {}
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+lassign [snapshot] cells_before nets_before
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 2 -repair_tns 100 -max_passes 2
+repair_timing -hold -hold_margin 3
+detailed_placement
+check_placement -verbose
+
+# the wires of every net whose pins changed, or that touches a cell that moved or changed master, are removed; the
+# incremental global route and the detailed route then route those nets alone
+lassign [snapshot] cells_after nets_after
+set touched_cells {}
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} { dict set touched_cells $name 1 }
+}
+set redone 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $touched_cells [[$iterm getInst] getName]]} { set changed 1; break }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr redone
+  }
+}
+puts "[dict size $touched_cells] cells changed or moved; wires of $redone nets removed"
+global_route -end_incremental -congestion_report_file $build/5_4_eco_congestion.rpt
+global_connect
+
+detailed_route \
+  -output_drc $build/5_4_eco_drc.rpt \
+  -verbose 1
+check_antennas -report_file $build/5_4_eco_antennas.rpt
+if {![design_is_routed]} { error "unrouted nets remain" }
+
+finish_stage 5_4_eco

@@ -1,0 +1,47 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build/4_2_cts_shift.odb
+read_corners
+set_parasitics
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# the platform's flat reduction of routing resources on M2 to M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+proc route_changes {name} {
+  global build
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/5_1_congestion_$name.rpt
+}
+
+pin_access
+global_route -congestion_report_file $build/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "after global routing"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# slew, capacitance and fanout against the routed wires, then setup and hold over every failing endpoint, as after
+# the tree. The global route's wires read about 60 ps worse than the placement estimate on trial 3.
+repair_design
+route_changes design
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
+repair_timing -hold -hold_margin 5
+route_changes timing
+global_connect
+
+estimate_parasitics -global_routing
+puts "after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $build/5_1_grt_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_1_grt_electrical.rpt
+
+finish_stage 5_1_grt
