@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth place cts route final test signoff check-routed check-clock-tree-bad check-floorplan check-floorplan-bad early-check clean FORCE
+.PHONY: all synth place cts route final views test signoff check-routed check-clock-tree-bad check-floorplan check-floorplan-bad early-check clean FORCE
 all: final
 
 # synthesis
@@ -138,6 +138,13 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb FORCE
 
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.spef
 
+# hand-off timing models and abstract, one corner a session
+$(BUILD)/6_final_%.lib: $(BUILD)/6_final.spef FORCE
+	$(call stage,$@,flow/setup.tcl flow/views.tcl $(SDC_FILES) $(BUILD)/6_final.odb $<,\
+	  VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/6_views_$*.log flow/views.tcl > /dev/null)
+
+views: $(BUILD)/6_final_SS.lib $(BUILD)/6_final_FF.lib
+
 # checks on the globally placed design
 # A constraint that matches nothing is only a warning in OpenSTA, so the logs are searched for it.
 early-check: $(BUILD)/3_2_stitched.odb
@@ -186,7 +193,7 @@ check-clock-tree-bad: $(BUILD)/4_2_cts_shift.odb
 	@echo "the clock tree check failed on the bad case, as it must"
 
 # every level from the committed files to the GDS, then the sign-off command, recorded, and the own checks
-signoff: final
+signoff: final views
 	signoff run signoff/fde.toml --record -j $(NUM_CORES)
 	$(MAKE) check-routed
 

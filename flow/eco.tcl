@@ -66,9 +66,12 @@ puts "[dict size $touched_cells] cells changed or moved; wires of $redone nets r
 global_route -end_incremental -congestion_report_file $build/5_4_eco_congestion.rpt
 global_connect
 
-detailed_route \
-  -output_drc $build/5_4_eco_drc.rpt \
-  -verbose 1
+# with nothing changed the routed wires stand as they are
+if {$redone > 0 || [dict size $touched_cells] > 0} {
+  detailed_route \
+    -output_drc $build/5_4_eco_drc.rpt \
+    -verbose 1
+}
 check_antennas -report_file $build/5_4_eco_antennas.rpt
 if {![design_is_routed]} { error "unrouted nets remain" }
 

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow. WNS, TNS and hold are at SS with ideal clocks
-and placement parasitics, at the last stage reached. Hold is against ideal
-clocks with a 10 ps repair margin. Overflow is the global route's, DRC is not
-reached yet. The record of each run gives its tool lines.
+Each row is one run of the flow, at the last stage reached. WNS and TNS are
+at SS. Up to trial 3 clocks are ideal, parasitics are placement estimates, and
+hold is against ideal clocks with a 10 ps repair margin. From trial 4 clocks
+are propagated through the built tree, and hold is the worst of SS and FF.
+Overflow is the global route's; DRC is not reached yet. The record of each run gives its tool lines.
 
 .. list-table::
    :header-rows: 1
@@ -74,4 +75,15 @@ reached yet. The record of each run gives its tool lines.
      - +9.7
      - not run
      - not run
+     - 322.3 x 82.1
+   * - trial 4 (trial-4-routed.rst)
+     - fc87e29 (netlist of 1a9944e)
+     - 1
+     - clock tree, global route; detailed route running at the end of the session
+     - 68,297 / 71,880
+     - -10.3 (global-route parasitics, propagated clocks)
+     - -0.02
+     - +4.0
+     - 0
+     - not reached
      - 322.3 x 82.1
