@@ -5,7 +5,7 @@ Each row is one run of the flow, at the last stage reached. WNS and TNS are
 at SS. Up to trial 3 clocks are ideal, parasitics are placement estimates, and
 hold is against ideal clocks with a 10 ps repair margin. From trial 4 clocks
 are propagated through the built tree, and hold is the worst of SS and FF.
-Overflow is the global route's; DRC is not reached yet. The record of each run gives its tool lines.
+Overflow is the global route's; DRC is the deck's on the GDS, not reached yet. The record of each run gives its tool lines.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +79,7 @@ Overflow is the global route's; DRC is not reached yet. The record of each run g
    * - trial 4 (trial-4-routed.rst)
      - fc87e29 (netlist of 1a9944e)
      - 1
-     - clock tree, global route; detailed route running at the end of the session
+     - clock tree, global route; detailed route with no violation, database not yet written at the session's end
      - 68,297 / 71,880
      - -10.3 (global-route parasitics, propagated clocks)
      - -0.02

@@ -148,6 +148,24 @@ break and that sign-off does not judge: ``V7.M8.AUX.2`` 70, ``V6.M7.AUX.2``
 Detailed routing
 ----------------
 
-``5_3_route`` at eight threads (about 25 GB): pin access and track assignment
-took about 8 minutes, the first optimization iteration 36 minutes (23,615
-violations) and the second 40 minutes (3,177 violations).
+``5_3_route`` at eight threads (peak 26 GB) reached no violation in its
+eighth iteration::
+
+    iteration   0      1      2      3      4      5      6      7
+    violations  23615  3177   2061   101    22     5      4      0
+
+    Total wire length = 568587 um.
+    Total wire length on LAYER M2 = 120895 um.
+    Total wire length on LAYER M3 = 219737 um.
+    Total wire length on LAYER M4 = 93234 um.
+    Total wire length on LAYER M5 = 90625 um.
+    Total wire length on LAYER M6 = 36128 um.
+    Total wire length on LAYER M7 = 7965 um.
+    Total number of vias = 796194.
+
+Pin access and track assignment took about 8 minutes, the first two
+iterations 36 and 40 minutes, and all eight about two hours and twenty
+minutes. The session ended while the stage was still writing its database (the
+antenna check and ``design_is_routed`` follow the last iteration), so neither
+the routed database nor routed timing, ECO, fill, GDS or the sign-off run
+exist from this trial.

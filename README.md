@@ -19,9 +19,10 @@ grey and the SRAM macros dark grey.
 **The design is not signed off.** The flow now runs through the clock tree,
 global routing and detailed routing to the GDS (`make final`). Trial 4 reached
 global routing with no overflow, setup at SS 10.3 ps short of the 889 ps
-period on global-route parasitics, and hold met at SS and FF; its detailed
-route was still running when this session ended, so there is no routed
-database, GDS or whole sign-off run yet. `signoff/pending` lists every open
+period on global-route parasitics, and hold met at SS and FF. Its detailed
+route reached no violation after eight iterations, but was still writing its
+database when the session ended, so there is no routed database, routed
+timing, GDS or whole sign-off run yet. `signoff/pending` lists every open
 check.
 
 ## Targets and results
@@ -43,7 +44,7 @@ check.
 | starting utilization | 52% | 52.0%, core 322.3 x 82.1 um | trial 3, 1a9944e |
 | SLVT share | at most 35% of cells | 8.6% of cells after global routing | trial 4, fc87e29 |
 | static IR drop | 3% per rail | not run (needs the routed database and the workload's power) | none |
-| routing | no overflow, no DRC marker | global route: no overflow on M2 to M7 (26.5% used); detailed route not finished | trial 4, fc87e29 |
+| routing | no overflow, no DRC marker | global route: no overflow on M2 to M7 (26.5% used); detailed route: no violation after eight iterations, 568,587 um of wire, database not yet written | trial 4, fc87e29 |
 | scan | full scan, 16 chains, shift at 100 MHz | 16 chains of 131 to 699 flops, one clock each; all 10,605 scan flops flush after the hold buffers (`checks/scan` on the globally routed database) | trial 4, fc87e29 |
 | stall net | fanout, buffer depth and slack from the routed database | not yet from a routed database: with the tree, on placement estimates, `dec_ready_q` drives 2 gates (17 gate enables and address selects), +227 ps; `prod_ready_q` 5 gates (13), +317 ps | trial 4, fc87e29 |
 
@@ -70,7 +71,8 @@ Open, each with its figure in `signoff/pending` or the run records:
   places at 67,745 cells against the planned 50,000 even with one lane;
 - detailed routing, GDS, IR drop, the hand-off views and the whole sign-off
   run: the stages are written (`make final`, `make views`, `make signoff`),
-  but trial 4's detailed route did not finish within the session;
+  but trial 4's detailed route was still writing its database when the
+  session ended;
 - RTL freeze has not been declared.
 
 ## Building and testing
