@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth place cts route final views test signoff check-routed check-clock-tree-bad check-floorplan check-floorplan-bad early-check clean FORCE
+.PHONY: all synth place cts route final views unit-sizes test signoff check-routed check-clock-tree-bad check-floorplan check-floorplan-bad early-check clean FORCE
 all: final
 
 # synthesis
@@ -145,6 +145,14 @@ $(BUILD)/6_final_%.lib: $(BUILD)/6_final.spef FORCE
 
 views: $(BUILD)/6_final_SS.lib $(BUILD)/6_final_FF.lib
 
+# cells of each unit, from a hierarchical synthesis of the same RTL (specification, Cell budget)
+unit-sizes: FORCE
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$(abspath $(BUILD))/hierarchy VERILOG_FILES="$(abspath $(RTL))" NUM_CORES=$(NUM_CORES) \
+	  SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
+	  do-yosys-canonicalize do-yosys > $(BUILD)/unit_sizes.log 2>&1
+	python3 flow/unit_sizes.py $(BUILD)/hierarchy/reports/asap7/fde/base/synth_stat.txt | tee $(BUILD)/unit_sizes.txt
+
 # checks on the globally placed design
 # A constraint that matches nothing is only a warning in OpenSTA, so the logs are searched for it.
 early-check: $(BUILD)/3_2_stitched.odb
@@ -164,11 +172,16 @@ check-floorplan-bad: $(BUILD)/3_2_stitched.odb
 	  tests/cases/floorplan_bad.json; then echo "the floorplan check passed a bad floorplan"; exit 1; fi
 	@echo "the floorplan check failed on the bad case, as it must"
 
+# the bench, coverage and mutants run beside the flow, which is mostly global placement; the test fails if either does
 test:
-	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench -j $(NUM_CORES)
-	$(MAKE) early-check
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-bad
+	@mkdir -p $(BUILD)
+	@signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench -j 6 \
+	  > $(BUILD)/signoff_bench.log 2>&1 & bench=$$!; \
+	status=0; \
+	{ $(MAKE) early-check && $(MAKE) check-floorplan && $(MAKE) check-floorplan-bad; } || status=1; \
+	wait $$bench || status=1; \
+	cat $(BUILD)/signoff_bench.log; \
+	exit $$status
 
 # own checks on the hand-off database ('checks/README.rst'); each runs even when an earlier one fails, and the
 # target fails if any did

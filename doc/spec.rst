@@ -3,7 +3,7 @@ Jeromite-FDE specification
 
 The equalizer ``fde`` is the frequency-domain decision-feedback equalizer for
 one polarization of the 60 GHz backhaul modem. It is hardened as one flat ASAP7
-block with eight SRAM macros and about 50,000 placed cells, and its datapath
+block with eight SRAM macros and about 68,000 placed cells, and its datapath
 runs at 1.125 GHz (889 ps). The ports, the register map and the outcome of
 every collision seen at the ports are specified in the chapter
 *Jeromite-FDE interface*. The solver's arithmetic is specified bit-exactly in
@@ -723,7 +723,7 @@ the runs named with them.
    * - feedforward latency
      - at most 7 cycles
    * - cells as placed
-     - about 50,000
+     - about 68,000 (first estimate 50,000, corrected after trial synthesis)
    * - SLVT
      - at most 35% of cells, LVT free
    * - starting utilization
@@ -859,52 +859,120 @@ swap to scan flops (``SDFHx1`` is 0.365 um^2 against 0.292 um^2 for
    A_\mathrm{core} = (A_\mathrm{cells} + 3862\ \mathrm{um}^2) / 0.52,
    \qquad W = \sqrt{4 A_\mathrm{core}}, \qquad H = W / 4
 
-The first estimate is about 5,600 um^2 of cells (37,000 to 38,000 synthesized
-cells with 9,000 flops). That gives a core of about 18,200 um^2, or about 270 x
-67 um. The first synthesis run replaces the estimate, and the outline then
-joins the limits at RTL freeze. The floorplan check in CI holds the starting
-utilization to 52%.
+The first estimate was about 5,600 um^2 of cells (37,000 to 38,000
+synthesized cells with 9,000 flops), which gave a core of about 18,200 um^2.
+The frozen RTL (commit 1a9944e) measures 9,894.6 um^2 of standard cells after
+the scan swap, so the core is (9,894.6 + 3,862.3) / 0.52 = 26,455 um^2. Rounded
+to eight-row steps in height and 0.432 um steps in width, the outline is fixed
+at RTL freeze as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - figure
+   * - die
+     - 326.592 x 86.4 um, 28,218 um^2
+   * - core
+     - 322.272 x 82.08 um, 2.16 um inside each die edge
+   * - starting utilization
+     - 52.0% (measured on trial 4)
+
+The outline is one of the specification's limits (``die_area_um2`` at most
+28,218 um^2), and later runs take it as given instead of deriving it from
+their own cell area. The floorplan check in CI holds the starting utilization
+to 52% within a point.
+
+Fill
+~~~~
+
+Every free site of the core rows is filled with the kit's filler cells
+(``FILLER_ASAP7_75t_L`` and ``FILLERxp5_ASAP7_75t_L``) in the hand-off database
+and the GDS, so that the wells and implants of each row are continuous, as a
+placed block is expected to be. Decap cells are not used, because cells added
+after routing can break spacing to the wires. Metal fill is left to the chip,
+because the kit's deck has no density rule for a block and fill shapes inside
+the block would only constrain the top's own fill and routing.
 
 Cell budget
 ~~~~~~~~~~~
 
+The first plan was 37,000 synthesized cells at N = 2 and about 50,000 placed.
+Trial synthesis came out far above it at every N, and with N = 1, the nearest
+that N allows, the frozen RTL synthesizes flat to 68,297 cells and places at
+about 68,000 (67,745 in trial 3). The estimate is corrected to that measured
+count. The locked cells ceiling of 140,000 is twice the corrected estimate.
+
+Each unit's measured count comes from ``make unit-sizes``, a hierarchical
+synthesis of the frozen RTL with the flow's settings. Kept boundaries stop
+optimization across units, so its total (76,405) lies 12% above the flat
+count.
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 34 16 16 34
 
-   * - unit (N = 2)
-     - synthesized cells
+   * - unit
+     - plan (N = 2)
+     - measured (N = 1)
+     - reason for the difference
    * - solver
      - 18,000
-   * - of which reciprocal
-     - 3,000
-   * - of which two MAC lanes
-     - 7,000
+     - 45,289
+     - see the rows below
    * - of which Levinson recursion
      - 2,500
+     - 15,747
+     - a 24 x 13 multiplier, a 52-bit accumulator and the recursion's
+       registers
+   * - of which MAC lanes
+     - 7,000 (two)
+     - 8,821 (one)
+     - a lane is about 8,800 cells, not 3,500, since the timing fixes of
+       trial 1 gave it three multipliers and carry-save accumulation
    * - of which coefficient write
      - 4,000
-   * - of which twiddles and control
+     - 8,232
+     - two multipliers and seven wide adders
+   * - of which reciprocal
+     - 3,000
+     - 4,047
+     - three wide adders in the divider
+   * - of which twiddles, control and selects
      - 1,500
+     - 8,442
+     - registered operand selects and chunked wide sums, added for timing
+       in trial 1
    * - feedback filter, both tap sets included
      - 10,000
+     - 17,921
+     - LLR scaling (6,317) has no line of its own in the plan, and the
+       registered term selects and carry-save presum were added for timing
+       in trial 1
    * - feedforward path
      - 6,000
+     - 8,646
+     - multiplier rows and four rounding adders
    * - sample buffer and tag queue
      - 1,400
+     - 973
+     -
    * - coefficient banks
      - 300
+     - 2,582
+     - the registers of the tap-set bus to the filter
    * - register port and crossings
      - 800
+     - 994
+     -
    * - total
      - about 37,000
+     - 76,405 (68,297 flat)
+     -
 
-A lane is about 3,500 cells, so N = 1 and N = 3 give about 33,000 and 40,000.
-Placement adds buffers, the clock tree and hold cells, which brings the
-placed count to about 50,000. These are the plan's budgets. The measured
-counts are in the run records in runs/, where the solver and the filter come
-out well above their lines. SLVT cells may make up at most 35% of the placed
-cells, and LVT cells are not limited.
+Placement adds buffers, the clock tree and hold cells. SLVT cells may make up
+at most 35% of the placed cells, and LVT cells are not limited.
 
 Static IR drop
 ~~~~~~~~~~~~~~

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 placed cells; this ceiling is twice that
-cells = 100000
+# planned size, corrected after trial synthesis at one solver lane, is about 70,000 placed cells; this ceiling is twice that
+cells = 140000
 
 [limits]
 ir_drop_pct = 3
@@ -81,3 +81,8 @@ max = 18000
 [[goal]]
 figure = "bench_ff_latency_cycles"
 max = 7
+
+# outline fixed at RTL freeze: die 326.592 x 86.4 um around a 322.272 x 82.08 um core at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28218
