@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth place cts route final views unit-sizes test signoff check-routed check-clock-tree-bad check-floorplan check-floorplan-bad early-check clean FORCE
+.PHONY: all synth place cts route final views unit-sizes stall-report test signoff check-routed check-clock-tree-bad check-floorplan check-floorplan-bad early-check clean FORCE
 all: final
 
 # synthesis
@@ -191,10 +191,18 @@ check-routed: $(BUILD)/6_final.gds $(BUILD)/6_final.spef
 	CHECK_DESIGN=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef openroad -no_init -exit -threads 2 \
 	  checks/stall_net.tcl 2>&1 | tee $(BUILD)/checks/stall_net.log | grep -E '^(CHECK|stall|dec_|prod_)' ; \
 	  grep -q '^CHECK stall_net PASS' $(BUILD)/checks/stall_net.log || failed=1; \
+	CHECK_CORNER=FF CHECK_DESIGN=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef openroad -no_init -exit -threads 2 \
+	  checks/stall_net.tcl 2>&1 | tee $(BUILD)/checks/stall_net_FF.log | grep -E '^(CHECK|stall|dec_|prod_)' ; \
+	  grep -q '^CHECK stall_net PASS' $(BUILD)/checks/stall_net_FF.log || failed=1; \
 	python3 checks/scan/scan_chains.py $(BUILD)/6_final.odb || failed=1; \
 	python3 checks/slvt_share.py $(BUILD)/6_final.odb || failed=1; \
 	python3 checks/utilization.py $(BUILD)/2_2_floorplan.odb $(BUILD)/6_final.odb || failed=1; \
 	exit $$failed
+
+# the stall net's page in doc/, from the hand-off database at SS and FF
+stall-report: $(BUILD)/6_final.spef
+	@mkdir -p $(BUILD)/checks
+	python3 checks/stall_report.py $(BUILD)/6_final.odb --spef $(BUILD)/6_final.spef --build $(BUILD)/checks
 
 # the clock tree check must fail on a tree whose port register is clocked late
 check-clock-tree-bad: $(BUILD)/4_2_cts_shift.odb
