@@ -65,6 +65,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=workload +seed=2",
       "+test=product_stall",
       "+test=compute_reset",
       "+test=register_reset",

@@ -8,6 +8,7 @@ module fde_tb;
   localparam int CHANNELS = 5;
   localparam int PAIRS = 256;
   localparam int LLR_PAIRS = 224;
+  localparam int DATA_SYMBOLS = 448;
   localparam int MAX_SOLVES = 32;
   localparam int MAX_BLOCKS = 1024;
   localparam int MAX_ERRORS = 20;
@@ -201,6 +202,17 @@ module fde_tb;
   real completion_first_ns;
   real completion_last_ns;
   logic dec_ready_q;
+
+  // totals over the whole run, never cleared by a compute reset
+  int bin_blocks_accepted;
+  int llr_transfers;
+  int llr_matched;
+  int ready_cycles;
+  int ready_low_cycles;
+  int ready_cycles_first;
+  int ready_low_cycles_first;
+  int ready_cycles_last;
+  int ready_low_cycles_last;
 
   // estimator
   logic est_active;
@@ -473,6 +485,7 @@ module fde_tb;
       if (bin_pair == PAIRS) begin
         bin_active = 1'b0;
         bin_pair = 0;
+        bin_blocks_accepted++;
       end
     end
   endtask
@@ -552,6 +565,7 @@ module fde_tb;
     int block;
     logic [31:0] expected;
     if (dec_valid && dec_ready) begin
+      llr_transfers++;
       block = blocks_decoded % MAX_BLOCKS;
       if (llr_word == 0) begin
         if (!dec_first)
@@ -567,6 +581,8 @@ module fde_tb;
           fail($sformatf("llr block %0d (pool %0d, set %0d): word %0d expected %08h got %08h",
                          blocks_decoded, block_pool[block], solve_set[block_position[block]],
                          llr_word, expected, dec_llr));
+        else if (dec_first === (llr_word == 0))
+          llr_matched++;
       end
       llr_word++;
       if (llr_word == LLR_PAIRS) begin
@@ -574,9 +590,14 @@ module fde_tb;
           decoded_at_position[block_position[block]]++;
         blocks_decoded++;
         llr_word = 0;
-        if (completions == 0)
+        if (completions == 0) begin
           completion_first_ns = $realtime;
+          ready_cycles_first = ready_cycles;
+          ready_low_cycles_first = ready_low_cycles;
+        end
         completion_last_ns = $realtime;
+        ready_cycles_last = ready_cycles;
+        ready_low_cycles_last = ready_low_cycles;
         completions++;
       end
     end
@@ -662,6 +683,9 @@ module fde_tb;
         fail("unknown control output on clk after reset");
       end
       check_output_hold();
+      ready_cycles++;
+      if (dec_ready !== 1'b1)
+        ready_low_cycles++;
       watch_estimator();
       watch_bins();
       watch_products();
@@ -958,6 +982,9 @@ module fde_tb;
   // tests
   task automatic test_workload();
     real line_rate;
+    real ready_low_percent;
+    int symbols_in;
+    int symbols_out;
     dec_mode = READY_RANDOM;
     dec_low_percent = 15;
     configure(CASE_BPSK);
@@ -973,9 +1000,26 @@ module fde_tb;
     if (decoded_at_position[1] == 0)
       fail("no block used the set of the first solve");
     line_rate = (completions - 1) * 512.0 / ((completion_last_ns - completion_first_ns) / 1000.0);
+    ready_low_percent = 100.0 * (ready_low_cycles_last - ready_low_cycles_first) /
+                        (ready_cycles_last - ready_cycles_first);
+    symbols_in = bin_blocks_accepted * DATA_SYMBOLS;
+    symbols_out = llr_transfers * 2;
     $display("FIGURE line_rate_msps %0.1f", line_rate);
     $display("FIGURE solve_cycles %0d", solve_cycles_max);
     $display("FIGURE ff_latency_cycles %0d", latency_max);
+    $display("FIGURE dec_ready_low_pct %0.1f", ready_low_percent);
+    $display("FIGURE blocks_in %0d", bin_blocks_accepted);
+    $display("FIGURE blocks_out %0d", blocks_decoded);
+    $display("FIGURE symbols_in %0d", symbols_in);
+    $display("FIGURE symbols_out %0d", symbols_out);
+
+    // every data symbol out once, in order, and matching its reference
+    if (symbols_out != symbols_in || blocks_decoded != bin_blocks_accepted)
+      fail($sformatf("%0d data symbols in %0d blocks accepted, %0d symbols in %0d blocks delivered",
+                     symbols_in, bin_blocks_accepted, symbols_out, blocks_decoded));
+    if (llr_matched != llr_transfers)
+      fail($sformatf("%0d of %0d llr pairs delivered matched the reference in order",
+                     llr_matched, llr_transfers));
     if (line_rate < LINE_RATE_LIMIT)
       fail($sformatf("line rate %0.1f Msymbol/s below %0.1f", line_rate, LINE_RATE_LIMIT));
     if (solve_cycles_max > SOLVE_LIMIT)
@@ -1376,6 +1420,44 @@ module fde_tb;
     drain();
   endtask
 
+  // STATUS keeps its value through a compute reset until the zero status
+  // crosses after the reset, even when a status transfer was in flight
+  task automatic test_status_during_reset();
+    logic [31:0] control;
+    logic [31:0] previous;
+    int offset;
+    int reset_cycle;
+    control = {30'h0, solve_words[CASE_BPSK][33:32]};
+    configure(CASE_BPSK);
+    for (offset = 6; offset <= 22; offset += 2) begin
+      send_estimate(CASE_BPSK);
+      wait_solves_started(1);
+      poll_status($realtime);
+      previous = expected_status();
+
+      // the settings transfer of the write makes the compute side send its status again
+      fork
+        write_register(CONTROL, control, control);
+        begin
+          @(posedge reg_ack);
+          wait_cycles(offset);
+          assert_compute_reset();
+          reset_cycle = cycle;
+        end
+      join
+      while (cycle < reset_cycle + 24)
+        @(negedge clk);
+      check_register(STATUS, previous);
+      release_compute_reset();
+      poll_status($realtime);
+    end
+
+    // settings fetched after the last reset
+    send_estimate(CASE_BPSK);
+    wait_solves_started(1);
+    poll_status($realtime);
+  endtask
+
   // test sequence
   initial begin
     int seed;
@@ -1426,6 +1508,15 @@ module fde_tb;
     completions = 0;
     completion_first_ns = 0.0;
     completion_last_ns = 0.0;
+    bin_blocks_accepted = 0;
+    llr_transfers = 0;
+    llr_matched = 0;
+    ready_cycles = 0;
+    ready_low_cycles = 0;
+    ready_cycles_first = 0;
+    ready_low_cycles_first = 0;
+    ready_cycles_last = 0;
+    ready_low_cycles_last = 0;
     reset_cycles = 0;
     release_cycles = 0;
     held_prod = 1'b0;
@@ -1473,8 +1564,10 @@ module fde_tb;
       test_workload();
     else if (test_name == "product_stall")
       test_product_stall();
-    else if (test_name == "compute_reset")
+    else if (test_name == "compute_reset") begin
       test_compute_reset();
+      test_status_during_reset();
+    end
     else if (test_name == "register_reset")
       test_register_reset();
     else if (test_name == "swap_in_flight")
@@ -1491,6 +1584,8 @@ module fde_tb;
       test_reset_stalled();
     else if (test_name == "registers")
       test_registers();
+    else if (test_name == "status_during_reset")
+      test_status_during_reset();
     else
       fail($sformatf("unknown test %s", test_name));
 

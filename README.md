@@ -55,7 +55,7 @@ figures come from `signoff run signoff/fde.toml --only lock,design,bench`.
 
 Closed: the specification, interface and integration notes (`doc/`), the
 bit-exact reference model (`model/`), the RTL of every unit, the self-checking
-testbench with its eleven runs (every design-review case has its run, see
+testbench with its twelve runs (every design-review case has its run, see
 *Design review* in `doc/`), coverage and mutants, the constraints of both
 modes, and the flow from synthesis through global routing with the
 floorplan, pins, power grid, scan chains and clock tree built by the
