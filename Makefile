@@ -143,7 +143,16 @@ $(BUILD)/6_final_%.lib: $(BUILD)/6_final.spef FORCE
 	$(call stage,$@,flow/setup.tcl flow/views.tcl $(SDC_FILES) $(BUILD)/6_final.odb $<,\
 	  VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/6_views_$*.log flow/views.tcl > /dev/null)
 
-views: $(BUILD)/6_final_SS.lib $(BUILD)/6_final_FF.lib
+$(BUILD)/6_final_func.sdc: $(BUILD)/6_final.spef FORCE
+	$(call stage,$@,flow/setup.tcl flow/write_sdc.tcl $(SDC_FILES) $(BUILD)/6_final.odb $<,\
+	  VIEW_MODE=func $(OPENROAD) -log $(BUILD)/6_sdc_func.log flow/write_sdc.tcl > /dev/null)
+
+$(BUILD)/6_final_shift.sdc: $(BUILD)/6_final.spef FORCE
+	$(call stage,$@,flow/setup.tcl flow/write_sdc.tcl $(SDC_FILES) $(BUILD)/6_final.odb $<,\
+	  VIEW_MODE=shift SDC_FILE=$(SHIFT_SDC) openroad -no_init -exit -threads $(NUM_CORES) \
+	    -log $(BUILD)/6_sdc_shift.log flow/write_sdc.tcl > /dev/null)
+
+views: $(BUILD)/6_final_SS.lib $(BUILD)/6_final_FF.lib $(BUILD)/6_final_func.sdc $(BUILD)/6_final_shift.sdc
 
 # cells of each unit, from a hierarchical synthesis of the same RTL (specification, Cell budget)
 unit-sizes: FORCE
@@ -194,6 +203,9 @@ check-routed: $(BUILD)/6_final.gds $(BUILD)/6_final.spef
 	CHECK_CORNER=FF CHECK_DESIGN=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef openroad -no_init -exit -threads 2 \
 	  checks/stall_net.tcl 2>&1 | tee $(BUILD)/checks/stall_net_FF.log | grep -E '^(CHECK|stall|dec_|prod_)' ; \
 	  grep -q '^CHECK stall_net PASS' $(BUILD)/checks/stall_net_FF.log || failed=1; \
+	CHECK_DESIGN=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef openroad -no_init -exit -threads 2 \
+	  checks/clock_share.tcl > $(BUILD)/checks/clock_share.log 2>&1 || failed=1; \
+	  grep '^CHECK clock_share' $(BUILD)/checks/clock_share.log; \
 	python3 checks/scan/scan_chains.py $(BUILD)/6_final.odb || failed=1; \
 	python3 checks/slvt_share.py $(BUILD)/6_final.odb || failed=1; \
 	python3 checks/utilization.py $(BUILD)/2_2_floorplan.odb $(BUILD)/6_final.odb || failed=1; \
