@@ -119,8 +119,14 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach f,L R SL,$(PLA
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 GDS_CELLS = $(foreach f,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f)_220121a.gds)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_4_eco.odb FORCE
-	$(call stage,$@,flow/setup.tcl flow/final.tcl $<,$(OPENROAD) -log $(BUILD)/6_final.log flow/final.tcl > /dev/null)
+# ECO = 0 takes the routed database to fill without the timing ECO. Trial 4's ECO stopped in its detailed route
+# (DRT-1231 on a pin of an untouched net), so its first whole sign-off run was made that way.
+ECO ?= 1
+FINAL_IN = $(if $(filter 0,$(ECO)),5_3_route,5_4_eco)
+
+$(BUILD)/6_final.odb: $(BUILD)/$(FINAL_IN).odb FORCE
+	$(call stage,$@,flow/setup.tcl flow/final.tcl $<,\
+	  FINAL_IN=$(FINAL_IN) $(OPENROAD) -log $(BUILD)/6_final.log flow/final.tcl > /dev/null)
 
 $(BUILD)/6_final.spef: $(BUILD)/6_final.odb FORCE
 	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/extract.tcl $(SDC_FILES) $<,\

@@ -8,6 +8,55 @@ and the estimator and register master to the west. The ports and their
 protocols are specified in the chapter *Jeromite-FDE interface*. This chapter
 lists what the top level must provide or can rely on.
 
+Outline and pins
+----------------
+
+The die is 326.592 x 86.4 um (28,218 um^2) around a 322.272 x 82.08 um core,
+2.16 um inside each edge. It is fixed at RTL freeze. Every signal pin is on
+the die edge, on M5 along the long edges and on M4 along the short ones, each
+on its layer's track grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - ports
+     - edge
+     - layer
+     - span
+   * - ``eng_bin_*``, ``eng_prod_*``
+     - south
+     - M5
+     - middle section, under the feedforward path
+   * - ``eng_time_*``
+     - south
+     - M5
+     - east section, under the sample buffer
+   * - ``dec_*``
+     - north
+     - M5
+     - east section
+   * - ``clk``
+     - north
+     - M5
+     - midpoint
+   * - ``est_*``, ``rst_n``
+     - west
+     - M4
+     - lower half
+   * - ``reg_*``, ``clk_reg``, ``rst_reg_n``
+     - west
+     - M4
+     - upper half
+   * - ``scan_*``, ``test_mode``
+     - east
+     - M4
+     - whole edge
+
+The sections are the core's thirds at 115/270 and 175/270 of its width. The
+abstract LEF obstructs M1 to M7 over the whole block, so the top routes no
+signal across it.
+
 Clocks and resets
 -----------------
 
@@ -31,6 +80,14 @@ Clocks and resets
      - west
      - asynchronous, active low, held for at least four ``clk_reg`` cycles
 
+The clock enters at the north midpoint and the block's own tree balances
+every register and SRAM against it. The top sees the insertion delay below,
+from the clock pin to the port registers (midway between early and late, from
+the hand-off database with its extracted parasitics, ``checks/clock_tree.py``).
+The top balances its own flops that talk to the block against these figures.
+
+CLOCK_TABLE
+
 Both resets are synchronized inside the block. The engine shares ``rst_n``
 and must be reset with it. The equalizer tags the products of every symbol
 block as they leave and matches each tag to the time samples that come back.
@@ -48,6 +105,9 @@ between a block's first bin and its first returned time pair. To keep the line
 rate, the engine must therefore return a block's first time pair within about
 1,000 ``clk`` cycles of sending the first bin of that block.
 
+The equalizer's output valids never wait for ready, and its input readies
+(``eng_bin_ready``, ``eng_time_ready``, ``est_ready``) never wait for valid,
+so the engine and the estimator may wait for ready before they raise valid.
 ``dec_ready`` and ``eng_prod_ready`` may wait for valid. Each is registered
 once at its pin, so it loads the top with one flop, and the equalizer holds
 its valid and data for as long as ready stays low. Every engine and decoder
@@ -59,8 +119,8 @@ Estimator and register port
 ---------------------------
 
 The estimator sends an estimate as 256 words with ``est_first`` on word 0.
-``est_ready`` is low during a solve, which takes about 4.5 us at the planned
-two solver lanes, well inside the 16 us update interval. A solve takes longer
+``est_ready`` is low during a solve, which takes 10,453 cycles (9.3 us) at
+one solver lane in the workload run, inside the 16 us update interval. A solve takes longer
 if its write must wait for the decoder to drain the blocks of the idle set,
 so the estimator must hold its words while ``est_ready`` is low.
 
@@ -70,17 +130,23 @@ applies to the next solve that starts after it has crossed to ``clk``.
 Power
 -----
 
-The supply pins (VDD and VSS) are the block's M9 straps. The block carries
-M8 and M9 straps at the top's pitch, and the top's M9 straps must land on
-them. Signals use M2 to M7 only, and M8 and M9 carry only power over the
-block.
+The supply pins (VDD and VSS) are the block's M9 straps, 1.6 um wide at a
+25.2 um pitch, with M8 straps of 1.6 um at 12.96 um below them. The top owns
+M8 and M9 over the block only for its supply: its M9 straps must land on the
+block's and carry on at the same pitch, and it places no signal wire on M8 or
+M9 over the block. Signals use M2 to M7 only.
+
+The top's bumps stand 50 um apart on each rail, in two rows across the strip.
+Sign-off feeds each M9 strap under a bump at three points 7 um apart under
+the 16 um pad (``[power]`` in the sign-off configuration): VDD at x = 35.36 +
+50.4 k um (k = 0 to 5) and VSS at x = 8.16 + 50.4 k um (k = 0 to 6), at y = 11.2, 18.2 and 25.2 um and
+at y = 61.2, 68.2 and 75.2 um.
 
 The requirement limits the static IR drop to 3% of the supply on each rail.
 The drops of the block and of the top add, so the limit is shared between
-them. The block's own share is the drop from its M9 pins to its cells and
-macros, which the IR run on the block measures and holds within 3% by
-itself. The rest of the 3%, after the figure in the block's IR report, is
-left for the top's grid down to the block's pins.
+them. The block's own share is the drop from those feed points to its cells
+and macros at the power of the workload run: IR_FIGURES. The rest of the 3%
+is left for the top's grid and bumps down to the block's pins.
 
 Scan
 ----
@@ -93,6 +159,26 @@ inverted. ``scan_en`` selects shift and opens every clock gate, and
 ``test_mode`` holds the internal resets inactive. Both are constant in each
 mode. ``scan_in`` and ``scan_out`` are timed against the 10 ns shift clock of
 their chain.
+
+Timing at the boundary
+----------------------
+
+Every engine and decoder port is registered at its pin, and every output
+leaves a register with no logic after it. The block was closed against the
+port budgets of the chapter *Jeromite-FDE interface*: 360 ps outside the
+block for the engine and decoder, 440 ps for the estimator and 2.5 ns of the
+5 ns register clock for the register port, each taken from the mean clock
+arrival at the block's port registers. The hand-off SDC of each mode states
+those budgets with the latencies of the routed tree resolved.
+
+The Liberty models are written from the routed database with its extracted
+parasitics, one corner a session, so that the fast model never takes the slow
+corner's clock-to-output. Their inputs are driven with zero resistance in
+place of the SDC's driving cell, so that the top's own drivers are counted
+once.
+
+Hold inside the block reads 4 to 6 ps worse in flat timing at the chip than in
+the block alone. HOLD_MARGIN
 
 Hand-off views
 --------------

@@ -72,7 +72,8 @@ if {$redone > 0 || [dict size $touched_cells] > 0} {
     -output_drc $build/5_4_eco_drc.rpt \
     -verbose 1
 }
-check_antennas -report_file $build/5_4_eco_antennas.rpt
+# no check_antennas here: after trial 4's route it ran for 27 minutes on its last net without finishing. ASAP7's
+# technology LEF has no antenna rules, and sign-off judges antennas on the GDS.
 if {![design_is_routed]} { error "unrouted nets remain" }
 
 finish_stage 5_4_eco
