@@ -60,12 +60,6 @@ reason = "scan flops are swapped in and the chains stitched after global placeme
 
 # resets
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "test_mode holds both synchronized resets inactive in shift mode, so the reset ports reach only the synchronizer flops, which are scanned like any other"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "rst_reg_n"]
 modes = ["func"]
