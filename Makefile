@@ -202,7 +202,8 @@ test:
 # target fails if any did
 check-routed: $(BUILD)/6_final.gds $(BUILD)/6_final.spef
 	@mkdir -p $(BUILD)/checks; failed=0; \
-	python3 checks/clock_tree.py $(BUILD)/6_final.odb --build $(BUILD)/checks/clock_tree || failed=1; \
+	CHECK_SPEF=$(BUILD)/6_final.spef python3 checks/clock_tree.py $(BUILD)/6_final.odb --build $(BUILD)/checks/clock_tree \
+	  || failed=1; \
 	CHECK_DESIGN=$(BUILD)/6_final.odb CHECK_SPEF=$(BUILD)/6_final.spef openroad -no_init -exit -threads 2 \
 	  checks/stall_net.tcl 2>&1 | tee $(BUILD)/checks/stall_net.log | grep -E '^(CHECK|stall|dec_|prod_)' ; \
 	  grep -q '^CHECK stall_net PASS' $(BUILD)/checks/stall_net.log || failed=1; \

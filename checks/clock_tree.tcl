@@ -1,7 +1,8 @@
 # Clock tree figures at one corner: insertion delay and skew of every clock's registers, and the clock arrival of
 # each port register against its clock's mean. Run by checks/clock_tree.py, one session a corner.
 # CHECK_DESIGN: a database with a built tree. CHECK_CORNER: SS, TT or FF. CHECK_SDC: the functional SDC by default.
-# A routed database is extracted with the platform's rules; an unrouted one is timed on placement estimates.
+# CHECK_SPEF: parasitics to read. Without it a routed database is extracted with the platform's rules, and an
+# unrouted one is timed on placement estimates.
 
 proc fail {message} {
   puts "CLOCKTREE ERROR $message"
@@ -18,7 +19,8 @@ set design $::env(CHECK_DESIGN)
 set corner $::env(CHECK_CORNER)
 set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$root/flow/fde_func.sdc"}]
 if {$corner ni {SS TT FF}} { fail "unknown corner $corner" }
-foreach file [list $design $sdc] {
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+foreach file [concat [list $design $sdc] [expr {$spef ne "" ? [list $spef] : {}}]] {
   if {![file exists $file]} { fail "no file $file" }
 }
 
@@ -43,7 +45,12 @@ if {[catch {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
   }
-  if {$routed} {
+  if {$spef ne ""} {
+    # the hand-off SPEF; extraction in this session read about 100 ps less insertion than the SPEF on trial 4's
+    # routed block, and the SPEF agrees with sign-off's slack
+    read_spef $spef
+    set parasitics [file tail $spef]
+  } elseif {$routed} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set parasitics extracted
   } else {
