@@ -53,9 +53,9 @@ on its layer's track grid.
      - M4
      - whole edge
 
-The sections are the core's thirds at 115/270 and 175/270 of its width. The
-abstract LEF obstructs M1 to M7 over the whole block, so the top routes no
-signal across it.
+The sections end at 115/270 and 175/270 of the core's width. The abstract
+LEF obstructs every layer from M1 to M9 over the whole die, so the top routes
+no signal across the block and joins it only at its pins.
 
 Clocks and resets
 -----------------
@@ -86,7 +86,30 @@ from the clock pin to the port registers (midway between early and late, from
 the hand-off database with its extracted parasitics, ``checks/clock_tree.py``).
 The top balances its own flops that talk to the block against these figures.
 
-CLOCK_TABLE
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - corner
+     - ``clk`` registers, least / mean / most
+     - ``clk`` port registers, worst offset from the mean
+     - ``clk_reg`` registers, least / mean / most
+   * - SS
+     - 262.6 / 299.9 / 345.0 ps
+     - -33.9 ps
+     - 89.3 / 93.5 / 98.4 ps
+   * - TT
+     - 191.2 / 220.2 / 258.3 ps
+     - -26.0 ps
+     - 64.3 / 68.4 / 72.9 ps
+   * - FF
+     - 150.6 / 175.0 / 209.5 ps
+     - -21.5 ps
+     - 50.4 / 54.4 / 58.7 ps
+
+These are trial 4's figures (run record *Trial 4: routed database and the
+first whole sign-off run*). Every port register lies within the 44 ps that the
+specification allows around the mean.
 
 Both resets are synchronized inside the block. The engine shares ``rst_n``
 and must be reset with it. The equalizer tags the products of every symbol
@@ -145,7 +168,9 @@ at y = 61.2, 68.2 and 75.2 um.
 The requirement limits the static IR drop to 3% of the supply on each rail.
 The drops of the block and of the top add, so the limit is shared between
 them. The block's own share is the drop from those feed points to its cells
-and macros at the power of the workload run: IR_FIGURES. The rest of the 3%
+and macros at the power of the workload run: in trial 4's sign-off run 2.53% on VDD and 1.85% on VSS at 78.8 mW, a
+figure that leaves out the SRAMs' 19 mW and is an estimate until the next run
+includes them. The rest of the 3%
 is left for the top's grid and bumps down to the block's pins.
 
 Scan
@@ -178,7 +203,11 @@ place of the SDC's driving cell, so that the top's own drivers are counted
 once.
 
 Hold inside the block reads 4 to 6 ps worse in flat timing at the chip than in
-the block alone. HOLD_MARGIN
+the block alone. The block must therefore leave at least 6 ps of hold
+slack of its own. Trial 4's routed block does not yet: its worst hold slack is
+-4.7 ps at FF on the ``dec_ready`` input, and its ECO stage, which did not
+finish, repairs hold with only 3 ps of margin. From trial 5 every hold
+repair keeps 8 ps.
 
 Hand-off views
 --------------

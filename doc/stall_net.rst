@@ -10,8 +10,7 @@ stall reaches in the same cycle. Endpoints are grouped by clock gate, by macro a
 its bit index. The setup slack is taken at SS and the hold slack at FF, each the worst over the paths
 through the stall register.
 
-No SPEF was read, so the wires are timed on placement estimates and every slack here is an
-estimate.
+The wires are timed from the extracted parasitics in ``/var/cache/fde-build/fde/6_final.spef``.
 The macros have a typical Liberty model only, so their slacks are estimates at both corners.
 
 A register scan input is reached because the stall register also drives the next flop of its scan
@@ -45,9 +44,9 @@ chain. That path is timed in the functional mode as well.
    * - output ports
      - 0
    * - worst setup slack at SS
-     - 227.2 ps at ``u_feedback.u_gate_product.u_icg/ENA``
+     - 248.9 ps at ``u_feedback.u_gate_product.u_icg/ENA``
    * - worst hold slack at FF
-     - 32.1 ps at ``u_solver.u_levinson.bus_real[2][1]$_DFFE_PP_/SI``
+     - 26.5 ps at ``u_solver.u_levinson.bus_real[2][1]$_DFFE_PP_/SI``
 
 .. list-table::
    :header-rows: 1
@@ -61,88 +60,88 @@ chain. That path is timed in the functional mode as well.
    * - clock-gate enable
      - ``u_feedback.u_gate_product.u_icg``
      - 1
-     - 227.2
-     - 237.1
+     - 248.9
+     - 230.7
    * - clock-gate enable
      - ``u_feedback.u_gate_loop.u_icg``
      - 1
-     - 232.7
-     - 234.2
+     - 254.2
+     - 228.0
    * - clock-gate enable
      - ``u_feedback.u_gate_presum.u_icg``
      - 1
-     - 234.9
-     - 232.7
+     - 257.1
+     - 225.9
    * - clock-gate enable
      - ``u_feedback.u_gate_soft.u_icg``
      - 1
-     - 254.8
-     - 218.1
+     - 276.2
+     - 211.9
    * - clock-gate enable
      - ``u_feedback.u_skid.u_gate_output.u_icg``
      - 1
-     - 256.1
-     - 202.8
+     - 277.7
+     - 199.3
    * - clock-gate enable
      - ``u_feedback.u_gate_partial.u_icg``
      - 1
-     - 261.1
-     - 214.6
+     - 282.4
+     - 208.4
    * - clock-gate enable
      - ``u_feedback.u_gate_capture.u_icg``
      - 1
-     - 265.2
-     - 210.4
+     - 285.7
+     - 205.3
    * - clock-gate enable
      - ``u_sample_buffer.u_gate_read.u_icg``
      - 1
-     - 300.7
-     - 184.1
+     - 318.9
+     - 181.2
    * - clock-gate enable
      - ``u_feedback.u_skid.u_gate_skid.u_icg``
      - 1
-     - 355.4
-     - 162.8
+     - 375.4
+     - 160.3
    * - macro address or control pin
      - ``u_sample_buffer.u_sample_3.u_macro``
      - 9
-     - 231.9
-     - 80.6
+     - 253.3
+     - 64.8
    * - macro address or control pin
      - ``u_sample_buffer.u_sample_2.u_macro``
      - 9
-     - 235.4
-     - 79.5
+     - 253.8
+     - 66.9
    * - macro address or control pin
      - ``u_sample_buffer.u_sample_1.u_macro``
      - 9
-     - 250.0
-     - 87.3
+     - 271.4
+     - 78.8
    * - macro address or control pin
      - ``u_sample_buffer.u_sample_0.u_macro``
      - 9
-     - 293.1
-     - 90.1
+     - 311.5
+     - 82.6
    * - register D pin
      - ``u_feedback.u_skid.skid_valid``
      - 1
-     - 419.7
-     - 153.6
+     - 439.4
+     - 145.6
    * - register D pin
      - ``u_feedback.u_skid.out_valid``
      - 1
-     - 445.6
-     - 150.1
+     - 465.6
+     - 141.8
    * - register D pin
      - ``u_feedback.block_done``
      - 1
-     - 580.7
-     - 87.0
+     - 590.4
+     - 82.7
    * - register scan input
      - ``u_solver.u_levinson.bus_real``
      - 1
-     - 705.8
-     - 32.1
+     - 719.8
+     - 26.5
 
 ``prod_ready_q``
 ----------------
@@ -172,9 +171,9 @@ chain. That path is timed in the functional mode as well.
    * - output ports
      - 0
    * - worst setup slack at SS
-     - 314.4 ps at ``u_feedforward.u_multiply_gate.u_icg/ENA``
+     - 308.6 ps at ``u_feedforward.u_multiply_gate.u_icg/ENA``
    * - worst hold slack at FF
-     - 10.3 ps at ``u_solver.u_levinson.bus_real[6][10]$_DFFE_PP_/SI``
+     - 9.6 ps at ``u_solver.u_levinson.bus_real[6][10]$_DFFE_PP_/SI``
 
 .. list-table::
    :header-rows: 1
@@ -188,82 +187,82 @@ chain. That path is timed in the functional mode as well.
    * - clock-gate enable
      - ``u_feedforward.u_multiply_gate.u_icg``
      - 1
-     - 314.4
-     - 200.3
+     - 308.6
+     - 207.5
    * - clock-gate enable
      - ``u_feedforward.u_input_gate.u_icg``
      - 1
-     - 333.7
-     - 190.0
+     - 325.9
+     - 198.5
    * - clock-gate enable
      - ``u_feedforward.u_skid_gate.u_icg``
      - 1
-     - 351.3
-     - 172.0
+     - 343.4
+     - 179.6
    * - clock-gate enable
      - ``u_feedforward.u_coefficient_gate.u_icg``
      - 1
-     - 358.9
-     - 170.9
+     - 350.8
+     - 179.7
    * - clock-gate enable
      - ``u_feedforward.u_round_gate.u_icg``
      - 1
-     - 370.7
-     - 165.1
+     - 364.1
+     - 172.4
    * - clock-gate enable
      - ``u_feedforward.u_head_gate.u_icg``
      - 1
-     - 458.6
-     - 126.6
+     - 458.5
+     - 131.4
    * - macro address or control pin
      - ``u_coefficient_banks.u_bank_a.u_macro``
      - 9
-     - 340.7
-     - 80.2
+     - 354.9
+     - 75.9
    * - macro address or control pin
      - ``u_coefficient_banks.u_bank_b.u_macro``
      - 9
-     - 343.8
-     - 75.6
+     - 357.9
+     - 78.2
    * - register D pin
      - ``u_coefficient_banks.read_unit_q``
      - 1
-     - 317.5
-     - 150.2
+     - 311.5
+     - 150.9
    * - register D pin
      - ``u_coefficient_banks.read_tag_q``
      - 1
-     - 372.2
-     - 149.1
+     - 362.5
+     - 151.9
    * - register D pin
      - ``u_feedforward.skid_valid``
      - 1
-     - 664.6
-     - 49.7
+     - 664.5
+     - 50.1
    * - register D pin
      - ``u_feedforward.eng_prod_valid``
      - 1
-     - 669.4
+     - 668.9
      - 54.2
    * - register scan input
      - ``u_solver.u_levinson.bus_real``
      - 1
-     - 721.0
-     - 10.3
+     - 721.7
+     - 9.6
 
 Runs
 ----
 
-Database ``/var/cache/fde-build/fde/5_2_grt_shift.odb``, no SPEF.
+Database ``/var/cache/fde-build/fde/6_final.odb``, SPEF ``/var/cache/fde-build/fde/6_final.spef``.
 
 ::
 
-    CHECK_CORNER=SS CHECK_DESIGN=/var/cache/fde-build/fde/5_2_grt_shift.odb openroad -no_init -exit -threads 2 checks/stall_net.tcl
-    corner SS, setup slack, parasitics placement
-    CHECK stall_net PASS dec_ready_q fanout 2 depth 0 endpoints 49 slack 227.2 ps, prod_ready_q fanout 5 depth 0 endpoints 29 slack 314.4 ps (SS setup, parasitics placement)
+    CHECK_CORNER=SS CHECK_DESIGN=/var/cache/fde-build/fde/6_final.odb CHECK_SPEF=/var/cache/fde-build/fde/6_final.spef openroad -no_init -exit -threads 2 checks/stall_net.tcl
+    corner SS, setup slack, parasitics 6_final.spef
+    CHECK stall_net PASS dec_ready_q fanout 2 depth 0 endpoints 49 slack 248.9 ps, prod_ready_q fanout 5 depth 0 endpoints 29 slack 308.6 ps (SS setup, parasitics 6_final.spef)
 
-    CHECK_CORNER=FF CHECK_DESIGN=/var/cache/fde-build/fde/5_2_grt_shift.odb openroad -no_init -exit -threads 2 checks/stall_net.tcl
-    corner FF, hold slack, parasitics placement
-    CHECK stall_net PASS dec_ready_q fanout 2 depth 0 endpoints 49 slack 32.1 ps, prod_ready_q fanout 5 depth 0 endpoints 29 slack 10.3 ps (FF hold, parasitics placement)
+    CHECK_CORNER=FF CHECK_DESIGN=/var/cache/fde-build/fde/6_final.odb CHECK_SPEF=/var/cache/fde-build/fde/6_final.spef openroad -no_init -exit -threads 2 checks/stall_net.tcl
+    corner FF, hold slack, parasitics 6_final.spef
+    CHECK stall_net PASS dec_ready_q fanout 2 depth 0 endpoints 49 slack 26.5 ps, prod_ready_q fanout 5 depth 0 endpoints 29 slack 9.6 ps (FF hold, parasitics 6_final.spef)
 
 This page is generated by ``checks/stall_report.py`` from the two runs above.

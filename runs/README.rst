@@ -5,7 +5,7 @@ Each row is one run of the flow, at the last stage reached. WNS and TNS are
 at SS. Up to trial 3 clocks are ideal, parasitics are placement estimates, and
 hold is against ideal clocks with a 10 ps repair margin. From trial 4 clocks
 are propagated through the built tree, and hold is the worst of SS and FF.
-Overflow is the global route's; DRC is the deck's on the GDS, not reached yet. The record of each run gives its tool lines.
+Overflow is the global route's; DRC is sign-off's deck on the GDS. The record of each run gives its tool lines.
 
 .. list-table::
    :header-rows: 1
@@ -79,11 +79,44 @@ Overflow is the global route's; DRC is the deck's on the GDS, not reached yet. T
    * - trial 4 (trial-4-routed.rst)
      - fc87e29 (netlist of 1a9944e)
      - 1
-     - clock tree, global route; detailed route with no violation, database not yet written at the session's end
+     - clock tree, global route
      - 68,297 / 71,880
      - -10.3 (global-route parasitics, propagated clocks)
      - -0.02
      - +4.0
+     - 0
+     - not reached
+     - 322.3 x 82.1
+   * - trial 4, routed and signed off (trial-4-signoff.rst)
+     - b840265 (netlist of 1a9944e)
+     - 1
+     - GDS without the ECO (``make final ECO=0``), whole sign-off run
+     - 68,297 / 71,880
+     - -10.6 (sign-off, extracted)
+     - -0.033
+     - -4.7 (FF)
+     - 0
+     - drc passes (60 of 297 windows)
+     - 322.3 x 82.1
+   * - trial 5 (trials-5-6-closure.rst)
+     - 6d542c9
+     - 1
+     - global route
+     - 68,297 / 72,835
+     - -7.9 (global-route parasitics)
+     - -0.04
+     - +7.5
+     - 0
+     - not reached
+     - 322.3 x 82.1
+   * - trial 6 (same record)
+     - 2b7096e
+     - 1
+     - global route
+     - 68,297 / 73,096
+     - -10.1 (global-route parasitics)
+     - -0.05
+     - +7.8
      - 0
      - not reached
      - 322.3 x 82.1
