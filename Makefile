@@ -157,7 +157,8 @@ early-check: $(BUILD)/3_2_stitched.odb
 check-floorplan: $(BUILD)/3_2_stitched.odb
 	openroad -no_init -exit -python flow/check_floorplan.py $(BUILD)/3_2_stitched.odb $(BUILD)/2_2_floorplan.odb
 
-# the bad case lowers a coefficient bank off the north edge, turns it, and moves a decoder pin to the south edge.
+# the bad case widens the die, lowers a coefficient bank off the north edge, turns it, and moves a decoder pin to the
+# south edge.
 # the check must fail on it.
 check-floorplan-bad: $(BUILD)/3_2_stitched.odb
 	if openroad -no_init -exit -python flow/check_floorplan.py $(BUILD)/3_2_stitched.odb $(BUILD)/2_2_floorplan.odb \

@@ -9,6 +9,8 @@ placed_path, start_path = sys.argv[1], sys.argv[2]
 damage_path = sys.argv[3] if len(sys.argv) > 3 else None
 
 TARGET_UTILIZATION = 0.52
+DIE = (0.0, 0.0, 326.592, 86.4)
+CORE = (2.16, 2.16, 324.432, 84.24)
 HALO = 2.0
 CHAIN_COUNT = 16
 CHAIN_LIMIT = 700
@@ -107,6 +109,16 @@ if damage_path:
                 height = box.yMax() - box.yMin()
                 odb.dbBox_create(pin, box.getTechLayer(), box.xMin(), die.yMin(), box.xMax(), die.yMin() + height)
                 odb.dbBox_destroy(box)
+    if "die" in damage:
+        block.setDieArea(odb.Rect(*(int(round(value * dbu)) for value in damage["die"])))
+        die = block.getDieArea()
+
+# outline, fixed at RTL freeze
+for name, box, expected in (("die", die, DIE), ("core", core, CORE)):
+    actual = tuple(microns(value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    print(f"{name} {actual[2] - actual[0]:.3f} x {actual[3] - actual[1]:.3f} um")
+    if any(abs(a - e) > 0.0005 for a, e in zip(actual, expected)):
+        fail(f"{name} is {actual}, not the frozen outline {expected}")
 
 # starting utilization
 cell_area = 0

@@ -47,11 +47,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# timing at SS and FF against the built tree. Every failing endpoint is repaired, with 5 ps of margin, in at most four
-# passes. Bounded to the worst path (40 iterations), repair left -27.1 ps on trial 3's tree; over every endpoint it
-# reached +5.3 ps in six minutes at four threads.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
-repair_timing -hold -hold_margin 5
+# timing at SS and FF against the built tree, over every failing endpoint in at most four passes. The setup margin
+# of 40 ps is the loss from placement estimates to global-route wires on trial 4 (+0.8 to -41.6 ps over 541
+# endpoints). Repair here is fast, while the same work against global-route wires took over an hour.
+repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 4
+repair_timing -hold -hold_margin 8
 
 detailed_placement
 optimize_mirroring

@@ -9,8 +9,8 @@ detailed_route \
   -drc_report_iter_step 5 \
   -verbose 1
 
-# ASAP7's technology LEF has no antenna rules; the check still runs and its report is kept
-check_antennas -report_file $build/5_3_route_antennas.rpt
+# no check_antennas: after trial 4's route it ran for 27 minutes on its last net without finishing, with the routed
+# database still unwritten. ASAP7's technology LEF has no antenna rules, and sign-off judges antennas on the GDS.
 if {![design_is_routed]} { error "unrouted nets remain" }
 
 finish_stage 5_3_route

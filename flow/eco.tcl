@@ -36,7 +36,7 @@ lassign [snapshot] cells_before nets_before
 
 global_route -start_incremental
 repair_timing -setup -setup_margin 2 -repair_tns 100 -max_passes 2
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose
 
@@ -72,7 +72,8 @@ if {$redone > 0 || [dict size $touched_cells] > 0} {
     -output_drc $build/5_4_eco_drc.rpt \
     -verbose 1
 }
-check_antennas -report_file $build/5_4_eco_antennas.rpt
+# no check_antennas here: after trial 4's route it ran for 27 minutes on its last net without finishing. ASAP7's
+# technology LEF has no antenna rules, and sign-off judges antennas on the GDS.
 if {![design_is_routed]} { error "unrouted nets remain" }
 
 finish_stage 5_4_eco

@@ -19,16 +19,11 @@ foreach inst [$block getInsts] {
 puts [format "standard cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
 # outline
-# the core is a 4:1 strip at 52% starting utilization. Its height is a multiple of eight rows (2.16 um), so that a
-# macro flush with either edge has its M4 pins on the M4 track grid, and its width is a multiple of 0.432 um,
-# which is on the site, M3 and M5 grids.
-set utilization 0.52
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set row_height 0.27
-set height_step 2.16
-set width_step 0.432
-set core_height [expr {round(sqrt($core_area / 4.0) / $height_step) * $height_step}]
-set core_width [expr {round($core_area / $core_height / $width_step) * $width_step}]
+# fixed at RTL freeze (specification, Outline): a 4:1 strip sized from trial 4's measured cell area at 52% starting
+# utilization. The core height is a multiple of eight rows (2.16 um), so that a macro flush with either edge has its
+# M4 pins on the M4 track grid, and its width is a multiple of 0.432 um, which is on the site, M3 and M5 grids.
+set core_width 322.272
+set core_height 82.08
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

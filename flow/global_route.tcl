@@ -8,8 +8,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# the platform's flat reduction of routing resources on M2 to M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# M2 and M3 are reduced most, since they carry the cells' pin access: with a flat 0.25, trial 4 put 40% and 44% of
+# their resources to use, two thirds of the detailed router's first violations were on M2, and the route took 2 h 20 min.
+# This setting took a quarter of the demand off M2 and M3 on trial 4's tree, and setup at global route improved.
+foreach {layer adjustment} {M2 0.5 M3 0.4 M4 0.2 M5 0.15 M6 0.1 M7 0.1} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 proc route_changes {name} {
   global build
@@ -32,7 +36,7 @@ repair_design
 route_changes design
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
 route_changes timing
 global_connect
 

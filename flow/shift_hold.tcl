@@ -20,7 +20,7 @@ if {$routed} {
 puts "shift mode before repair"
 report_worst_slack -min -digits 1
 
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
 
 detailed_placement
 check_placement -verbose
