@@ -14,7 +14,17 @@ foreach port {scan_en test_mode} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets $port] -buffer_name ${port}_input -net_name ${port}_buffered
 }
 
+# one tie cell for each load, placed beside it: synthesis leaves one TIELO and one TIEHI for the whole design, and
+# tie nets are constants that repair_design passes over (25 loads and 1.0 ns of slew at SS in trial 4)
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
+# scan_en and test_mode are constants in both modes' SDC, and repair_design passes over constant nets: in trial 4
+# scan_en reached 10,627 scan-enable pins through one buffer, with 413 ns of slew at SS. Their nets are repaired
+# with the case analysis lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # timing at SS and FF
 # the clocks are still ideal here, so hold is repaired against ideal clocks with a margin of 10 ps.
