@@ -36,7 +36,7 @@ lassign [snapshot] cells_before nets_before
 
 global_route -start_incremental
 repair_timing -setup -setup_margin 2 -repair_tns 100 -max_passes 2
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose
 
