@@ -289,6 +289,40 @@ none, while the specification counts 3 mW for each 256x64 and 2 mW for each
 drops (2.53% and 1.85%), so whether the macro power reached the IR run is not
 yet shown; the two recorded runs were made without it.
 
+Line rate under back-pressure
+-----------------------------
+
+The workload run holds ``dec_ready`` low on a random 15% of cycles, with the
+engine model offering blocks back to back, and fails unless every data symbol
+leaves once, in order, and equal to the reference model's. Sign-off's bench
+runs it on the RTL with seeds 1 and 2, and its gate-level simulation runs the
+same two on the synthesized and on the final netlist, each with four initial
+states of the registers (all ones and three random seeds). The final netlist
+gave the RTL's figures in all eight runs, as a cycle-accurate netlist must
+(``gatesim/final/run.test=workload*.log``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - line rate (at least 1,760)
+     - ``dec_ready`` low
+     - blocks in / out
+     - symbols in / out
+     - lost or repeated
+   * - 1
+     - 2,166.0 Msymbol/s
+     - 15.5%
+     - 99 / 99
+     - 44,352 / 44,352
+     - none (BENCH PASS)
+   * - 2
+     - 2,183.4 Msymbol/s
+     - 14.6%
+     - 98 / 98
+     - 43,904 / 43,904
+     - none (BENCH PASS)
+
 Mutants
 -------
 
