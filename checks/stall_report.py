@@ -20,7 +20,8 @@ KINDS = (
 
 
 def shown(path):
-    path = Path(path).resolve()
+    # build/ is usually a link to a cache folder, so the path is made absolute without following links
+    path = Path(os.path.abspath(path))
     return str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path)
 
 

@@ -8,4 +8,5 @@ Jeromite-FDE
    interface
    solver
    integration
+   stall_net
    design_review
