@@ -92,8 +92,9 @@ Open, each with its figure in `signoff/pending` or the run records:
   is counted is not yet shown;
 - detailed routing takes 2 h 17 min. The layer setting and the buffered
   scan-enable net of trial 6 are the fixes to be measured;
-- CI takes about 27 minutes against the 20 aimed at (global placement is 16 of
-  them).
+- CI took 24 minutes (1,440 s on a clean clone of 041f94b) against the 20
+  aimed at. The bench, coverage and mutants now run beside the flow, whose
+  global placement alone takes 15 minutes.
 
 ## Hand-off views
 
