@@ -67,6 +67,26 @@ proc ::buffer_ahead {iterm master name x y} {
   $iterm connect $net
 }
 
+# a point just outside an instance's outline, the given distance in um beyond the edge nearest to the pin
+proc ::beside_pin {iterm distance} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set outline [[$iterm getInst] getBBox]
+  set gap [expr {int($distance * $units)}]
+  set edges [list \
+    [list [expr {$px - [$outline xMin]}] [expr {[$outline xMin] - $gap}] $py] \
+    [list [expr {[$outline xMax] - $px}] [expr {[$outline xMax] + $gap}] $py] \
+    [list [expr {$py - [$outline yMin]}] $px [expr {[$outline yMin] - $gap}]] \
+    [list [expr {[$outline yMax] - $py}] $px [expr {[$outline yMax] + $gap}]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] _ x y
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - $gap))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - $gap))}]
+  return [list $x $y]
+}
+
 # each macro clock pin joins the leaf net whose buffer is nearest to it
 proc ::hang_macro_clocks {clock iterms {buffer_master ""}} {
   set block [ord::get_db_block]
@@ -101,7 +121,9 @@ proc ::hang_macro_clocks {clock iterms {buffer_master ""}} {
       continue
     }
 
-    # a sibling of the leaf buffer, placed at the leaf and legalised later
+    # a sibling of the leaf buffer, placed beside the macro's clock pin, just outside the macro, and legalised later.
+    # Placed at the leaf buffer, as in trial 10, the BUFx4 of two sample-buffer macros stood 13 and 17 um from the
+    # pin, and the macros' clocks arrived at 349 ps at SS on the SPEF, 36 ps after the registers' mean.
     set leaf_buffer [[::net_driver $best] getInst]
     set upper_net ""
     foreach input [$leaf_buffer getITerms] {
@@ -110,7 +132,7 @@ proc ::hang_macro_clocks {clock iterms {buffer_master ""}} {
     if {$upper_net eq ""} { error "leaf buffer [$leaf_buffer getName] has no input net" }
     set macro [[$iterm getInst] getName]
     set master [[ord::get_db] findMaster $buffer_master]
-    lassign [$leaf_buffer getLocation] lx ly
+    lassign [::beside_pin $iterm 1.0] lx ly
     lassign [::new_clock_buffer $master macro_$macro $upper_net $lx $ly] buffer net
     $iterm connect $net
     puts [format "%s on %s from %s, %.1f um from the leaf buffer" [::iterm_name $iterm] [$net getName] \
@@ -252,7 +274,9 @@ proc ::size_clock_tree {port_name sizes} {
     set moved 0
     dict for {name arrivals} $groups {
       set late [expr {[::mean $arrivals] - $target}]
-      set allow_up [expr {$level eq "branch" || [dict get $inputs $name] < $input_mean + 5.0}]
+      # a macro's own buffer drives its clock pin alone, so its lateness comes from that load and it may grow
+      set allow_up [expr {$level eq "branch" || [dict get $inputs $name] < $input_mean + 5.0 ||
+        [string match clkbuf_macro_* $name]}]
       incr moved [::resize_by [dict get $group_cell $name] $sizes $late $allow_up]
     }
     puts [format "%s sizing: sink mean %.1f ps, spread %.1f ps, %d resized" $level $target \

@@ -46,7 +46,11 @@ set report [open $build/5_4_eco_electrical_before.rpt]
 set electrical [regexp -all {\(VIOLATED\)} [read $report]]
 close $report
 puts "slew, capacitance and fanout violations: $electrical"
-set repair_needed [expr {$setup_left < 0 || $hold_left < 0 || $electrical > 0}]
+# The block keeps 6 ps of hold of its own, since flat timing at the chip reads hold inside a block 4 to 6 ps worse
+# (integration notes, Hold). Trial 10's swaps left 1.2 ps on scan paths from one register's QN straight to the next
+# one's SI, with no cell between them to slow, so a hold slack under that margin goes to buffer insertion as well.
+set hold_own_margin 6
+set repair_needed [expr {$setup_left < 0 || $hold_left < $hold_own_margin || $electrical > 0}]
 
 set block [ord::get_db_block]
 
@@ -95,6 +99,7 @@ if {$repair_needed} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 2 -repair_tns 100 -max_passes 2
   repair_timing -hold -hold_margin 8
+  puts [format "after the repair: setup %.1f ps, hold %.1f ps" [worst_path_slack max] [worst_path_slack min]]
 
   # Cells that kept their master are locked while the new and resized ones are legalised. Trial 4's ECO let the
   # placer move 369 cells up to 10.5 um for 2 hold buffers and 9 resized gates, and the router then found a pin beside
