@@ -1,12 +1,14 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] timing_session.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Timing ECO on the routed database, in two steps.
-# 1. Flavor swaps: cells on failing setup paths move one threshold flavor faster, and cells on hold paths under the
-#    margin one flavor slower where their own setup slack allows. The L, R and SL cells of one function share size
-#    and pin shapes, so the routed wires stand as they are ('signoff help closing', asap7).
-# 2. Only if a setup or hold miss is left: the resizer's repair, the new and resized cells legalised around the
-#    locked rest, and their nets routed again.
+# 1. Flavor swaps: clock buffers whose registers arrive far from the mean, then cells on failing setup paths one
+#    threshold flavor faster, and cells on hold paths under the margin one flavor slower where their own setup slack
+#    allows. The L, R and SL cells of one function share size and pin shapes, so the routed wires stand as they are
+#    ('signoff help closing', asap7).
+# 2. Only if a setup miss, a hold slack under the block's own margin or an electrical violation is left: the
+#    resizer's repair, the new and resized cells legalised around the locked rest, and their nets routed again.
 # The extraction is read from a SPEF written by an earlier session, since extract_parasitics drops the router's
 # patches from the database in memory.
 read_db $build/5_3_route.odb
@@ -20,6 +22,10 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 source [file join [file dirname [info script]] flavor_swap.tcl]
+
+# Clock buffers first, since they move the timing of every path behind them. A band of 12 ps on each side of the
+# mean keeps the registers inside the stage budget's 35 ps, with room for the spread within one leaf.
+balance_clock_flavors clk 12
 
 # Setup is swapped to 3 ps of margin against the sign-off run's own extraction. SLVT may fill 30% of the cells,
 # below the specification's 35%. A cell slows down for hold only where its own setup slack stays above 15 ps.

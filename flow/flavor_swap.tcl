@@ -116,3 +116,74 @@ proc ::slow_down_paths {margin_ps guard_ps {passes 6}} {
   }
   return $swaps
 }
+
+# worst transition at a cell's outputs over the loaded corners, in ps
+proc ::output_slew {cell_name} {
+  set worst 0
+  foreach pin [get_pins -of_objects [get_cells $cell_name] -filter "direction == output"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Clock skew: a clock buffer whose sinks reach past the band around the mean arrival at the slow corner moves one
+# flavor faster (late) or slower (early). On trial 10's SPEF the registers spread over 38 ps, from leaves whose input
+# wires differ, and the SRAMs added 17 ps more. The wires stay as they are, so the extraction stays valid.
+proc ::balance_clock_flavors {port_name band_ps {rounds 3}} {
+  set drivers {}
+  foreach sink [::clock_sinks $port_name] {
+    set driver [lindex $sink 1]
+    if {$driver ne ""} { dict set drivers [get_full_name $driver] 1 }
+  }
+  set slew_limit 0
+  foreach name [dict keys $drivers] { set slew_limit [expr {max($slew_limit, [::output_slew $name])}] }
+  puts [format "worst clock slew at the leaves before the swaps: %.1f ps" $slew_limit]
+  set held {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set groups {}
+    set all {}
+    foreach sink [::clock_sinks $port_name] {
+      lassign $sink arrival driver gate
+      if {$arrival eq ""} continue
+      lappend all $arrival
+      if {$driver ne ""} { dict lappend groups [get_full_name $driver] $arrival }
+    }
+    set target [::mean $all]
+    set low [tcl::mathfunc::min {*}$all]
+    set high [tcl::mathfunc::max {*}$all]
+    set moves {}
+    dict for {name arrivals} $groups {
+      set master [get_property [get_cells $name] ref_name]
+      if {![regexp {^BUF} $master] || [dict exists $held $name]} continue
+      if {[tcl::mathfunc::max {*}$arrivals] > $target + $band_ps} {
+        set step 1
+      } elseif {[tcl::mathfunc::min {*}$arrivals] < $target - $band_ps} {
+        set step -1
+      } else {
+        continue
+      }
+      set other [::flavor_neighbour $master $step]
+      if {$other ne ""} { lappend moves $name $master $other $step }
+    }
+    foreach {name master other step} $moves { ::swap_flavor $name $other }
+
+    # a slower buffer may not raise the clock slew above the tree's worst before the swaps, which sign-off passed
+    set reverted 0
+    foreach {name master other step} $moves {
+      if {$step > 0 || [::output_slew $name] <= $slew_limit} continue
+      ::swap_flavor $name $master
+      dict set held $name 1
+      incr reverted
+    }
+    puts [format "clock round %d: sinks %.1f to %.1f ps, mean %.1f, %d buffers swapped, %d of them back for slew" \
+      $round $low $high $target [expr {[llength $moves] / 4}] $reverted]
+    if {[llength $moves] == 0} break
+  }
+  set all {}
+  foreach sink [::clock_sinks $port_name] {
+    set arrival [lindex $sink 0]
+    if {$arrival ne ""} { lappend all $arrival }
+  }
+  puts [format "clock sinks after the swaps: %.1f to %.1f ps, spread %.1f" [tcl::mathfunc::min {*}$all] \
+    [tcl::mathfunc::max {*}$all] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+}
