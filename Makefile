@@ -107,8 +107,12 @@ $(BUILD)/5_3_route.spef: $(BUILD)/5_3_route.odb FORCE
 	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/extract.tcl $(SDC_FILES) $<,\
 	  STAGE_IN=5_3_route $(OPENROAD) -log $(BUILD)/5_3_extract.log flow/extract.tcl > /dev/null)
 
-$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_route.spef FORCE
-	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/clock_balance.tcl flow/flavor_swap.tcl flow/eco.tcl $(SDC_FILES) $(BUILD)/5_3_route.odb $<,\
+$(BUILD)/5_4_clock.odb: $(BUILD)/5_3_route.spef FORCE
+	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/clock_balance.tcl flow/flavor_swap.tcl flow/clock_flavor.tcl $(SDC_FILES) $(BUILD)/5_3_route.odb $<,\
+	  $(OPENROAD) -log $(BUILD)/5_4_clock.log flow/clock_flavor.tcl > /dev/null)
+
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_4_clock.odb FORCE
+	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/flavor_swap.tcl flow/eco.tcl $(SDC_FILES) $< $(BUILD)/5_3_route.spef,\
 	  $(OPENROAD) -log $(BUILD)/5_4_eco.log flow/eco.tcl > /dev/null)
 
 # fill, the hand-off database and the GDS

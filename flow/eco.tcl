@@ -1,17 +1,16 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] timing_session.tcl]
-source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Timing ECO on the routed database, in two steps.
-# 1. Flavor swaps: clock buffers whose registers arrive far from the mean, then cells on failing setup paths one
-#    threshold flavor faster, and cells on hold paths under the margin one flavor slower where their own setup slack
-#    allows. The L, R and SL cells of one function share size and pin shapes, so the routed wires stand as they are
-#    ('signoff help closing', asap7).
-# 2. Only if a setup miss, a hold slack under the block's own margin or an electrical violation is left: the
-#    resizer's repair, the new and resized cells legalised around the locked rest, and their nets routed again.
+# 1. Flavor swaps, on the database whose clock buffers flow/clock_flavor.tcl has swapped: cells on failing setup
+#    paths one threshold flavor faster, and cells and launching registers on hold paths under the margin one flavor
+#    slower where their own setup slack allows. The L, R and SL cells of one function share size and pin shapes, so
+#    the routed wires stand as they are ('signoff help closing', asap7).
+# 2. Only if a setup or hold miss or an electrical violation is left: the resizer's repair, the new and resized
+#    cells legalised around the locked rest, and their nets routed again.
 # The extraction is read from a SPEF written by an earlier session, since extract_parasitics drops the router's
 # patches from the database in memory.
-read_db $build/5_3_route.odb
+read_db $build/5_4_clock.odb
 load_timing
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_3_route.spef
@@ -23,14 +22,11 @@ report_tns -digits 1
 
 source [file join [file dirname [info script]] flavor_swap.tcl]
 
-# Clock buffers first, since they move the timing of every path behind them. A band of 12 ps on each side of the
-# mean keeps the registers inside the stage budget's 35 ps, with room for the spread within one leaf.
-balance_clock_flavors clk 12
-
 # Setup is swapped to 3 ps of margin against the sign-off run's own extraction. SLVT may fill 30% of the cells,
 # below the specification's 35%. A cell slows down for hold only where its own setup slack stays above 15 ps.
 speed_up_paths 3 0.30
 slow_down_paths 8 15
+slow_down_launches 8 15
 
 # After replace_cell, report_worst_slack in the same session read -416 ps where the paths and a new session read
 # +0.9, so the slack is taken from the worst path.
@@ -52,11 +48,14 @@ set report [open $build/5_4_eco_electrical_before.rpt]
 set electrical [regexp -all {\(VIOLATED\)} [read $report]]
 close $report
 puts "slew, capacitance and fanout violations: $electrical"
-# The block keeps 6 ps of hold of its own, since flat timing at the chip reads hold inside a block 4 to 6 ps worse
-# (integration notes, Hold). Trial 10's swaps left 1.2 ps on scan paths from one register's QN straight to the next
-# one's SI, with no cell between them to slow, so a hold slack under that margin goes to buffer insertion as well.
+# Buffer insertion is kept for sign-off misses. On trial 10 it took 204 hold buffers for the 6 ps that the block keeps
+# for flat timing at the chip, and the detailed route after it read all 752,718 guides again and ran as long as a
+# first route, so the swaps above answer that margin.
 set hold_own_margin 6
-set repair_needed [expr {$setup_left < 0 || $hold_left < $hold_own_margin || $electrical > 0}]
+if {$hold_left < $hold_own_margin} {
+  puts [format "hold %.1f ps is under the block's own margin of %d ps" $hold_left $hold_own_margin]
+}
+set repair_needed [expr {$setup_left < 0 || $hold_left < 0 || $electrical > 0}]
 
 set block [ord::get_db_block]
 

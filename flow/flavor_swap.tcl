@@ -117,6 +117,29 @@ proc ::slow_down_paths {margin_ps guard_ps {passes 6}} {
   return $swaps
 }
 
+# Hold paths from one register's QN straight to the next register's SI have no cell between them to slow, so the
+# launching register itself moves one flavor slower where its own setup slack stays above the guard
+proc ::slow_down_launches {margin_ps guard_ps} {
+  set ends [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 5000 -endpoint_path_count 1 \
+    -sort_by_slack]
+  set launches {}
+  foreach path_end $ends {
+    if {[catch {get_cells -quiet -of_objects [get_property $path_end startpoint]} cell] || $cell eq ""} continue
+    dict set launches [get_full_name $cell] 1
+  }
+  set moved 0
+  foreach cell [dict keys $launches] {
+    set master [get_property [get_cells $cell] ref_name]
+    if {![regexp {^(SDF|DFF)} $master]} continue
+    set slower [::flavor_neighbour $master -1]
+    if {$slower eq "" || [::worst_setup_through $cell] < $guard_ps} continue
+    ::swap_flavor $cell $slower
+    incr moved
+  }
+  puts [format "hold launches: %d endpoints under the margin, %d registers one flavor slower" [llength $ends] $moved]
+  return $moved
+}
+
 # worst transition at a cell's outputs over the loaded corners, in ps
 proc ::output_slew {cell_name} {
   set worst 0
