@@ -2,10 +2,12 @@
 
 module fde_tb;
 
-  localparam int POOL = 3;
-  localparam int SETS = 9;
-  localparam int CASES = 8;
-  localparam int CHANNELS = 5;
+  localparam int POOL = 4;
+  localparam int RANDOM_BLOCKS = 3;
+  localparam int BOUNDARY_BLOCK = 3;
+  localparam int SETS = 10;
+  localparam int CASES = 9;
+  localparam int CHANNELS = 6;
   localparam int PAIRS = 256;
   localparam int LLR_PAIRS = 224;
   localparam int DATA_SYMBOLS = 448;
@@ -40,6 +42,7 @@ module fde_tb;
   localparam int CASE_NOISE_MAX = 5;
   localparam int CASE_RESET_VALUES = 6;
   localparam int CASE_SWEEP = 7;
+  localparam int CASE_ECHO = 8;
 
   logic clk;
   logic clk_reg;
@@ -128,6 +131,7 @@ module fde_tb;
   int bins_remaining;
   int bin_start_cycle;
   int bin_stray_pairs;
+  int boundary_remaining;
   int prod_mode;
   int prod_low_percent;
   logic prod_hold;
@@ -711,8 +715,13 @@ module fde_tb;
     if (!bin_active && bins_remaining > 0 && cycle >= bin_start_cycle) begin
       bin_active = 1'b1;
       bin_pair = 0;
-      bin_pool_index = next_pool;
-      next_pool = (next_pool + 1) % POOL;
+      if (boundary_remaining > 0) begin
+        bin_pool_index = BOUNDARY_BLOCK;
+        boundary_remaining--;
+      end else begin
+        bin_pool_index = next_pool;
+        next_pool = (next_pool + 1) % RANDOM_BLOCKS;
+      end
       bins_remaining--;
     end
     bin_valid_q <= bin_active || stray_left > 0;
@@ -725,7 +734,7 @@ module fde_tb;
         time_active = 1'b1;
         time_stale = 1'b1;
         time_pair = 0;
-        time_pool_index = (next_pool + 1) % POOL;
+        time_pool_index = (next_pool + 1) % RANDOM_BLOCKS;
         stale_time_pending = 1'b0;
       end else if (rst_n && time_queue.size() > 0) begin
         time_active = 1'b1;
@@ -1223,6 +1232,9 @@ module fde_tb;
   endtask
 
   task automatic test_limits();
+    int boundary_from;
+    int boundary_blocks;
+    int block;
     dec_mode = READY_RANDOM;
     dec_low_percent = 15;
     configure(CASE_DEEP_NULL);
@@ -1243,6 +1255,23 @@ module fde_tb;
     send_estimate(CASE_SWEEP);
     wait_solves_ended(4);
     wait_position_decoded(4, 2);
+
+    // The echo channel's error after the first order lies on a rounding tie of the reciprocal,
+    // which shows in the LLR scale. The boundary block puts each even symbol's decision next to
+    // zero and each odd symbol's LLR next to a rounding tie.
+    configure(CASE_ECHO);
+    send_estimate(CASE_ECHO);
+    wait_solves_ended(5);
+    boundary_from = blocks_started;
+    boundary_remaining = 2;
+    wait_decoded(boundary_from + 3);
+    boundary_blocks = 0;
+    for (block = boundary_from; block < blocks_decoded; block++)
+      if (block_pool[block % MAX_BLOCKS] == BOUNDARY_BLOCK && block_position[block % MAX_BLOCKS] == 5)
+        boundary_blocks++;
+    if (boundary_blocks != 2)
+      fail($sformatf("%0d boundary blocks decoded with the echo set, 2 expected", boundary_blocks));
+    wait_position_decoded(5, 5);
     drain();
   endtask
 
@@ -1267,6 +1296,18 @@ module fde_tb;
     if (est_last_first_cycle < solve_end_cycle[1])
       fail("the second estimate started before the first solve ended");
     wait_position_decoded(2, 2);
+
+    // after the last word of an estimate, a whole estimate without est_first is dropped
+    estimate_queue.push_back(estimate_entry(CASE_BPSK, PAIRS, 1'b0));
+    while (est_active || estimate_queue.size() > 0)
+      @(negedge clk);
+    wait_cycles(50);
+    if (est_ready !== 1'b1)
+      fail("est_ready low after an estimate sent without est_first");
+    poll_status($realtime);
+    send_estimate(CASE_QPSK);
+    wait_solves_ended(3);
+    wait_position_decoded(3, 1);
     drain();
   endtask
 
@@ -1480,6 +1521,7 @@ module fde_tb;
     bins_remaining = 0;
     bin_start_cycle = 0;
     bin_stray_pairs = 0;
+    boundary_remaining = 0;
     stray_left = 0;
     prod_mode = READY_ALWAYS;
     prod_low_percent = 0;
