@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth place cts route final views unit-sizes stall-report test signoff check-routed check-clock-tree-bad check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
+.PHONY: all synth place cts route final views unit-sizes stall-report test signoff check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
 all: final
 
 # synthesis
@@ -211,7 +211,7 @@ test:
 
 # own checks on the hand-off database ('checks/README.rst'); each runs even when an earlier one fails, and the
 # target fails if any did
-check-routed: $(BUILD)/6_final.gds $(BUILD)/6_final.spef
+check-routed: $(BUILD)/6_final.gds $(BUILD)/6_final.spef $(BUILD)/6_final_SS.lib $(BUILD)/6_final_FF.lib
 	@mkdir -p $(BUILD)/checks; failed=0; \
 	CHECK_SPEF=$(BUILD)/6_final.spef python3 checks/clock_tree.py $(BUILD)/6_final.odb --build $(BUILD)/checks/clock_tree \
 	  || failed=1; \
@@ -227,6 +227,20 @@ check-routed: $(BUILD)/6_final.gds $(BUILD)/6_final.spef
 	python3 checks/scan/scan_chains.py $(BUILD)/6_final.odb || failed=1; \
 	python3 checks/slvt_share.py $(BUILD)/6_final.odb || failed=1; \
 	python3 checks/utilization.py $(BUILD)/2_2_floorplan.odb $(BUILD)/6_final.odb || failed=1; \
+	$(MAKE) --no-print-directory check-liberty-arcs || failed=1; \
+	exit $$failed
+
+# the Liberty models against the block's own timing, one corner a run; the full tables stay in the build folder
+LIBERTY_ARCS = python3 checks/liberty_arcs.py $(BUILD)/6_final.odb --spef $(BUILD)/6_final.spef
+LIBERTY_FIGURES = grep -E '^(setup|hold|clock-to-output|set_max_delay|miss|CHECK)'
+
+check-liberty-arcs: $(BUILD)/6_final_SS.lib $(BUILD)/6_final_FF.lib
+	@mkdir -p $(BUILD)/checks/liberty_arcs; failed=0; \
+	for corner in SS FF; do \
+	  $(LIBERTY_ARCS) --corner $$corner --model $(BUILD)/6_final_$$corner.lib --build $(BUILD)/checks/liberty_arcs \
+	    > $(BUILD)/checks/liberty_arcs/$$corner.txt 2>&1 || failed=1; \
+	  $(LIBERTY_FIGURES) $(BUILD)/checks/liberty_arcs/$$corner.txt; \
+	done; \
 	exit $$failed
 
 # the stall net's page in doc/, from the hand-off database at SS and FF
@@ -242,6 +256,19 @@ check-clock-tree-bad: $(BUILD)/4_2_cts_shift.odb
 	if python3 checks/clock_tree.py $(BUILD)/checks/clock_tree_late_port.odb --build $(BUILD)/checks/clock_tree_bad; then \
 	  echo "the clock tree check passed a late port register"; exit 1; fi
 	@echo "the clock tree check failed on the bad case, as it must"
+
+# the Liberty check must fail on an SS model whose dec_valid rises 50 ps late, and name that arc
+check-liberty-arcs-bad: $(BUILD)/6_final_SS.lib
+	@mkdir -p $(BUILD)/checks/liberty_arcs_bad
+	python3 tests/cases/checks/liberty_arcs_shifted.py $(BUILD)/6_final_SS.lib $(BUILD)/checks/liberty_arcs_bad/6_final_SS.lib
+	if $(LIBERTY_ARCS) --corner SS --model $(BUILD)/checks/liberty_arcs_bad/6_final_SS.lib \
+	  --build $(BUILD)/checks/liberty_arcs_bad > $(BUILD)/checks/liberty_arcs_bad/SS.txt 2>&1; then \
+	  $(LIBERTY_FIGURES) $(BUILD)/checks/liberty_arcs_bad/SS.txt; \
+	  echo "the Liberty arc check passed a shifted model"; exit 1; fi
+	$(LIBERTY_FIGURES) $(BUILD)/checks/liberty_arcs_bad/SS.txt
+	grep -q '^miss: dec_valid clock-to-output rise' $(BUILD)/checks/liberty_arcs_bad/SS.txt || \
+	  { echo "the Liberty arc check failed, but not on the shifted arc"; exit 1; }
+	@echo "the Liberty arc check failed on the bad case, as it must"
 
 # every level from the committed files to the GDS, then the sign-off command, recorded, and the own checks
 signoff: final views

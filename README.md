@@ -137,6 +137,8 @@ is installed by the project.
     make stall-report          # the stall net's page in doc/
     make unit-sizes            # cells of each unit, from a hierarchical synthesis
     make check-clock-tree-bad  # the clock tree check must fail on a late port register and its spread
+    make check-liberty-arcs    # the Liberty models at SS and FF against the block's own port timing
+    make check-liberty-arcs-bad  # the Liberty check must fail on a model with one arc 50 ps late
 
 Each stage runs again only when the content of its inputs changes, so a
 fresh checkout with an existing `build/` redoes nothing that is current.
@@ -144,5 +146,5 @@ Detailed routing took 1 h 49 min and 25 GB at eight threads on trial 10.
 
 Own checks for targets that `signoff` does not measure are in `checks/`
 (reset X check, scan flush, SLVT share, stall net, utilization, clock tree
-and port-register arrival, clock share of the worst paths); each prints one
-`CHECK` line.
+and port-register arrival, clock share of the worst paths, Liberty model
+arcs); each prints one `CHECK` line.
