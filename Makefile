@@ -162,7 +162,14 @@ $(BUILD)/6_final_shift.sdc: $(BUILD)/6_final.spef FORCE
 	  VIEW_MODE=shift SDC_FILE=$(SHIFT_SDC) openroad -no_init -exit -threads $(NUM_CORES) \
 	    -log $(BUILD)/6_sdc_shift.log flow/write_sdc.tcl > /dev/null)
 
-views: $(BUILD)/6_final_SS.lib $(BUILD)/6_final_FF.lib $(BUILD)/6_final_func.sdc $(BUILD)/6_final_shift.sdc
+# the hand-off block with its registers coloured by unit, for the README
+$(BUILD)/6_final_units.png: $(BUILD)/6_final.odb FORCE
+	$(call stage,$@,flow/unit_boxes.py flow/unit_picture.py $<,\
+	  openroad -no_init -exit -python flow/unit_boxes.py $< $(BUILD)/6_final_units.json > /dev/null && \
+	  $(PYTHON_EXE) flow/unit_picture.py $(BUILD)/6_final_units.json $@ > /dev/null)
+
+views: $(BUILD)/6_final_SS.lib $(BUILD)/6_final_FF.lib $(BUILD)/6_final_func.sdc $(BUILD)/6_final_shift.sdc \
+  $(BUILD)/6_final_units.png
 
 # cells of each unit, from a hierarchical synthesis of the same RTL (specification, Cell budget)
 unit-sizes: FORCE
