@@ -257,7 +257,8 @@ check-liberty-arcs: $(BUILD)/6_final_SS.lib $(BUILD)/6_final_FF.lib
 # the stall net's page in doc/, from the hand-off database at SS and FF
 stall-report: $(BUILD)/6_final.spef
 	@mkdir -p $(BUILD)/checks
-	python3 checks/stall_report.py $(BUILD)/6_final.odb --spef $(BUILD)/6_final.spef --build $(BUILD)/checks
+	python3 checks/stall_report.py $(BUILD)/6_final.odb --spef $(BUILD)/6_final.spef --build $(BUILD)/checks \
+	  $(if $(RUN),--run "$(RUN)")
 
 # the clock tree check must fail on a tree whose port register is clocked late
 check-clock-tree-bad: $(BUILD)/4_2_cts_shift.odb

@@ -10,7 +10,7 @@ stall reaches in the same cycle. Endpoints are grouped by clock gate, by macro a
 its bit index. The setup slack is taken at SS and the hold slack at FF, each the worst over the paths
 through the stall register.
 
-The wires are timed from the extracted parasitics in ``build/fde/6_final.spef``.
+The wires are timed from the extracted parasitics in ``/work/main/build/fde/6_final.spef``.
 The macros have a typical Liberty model only, so their slacks are estimates at both corners.
 
 A register scan input is reached because the stall register also drives the next flop of its scan
@@ -44,9 +44,9 @@ chain. That path is timed in the functional mode as well.
    * - output ports
      - 0
    * - worst setup slack at SS
-     - 248.9 ps at ``u_feedback.u_gate_product.u_icg/ENA``
+     - 299.5 ps at ``u_sample_buffer.u_sample_3.u_macro/addr_in[2]``
    * - worst hold slack at FF
-     - 26.5 ps at ``u_solver.u_levinson.bus_real[2][1]$_DFFE_PP_/SI``
+     - 13.2 ps at ``u_feedback.g_set[0].taps_q[69]$_DFF_P_/SI``
 
 .. list-table::
    :header-rows: 1
@@ -58,90 +58,90 @@ chain. That path is timed in the functional mode as well.
      - setup at SS (ps)
      - hold at FF (ps)
    * - clock-gate enable
-     - ``u_feedback.u_gate_product.u_icg``
-     - 1
-     - 248.9
-     - 230.7
-   * - clock-gate enable
-     - ``u_feedback.u_gate_loop.u_icg``
-     - 1
-     - 254.2
-     - 228.0
-   * - clock-gate enable
      - ``u_feedback.u_gate_presum.u_icg``
      - 1
-     - 257.1
-     - 225.9
-   * - clock-gate enable
-     - ``u_feedback.u_gate_soft.u_icg``
-     - 1
-     - 276.2
-     - 211.9
-   * - clock-gate enable
-     - ``u_feedback.u_skid.u_gate_output.u_icg``
-     - 1
-     - 277.7
-     - 199.3
+     - 301.1
+     - 206.5
    * - clock-gate enable
      - ``u_feedback.u_gate_partial.u_icg``
      - 1
-     - 282.4
-     - 208.4
+     - 302.3
+     - 205.4
+   * - clock-gate enable
+     - ``u_feedback.u_gate_loop.u_icg``
+     - 1
+     - 302.8
+     - 204.9
+   * - clock-gate enable
+     - ``u_feedback.u_gate_product.u_icg``
+     - 1
+     - 305.3
+     - 201.0
+   * - clock-gate enable
+     - ``u_feedback.u_skid.u_gate_output.u_icg``
+     - 1
+     - 322.5
+     - 182.9
    * - clock-gate enable
      - ``u_feedback.u_gate_capture.u_icg``
      - 1
-     - 285.7
-     - 205.3
+     - 336.1
+     - 183.7
    * - clock-gate enable
-     - ``u_sample_buffer.u_gate_read.u_icg``
+     - ``u_feedback.u_gate_soft.u_icg``
      - 1
-     - 318.9
-     - 181.2
+     - 344.9
+     - 175.8
    * - clock-gate enable
      - ``u_feedback.u_skid.u_gate_skid.u_icg``
      - 1
-     - 375.4
-     - 160.3
+     - 387.7
+     - 156.3
+   * - clock-gate enable
+     - ``u_sample_buffer.u_gate_read.u_icg``
+     - 1
+     - 444.6
+     - 134.5
    * - macro address or control pin
      - ``u_sample_buffer.u_sample_3.u_macro``
      - 9
-     - 253.3
-     - 64.8
+     - 299.5
+     - 82.3
    * - macro address or control pin
      - ``u_sample_buffer.u_sample_2.u_macro``
      - 9
-     - 253.8
-     - 66.9
-   * - macro address or control pin
-     - ``u_sample_buffer.u_sample_1.u_macro``
-     - 9
-     - 271.4
-     - 78.8
+     - 299.8
+     - 82.2
    * - macro address or control pin
      - ``u_sample_buffer.u_sample_0.u_macro``
      - 9
-     - 311.5
-     - 82.6
+     - 318.3
+     - 100.0
+   * - macro address or control pin
+     - ``u_sample_buffer.u_sample_1.u_macro``
+     - 9
+     - 320.7
+     - 99.8
    * - register D pin
      - ``u_feedback.u_skid.skid_valid``
      - 1
-     - 439.4
-     - 145.6
+     - 447.3
+     - 137.7
    * - register D pin
      - ``u_feedback.u_skid.out_valid``
      - 1
-     - 465.6
-     - 141.8
+     - 468.9
+     - 134.2
    * - register D pin
      - ``u_feedback.block_done``
      - 1
-     - 590.4
-     - 82.7
+     - 564.7
+     - 88.2
    * - register scan input
-     - ``u_solver.u_levinson.bus_real``
+     - ``u_feedback.g_set[0].taps_q``
      - 1
-     - 719.8
-     - 26.5
+     - 694.5
+     - 13.2
 
 ``prod_ready_q``
 ----------------
@@ -171,9 +171,9 @@ chain. That path is timed in the functional mode as well.
    * - output ports
      - 0
    * - worst setup slack at SS
-     - 308.6 ps at ``u_feedforward.u_multiply_gate.u_icg/ENA``
+     - 292.8 ps at ``u_coefficient_banks.u_bank_a.u_macro/addr_in[5]``
    * - worst hold slack at FF
-     - 9.6 ps at ``u_solver.u_levinson.bus_real[6][10]$_DFFE_PP_/SI``
+     - 27.5 ps at ``u_feedforward.multiply_terms[2][14]$_DFF_P_/SI``
 
 .. list-table::
    :header-rows: 1
@@ -187,82 +187,84 @@ chain. That path is timed in the functional mode as well.
    * - clock-gate enable
      - ``u_feedforward.u_multiply_gate.u_icg``
      - 1
-     - 308.6
-     - 207.5
+     - 354.6
+     - 181.8
    * - clock-gate enable
      - ``u_feedforward.u_input_gate.u_icg``
      - 1
-     - 325.9
-     - 198.5
-   * - clock-gate enable
-     - ``u_feedforward.u_skid_gate.u_icg``
-     - 1
-     - 343.4
-     - 179.6
+     - 363.7
+     - 176.8
    * - clock-gate enable
      - ``u_feedforward.u_coefficient_gate.u_icg``
      - 1
-     - 350.8
-     - 179.7
+     - 386.1
+     - 160.6
    * - clock-gate enable
      - ``u_feedforward.u_round_gate.u_icg``
      - 1
-     - 364.1
-     - 172.4
+     - 388.9
+     - 158.4
+   * - clock-gate enable
+     - ``u_feedforward.u_skid_gate.u_icg``
+     - 1
+     - 389.8
+     - 159.4
    * - clock-gate enable
      - ``u_feedforward.u_head_gate.u_icg``
      - 1
-     - 458.5
-     - 131.4
+     - 415.5
+     - 150.3
    * - macro address or control pin
      - ``u_coefficient_banks.u_bank_a.u_macro``
      - 9
-     - 354.9
-     - 75.9
+     - 292.8
+     - 73.5
    * - macro address or control pin
      - ``u_coefficient_banks.u_bank_b.u_macro``
      - 9
-     - 357.9
-     - 78.2
+     - 300.2
+     - 71.4
    * - register D pin
      - ``u_coefficient_banks.read_unit_q``
      - 1
-     - 311.5
-     - 150.9
+     - 348.6
+     - 147.6
    * - register D pin
      - ``u_coefficient_banks.read_tag_q``
      - 1
-     - 362.5
-     - 151.9
+     - 395.8
+     - 141.1
    * - register D pin
      - ``u_feedforward.skid_valid``
      - 1
-     - 664.5
-     - 50.1
+     - 545.5
+     - 83.5
    * - register D pin
      - ``u_feedforward.eng_prod_valid``
      - 1
-     - 668.9
-     - 54.2
+     - 630.1
+     - 55.8
    * - register scan input
-     - ``u_solver.u_levinson.bus_real``
+     - ``u_feedforward.multiply_terms``
      - 1
-     - 721.7
-     - 9.6
+     - 647.1
+     - 27.5
 
 Runs
 ----
 
-Database ``build/fde/6_final.odb``, SPEF ``build/fde/6_final.spef``.
+The figures are those of trial 11 (run record *Trial 11*).
+
+Database ``/work/main/build/fde/6_final.odb``, SPEF ``/work/main/build/fde/6_final.spef``.
 
 ::
 
-    CHECK_CORNER=SS CHECK_DESIGN=build/fde/6_final.odb CHECK_SPEF=build/fde/6_final.spef openroad -no_init -exit -threads 2 checks/stall_net.tcl
+    CHECK_CORNER=SS CHECK_DESIGN=/work/main/build/fde/6_final.odb CHECK_SPEF=/work/main/build/fde/6_final.spef openroad -no_init -exit -threads 2 checks/stall_net.tcl
     corner SS, setup slack, parasitics 6_final.spef
-    CHECK stall_net PASS dec_ready_q fanout 2 depth 0 endpoints 49 slack 248.9 ps, prod_ready_q fanout 5 depth 0 endpoints 29 slack 308.6 ps (SS setup, parasitics 6_final.spef)
+    CHECK stall_net PASS dec_ready_q fanout 2 depth 0 endpoints 49 slack 299.5 ps, prod_ready_q fanout 5 depth 0 endpoints 29 slack 292.8 ps (SS setup, parasitics 6_final.spef)
 
-    CHECK_CORNER=FF CHECK_DESIGN=build/fde/6_final.odb CHECK_SPEF=build/fde/6_final.spef openroad -no_init -exit -threads 2 checks/stall_net.tcl
+    CHECK_CORNER=FF CHECK_DESIGN=/work/main/build/fde/6_final.odb CHECK_SPEF=/work/main/build/fde/6_final.spef openroad -no_init -exit -threads 2 checks/stall_net.tcl
     corner FF, hold slack, parasitics 6_final.spef
-    CHECK stall_net PASS dec_ready_q fanout 2 depth 0 endpoints 49 slack 26.5 ps, prod_ready_q fanout 5 depth 0 endpoints 29 slack 9.6 ps (FF hold, parasitics 6_final.spef)
+    CHECK stall_net PASS dec_ready_q fanout 2 depth 0 endpoints 49 slack 13.2 ps, prod_ready_q fanout 5 depth 0 endpoints 29 slack 27.5 ps (FF hold, parasitics 6_final.spef)
 
 This page is generated by ``checks/stall_report.py`` from the two runs above.
