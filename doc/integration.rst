@@ -206,17 +206,25 @@ The Liberty models are written from the routed database with its extracted
 parasitics, one corner a session, so that the fast model never takes the slow
 corner's clock-to-output. Their inputs are driven with zero resistance in
 place of the SDC's driving cell, so that the top's own drivers are counted
-once.
+once. The models hold no clock uncertainty and no OCV derate, because
+``write_timing_model`` sets both aside, so the top applies its own.
+
+The reset inputs are bounded in the SDC by a maximum delay of 889 ps from the
+pin with the clock latency ignored, which Liberty cannot state. The models
+give ``rst_n`` and ``rst_reg_n`` ordinary setup arcs that count the clock
+insertion at the first synchronizer stage, so they are looser than the
+block's own bound by that insertion. The top must keep each reset's path to
+the pin within the SDC's bound itself.
 
 Hold inside the block reads 4 to 6 ps worse in flat timing at the chip than in
 the block alone. The block must therefore leave at least 6 ps of hold
-slack of its own. Every hold repair keeps 8 ps, but trial 10's routed block
-keeps less on three scan paths at FF: 1.2 to 1.7 ps in ``func``, from a
-register's ``QN`` straight to the next register's ``SI``
-(``u_solver.coefficient_low[20]`` to ``u_feedforward.coefficient_word[49]``,
-whose gated clock arrives 30 ps later). The ``dec_ready`` input keeps 36.9 ps
-at FF. Flat timing at the chip can therefore read these scan paths up to 5 ps
-short of hold.
+slack of its own. Every hold repair keeps 8 ps, and the ECO slows the
+launching register of each hold path under 8 ps by one threshold flavor
+where its setup allows. In trial 11's whole sign-off run the worst hold
+was +9.3 ps at SS, +9.4 ps at TT and +7.8 ps at FF over both modes, so the
+6 ps is kept at every corner. Trial 10 had kept only 1.2 to 1.7 ps at FF on
+three scan paths from a register's ``QN`` straight to the next register's
+``SI``; the launch swaps closed them.
 
 Hand-off views
 --------------
