@@ -142,3 +142,14 @@ Overflow is the global route's; DRC is sign-off's deck on the GDS. The record of
      - 0
      - drc passes (60 of 297 windows)
      - 322.3 x 82.1
+   * - trial 11, from an empty build folder (trial-11-clean.rst)
+     - cecb9ee (stages of 9185429, 311aaf5 and fbcd086)
+     - 1
+     - whole sign-off run, FAIL on one setup endpoint
+     - 68,525 / 72,767
+     - -2.4 (sign-off, extracted; one endpoint)
+     - -0.002
+     - +7.8 (FF)
+     - 0
+     - drc passes (60 of 297 windows)
+     - 322.3 x 82.1
