@@ -102,10 +102,12 @@ $(BUILD)/5_3_route.odb: $(BUILD)/5_2_grt_shift.odb FORCE
 
 route: $(BUILD)/5_3_route.odb
 
-# timing ECO on the routed database, against its extraction
-$(BUILD)/5_3_route.spef: $(BUILD)/5_3_route.odb FORCE
+# extraction of a routed database, in a session of its own, with its setup and hold in the log
+$(BUILD)/%.spef: $(BUILD)/%.odb FORCE
 	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/extract.tcl $(SDC_FILES) $<,\
-	  STAGE_IN=5_3_route $(OPENROAD) -log $(BUILD)/5_3_extract.log flow/extract.tcl > /dev/null)
+	  STAGE_IN=$* $(OPENROAD) -log $(BUILD)/$*_extract.log flow/extract.tcl > /dev/null)
+
+# timing ECO on the routed database, against its extraction
 
 $(BUILD)/5_4_clock.odb: $(BUILD)/5_3_route.spef FORCE
 	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/clock_balance.tcl flow/flavor_swap.tcl flow/clock_flavor.tcl $(SDC_FILES) $(BUILD)/5_3_route.odb $<,\
@@ -114,6 +116,11 @@ $(BUILD)/5_4_clock.odb: $(BUILD)/5_3_route.spef FORCE
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_4_clock.odb FORCE
 	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/flavor_swap.tcl flow/eco.tcl $(SDC_FILES) $< $(BUILD)/5_3_route.spef,\
 	  $(OPENROAD) -log $(BUILD)/5_4_eco.log flow/eco.tcl > /dev/null)
+
+# flavor swaps on the ECO's database, timed on its own extraction, since the ECO's insertion branch routes again
+$(BUILD)/5_5_trim.odb: $(BUILD)/5_4_eco.spef FORCE
+	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/flavor_swap.tcl flow/eco_trim.tcl $(SDC_FILES) $(BUILD)/5_4_eco.odb $<,\
+	  STAGE_IN=5_4_eco STAGE_OUT=5_5_trim $(OPENROAD) -log $(BUILD)/5_5_trim.log flow/eco_trim.tcl > /dev/null)
 
 # fill, the hand-off database and the GDS
 # the GDS is streamed from the DEF; klayout finds the LEFs relative to the DEF's folder, so the technology file is
@@ -126,15 +133,11 @@ GDS_CELLS = $(foreach f,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f)_220121a.g
 # ECO = 0 takes the routed database to fill without the timing ECO. Trial 4's ECO stopped in its detailed route
 # (DRT-1231 on a pin of an untouched net), so its first whole sign-off run was made that way.
 ECO ?= 1
-FINAL_IN = $(if $(filter 0,$(ECO)),5_3_route,5_4_eco)
+FINAL_IN = $(if $(filter 0,$(ECO)),5_3_route,5_5_trim)
 
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_IN).odb FORCE
 	$(call stage,$@,flow/setup.tcl flow/final.tcl $<,\
 	  FINAL_IN=$(FINAL_IN) $(OPENROAD) -log $(BUILD)/6_final.log flow/final.tcl > /dev/null)
-
-$(BUILD)/6_final.spef: $(BUILD)/6_final.odb FORCE
-	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/extract.tcl $(SDC_FILES) $<,\
-	  STAGE_IN=6_final $(OPENROAD) -log $(BUILD)/6_extract.log flow/extract.tcl > /dev/null)
 
 # the fakeram macros have no layout in the kit, so their cells stay empty in the GDS
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb FORCE

@@ -51,13 +51,23 @@ proc ::cells_of_paths {path_ends} {
   return $cells
 }
 
-proc ::worst_setup_through {cell_name} {
+# the worst slack of the paths through a cell's outputs: slack_max for setup, slack_min for hold
+proc ::worst_slack_through {cell_name property} {
   set worst 1e9
   foreach pin [get_pins -of_objects [get_cells $cell_name] -filter "direction == output"] {
-    set slack [get_property $pin slack_max]
+    set slack [get_property $pin $property]
     if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
   }
   return $worst
+}
+
+proc ::worst_setup_through {cell_name} { return [::worst_slack_through $cell_name slack_max] }
+proc ::worst_hold_through {cell_name} { return [::worst_slack_through $cell_name slack_min] }
+
+proc ::slvt_cells {} {
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] { if {[::flavor_of [[$inst getMaster] getName]] eq "SL"} { incr slvt } }
+  return $slvt
 }
 
 proc ::swap_flavor {cell_name master_name} {
@@ -69,8 +79,7 @@ proc ::swap_flavor {cell_name master_name} {
 proc ::speed_up_paths {margin_ps slvt_limit {passes 6}} {
   set block [ord::get_db_block]
   set total [llength [$block getInsts]]
-  set slvt 0
-  foreach inst [$block getInsts] { if {[::flavor_of [[$inst getMaster] getName]] eq "SL"} { incr slvt } }
+  set slvt [::slvt_cells]
   set swaps 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set ends [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 2000 \
@@ -117,26 +126,55 @@ proc ::slow_down_paths {margin_ps guard_ps {passes 6}} {
   return $swaps
 }
 
-# Hold paths from one register's QN straight to the next register's SI have no cell between them to slow, so the
-# launching register itself moves one flavor slower where its own setup slack stays above the guard
-proc ::slow_down_launches {margin_ps guard_ps} {
-  set ends [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 5000 -endpoint_path_count 1 \
+# the registers that launch the paths under a margin (delay max for setup, min for hold), worst path first, and the
+# number of endpoints under it
+proc ::launch_registers {delay margin_ps} {
+  set ends [find_timing_paths -path_delay $delay -slack_max $margin_ps -group_path_count 5000 -endpoint_path_count 1 \
     -sort_by_slack]
   set launches {}
   foreach path_end $ends {
     if {[catch {get_cells -quiet -of_objects [get_property $path_end startpoint]} cell] || $cell eq ""} continue
     dict set launches [get_full_name $cell] 1
   }
-  set moved 0
+  set registers {}
   foreach cell [dict keys $launches] {
-    set master [get_property [get_cells $cell] ref_name]
-    if {![regexp {^(SDF|DFF)} $master]} continue
-    set slower [::flavor_neighbour $master -1]
+    if {[regexp {^(SDF|DFF)} [get_property [get_cells $cell] ref_name]]} { lappend registers $cell }
+  }
+  return [list [llength $ends] $registers]
+}
+
+# Hold paths from one register's QN straight to the next register's SI have no cell between them to slow, so the
+# launching register itself moves one flavor slower where its own setup slack stays above the guard
+proc ::slow_down_launches {margin_ps guard_ps} {
+  lassign [::launch_registers min $margin_ps] count registers
+  set moved 0
+  foreach cell $registers {
+    set slower [::flavor_neighbour [get_property [get_cells $cell] ref_name] -1]
     if {$slower eq "" || [::worst_setup_through $cell] < $guard_ps} continue
     ::swap_flavor $cell $slower
     incr moved
   }
-  puts [format "hold launches: %d endpoints under the margin, %d registers one flavor slower" [llength $ends] $moved]
+  puts [format "hold launches: %d endpoints under the margin, %d registers one flavor slower" $count $moved]
+  return $moved
+}
+
+# A path whose data cells are all SLVT already gains only from its launching register: each register that launches
+# a setup path under the margin moves one flavor faster where every path it launches keeps the hold guard, and SLVT
+# stays within its share of the cells
+proc ::speed_up_launches {margin_ps hold_guard_ps slvt_limit} {
+  set total [llength [[ord::get_db_block] getInsts]]
+  set slvt [::slvt_cells]
+  lassign [::launch_registers max $margin_ps] count registers
+  set moved 0
+  foreach cell $registers {
+    set faster [::flavor_neighbour [get_property [get_cells $cell] ref_name] 1]
+    if {$faster eq "" || [::worst_hold_through $cell] < $hold_guard_ps} continue
+    if {[::flavor_of $faster] eq "SL" && $slvt + 1 > $slvt_limit * $total} continue
+    ::swap_flavor $cell $faster
+    if {[::flavor_of $faster] eq "SL"} { incr slvt }
+    incr moved
+  }
+  puts [format "setup launches: %d endpoints under the margin, %d registers one flavor faster" $count $moved]
   return $moved
 }
 

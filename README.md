@@ -136,7 +136,8 @@ is installed by the project.
     make place      # synthesis through detailed placement, in build/fde
     make cts        # the clock tree, with hold repaired in both modes
     make route      # global and detailed routing
-    make final      # ECO on the routed database, fill, the hand-off database, SPEF and GDS (ECO=0 skips the ECO)
+    make final      # ECO on the routed database, a flavor round on its own extraction, fill, the hand-off
+                    # database, SPEF and GDS (ECO=0 skips both)
     make views      # Liberty models at SS and FF, the abstract LEF and the SDC of both modes
     make signoff    # all of the above, the whole sign-off run (recorded), then the own checks
     make check-routed          # the own checks on the hand-off database
