@@ -8,6 +8,13 @@ load_timing
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$::env(STAGE_IN).spef
 puts "extracted $::env(STAGE_IN)"
+
+# The figures below are timed on the written SPEF at both corners, as the later stages and sign-off read it. Timed
+# straight after extract_parasitics, trial 12's hand-off database read +44.8 ps of setup and -53.8 ps of hold, where
+# sign-off read +3.7 and +8.0.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/$::env(STAGE_IN).spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
