@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth place cts route final views unit-sizes stall-report test signoff check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
+.PHONY: all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
 all: final
 
 # synthesis
@@ -289,6 +289,11 @@ check-liberty-arcs-bad: $(BUILD)/6_final_SS.lib
 signoff: final views
 	signoff run signoff/fde.toml --record -j $(NUM_CORES)
 	$(MAKE) check-routed
+
+# the release run, with every bar and nothing open, on the build that make signoff left; its own folder keeps the
+# whole sign-off run's report beside it
+release:
+	signoff run signoff/fde.toml --release --out build/signoff/fde_release -j $(NUM_CORES)
 
 clean:
 	rm -rf $(BUILD)
