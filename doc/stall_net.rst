@@ -10,7 +10,7 @@ stall reaches in the same cycle. Endpoints are grouped by clock gate, by macro a
 its bit index. The setup slack is taken at SS and the hold slack at FF, each the worst over the paths
 through the stall register.
 
-The wires are timed from the extracted parasitics in ``/work/main/build/fde/6_final.spef``.
+The wires are timed from the extracted parasitics in ``build/fde/6_final.spef``.
 The macros have a typical Liberty model only, so their slacks are estimates at both corners.
 
 A register scan input is reached because the stall register also drives the next flop of its scan
@@ -253,17 +253,17 @@ chain. That path is timed in the functional mode as well.
 Runs
 ----
 
-The figures are those of trial 11 (run record *Trial 11*).
+The figures are those of trial 12 (run record *Trial 12*).
 
-Database ``/work/main/build/fde/6_final.odb``, SPEF ``/work/main/build/fde/6_final.spef``.
+Database ``build/fde/6_final.odb``, SPEF ``build/fde/6_final.spef``.
 
 ::
 
-    CHECK_CORNER=SS CHECK_DESIGN=/work/main/build/fde/6_final.odb CHECK_SPEF=/work/main/build/fde/6_final.spef openroad -no_init -exit -threads 2 checks/stall_net.tcl
+    CHECK_CORNER=SS CHECK_DESIGN=build/fde/6_final.odb CHECK_SPEF=build/fde/6_final.spef openroad -no_init -exit -threads 2 checks/stall_net.tcl
     corner SS, setup slack, parasitics 6_final.spef
     CHECK stall_net PASS dec_ready_q fanout 2 depth 0 endpoints 49 slack 299.5 ps, prod_ready_q fanout 5 depth 0 endpoints 29 slack 292.8 ps (SS setup, parasitics 6_final.spef)
 
-    CHECK_CORNER=FF CHECK_DESIGN=/work/main/build/fde/6_final.odb CHECK_SPEF=/work/main/build/fde/6_final.spef openroad -no_init -exit -threads 2 checks/stall_net.tcl
+    CHECK_CORNER=FF CHECK_DESIGN=build/fde/6_final.odb CHECK_SPEF=build/fde/6_final.spef openroad -no_init -exit -threads 2 checks/stall_net.tcl
     corner FF, hold slack, parasitics 6_final.spef
     CHECK stall_net PASS dec_ready_q fanout 2 depth 0 endpoints 49 slack 13.2 ps, prod_ready_q fanout 5 depth 0 endpoints 29 slack 27.5 ps (FF hold, parasitics 6_final.spef)
 
