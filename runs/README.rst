@@ -153,3 +153,14 @@ Overflow is the global route's; DRC is sign-off's deck on the GDS. The record of
      - 0
      - drc passes (60 of 297 windows)
      - 322.3 x 82.1
+   * - trial 12, release 1.0 (trial-12-release.rst)
+     - c73a4c3 (stages before the first extraction made at cecb9ee with the same inputs)
+     - 1
+     - whole sign-off run PASS, release run PASS
+     - 68,525 / 72,767
+     - +3.7 (sign-off, extracted)
+     - 0.0
+     - +8.0 (FF)
+     - 0
+     - drc passes (60 of 297 windows)
+     - 322.3 x 82.1

@@ -12,11 +12,11 @@ fde,core_area_um2,26452.1
 fde,die_area_um2,28217.5
 fde,excepted_endpoints,240
 fde,exceptions,10
-fde,hold_slack_ns,0.007816
+fde,hold_slack_ns,0.008012
 fde,max_delays_ns,0.889
 fde,period_ns,0.889
-fde,power_mw,78.8912
-fde,setup_slack_ns,-0.002409
+fde,power_mw,78.8925
+fde,setup_slack_ns,0.003681
 fde,synth_cells,68525
 fde,timed_endpoints,43480
 fde,wire_length_um,573114

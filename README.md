@@ -9,19 +9,19 @@ A solver turns each channel estimate into a new coefficient set by a Levinson
 recursion. The block `fde` is hardened flat in ASAP7 at 1.125 GHz with eight
 SRAM macros.
 
-![trial 11, registers coloured by unit](runs/trial-11-units.png)
+![release 1.0 (trial 12), registers coloured by unit](runs/trial-12-units.png)
 
-The hand-off block of trial 11 (326.6 x 86.4 um), from `build/fde/6_final_units.png`. Registers are coloured by
-unit (solver blue, feedback filter red, feedforward path green, sample buffer yellow, coefficient banks violet,
-register port cyan), other cells are grey and the eight SRAMs are the dark rectangles.
+The hand-off block of release 1.0 (trial 12, 326.6 x 86.4 um), from `build/fde/6_final_units.png`. Registers are
+coloured by unit (solver blue, feedback filter red, feedforward path green, sample buffer yellow, coefficient banks
+violet, register port cyan), other cells are grey and the eight SRAMs are the dark rectangles.
 
-**The design is not signed off.** Trial 11 ran `make signoff` from an empty
-build folder at eight threads (commits 9185429 to cecb9ee, run record
-*Trial 11*). Its whole sign-off run ended with `SIGNOFF FAIL fde (not signed off): 27 passed; failed: slack`:
-one endpoint at SS misses setup by 2.4 ps
-(`u_feedback.capture_use[1]` to `u_feedback.g_recent[3].sum_row[15]`),
-after the ECO's second detailed route. Every other check passed. The own
-checks' figures are below. The release (1.0) has not been made.
+**Release 1.0 is signed off at commit c73a4c3.** Trial 12 ran `make signoff`
+from an empty build folder at eight threads (run record *Trial 12*). Its
+whole sign-off run ended with `SIGNOFF PASS fde: 28 passed`, the release run
+on the same build (`signoff run signoff/fde.toml --release`) with
+`SIGNOFF PASS fde: 29 passed`, and every own check in `make check-routed`
+passed. The figures below are that run's. What is still open, none of it a
+sign-off miss, is listed under *What is closed and what is open*.
 
 ## RTL freeze and size
 
@@ -39,31 +39,31 @@ measured count beside its plan (solver 45,289 against 18,000, feedback filter 17
 
 ## Targets and results
 
-Figures from the whole sign-off run of trial 11 (commit cecb9ee, run record *Trial 11*) and its own checks
-(`make check-routed`) unless a row names another run.
+Figures from the whole sign-off run of trial 12 (commit c73a4c3, run record *Trial 12*) and its own checks
+(`make check-routed`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock at SS, 0.63 V, 100 C | 889 ps, setup uncertainty 27 ps, 5% OCV | WNS -2.4 ps, one failing endpoint of 21,598 (a miss); +181.2 ps at TT, +260.2 ps at FF | trial 11 sign-off |
-| hold | 8 ps uncertainty, at SS, TT and FF; 6 ps more kept for flat timing at the chip | +9.3 ps at SS, +9.4 at TT, +7.8 at FF, in both modes | trial 11 sign-off |
-| modes | `func`, and `shift` at 100 MHz | both timed at SS, TT and FF; sdc, constrained and exceptions pass; `shift` setup +629.3 ps at SS | trial 11 sign-off |
-| port registers | within 44 ps of the mean clock arrival at every corner | worst +15.2 ps at FF, +10.9 at SS, +13.4 at TT (`checks/clock_tree.py` on the routed database after the clock flavors, before the ECO, with its SPEF) | trial 11 |
-| clock tree | clock slew within sign-off's limit; `clk` registers within 35 ps at SS (stage budget) | clocks passes (42.5 ps of slew at TT, `clock_skew` 29.4 ps); the clock tree check passes with 24.3 ps at SS (TT 26.0, FF 29.5) on the routed database after the clock flavors, before the ECO | trial 11 sign-off and checks |
-| slew, capacitance, fanout | Liberty and SDC limits | electrical passes | trial 11 sign-off |
-| feedforward latency | at most 7 cycles | 6 cycles | trial 11 sign-off (bench) |
-| line rate, `dec_ready` low on 15% of cycles | at least 1,760 Msymbol/s, no lost or repeated symbol | 2,166.0 (seed 1, 15.5% low) and 2,183.4 (seed 2, 14.6% low) Msymbol/s; 44,352 and 43,904 symbols in and out, on the RTL and on the final netlist (bench and gatesim) | trial 11 sign-off |
-| solve time | at most 18,000 cycles | 10,453 cycles at one lane | trial 11 sign-off (bench) |
-| size | about 68,000 placed cells (corrected from 50,000), ceiling 140,000 | 68,525 synthesized, 72,767 placed and routed before fill | trial 11 sign-off |
-| outline | die at most 28,218 um2 | 28,218 um2 (goal passes) | trial 11 sign-off |
-| starting utilization | 52% | 52.1% (54.2% routed) | trial 10 (not measured on trial 11's hand-off database; see below) |
-| SLVT share | at most 35% of cells | 8.0% | trial 10 (not measured on trial 11's hand-off database) |
-| static IR drop | 3% per rail | 2.78% on VDD, 1.97% on VSS at 78.9 mW, a total that holds the SRAMs' 19 mW on top of their Liberty power (*Power* in the integration notes) | trial 11 sign-off |
-| routing, DRC, LVS | no overflow, no marker beyond a stock block's | routing, drc (60 of 297 windows) and lvs pass; 573,114 um of wire | trial 11 sign-off |
-| equivalence, bench on netlists | pass | equiv, rtl and gatesim pass | trial 11 sign-off |
-| scan | 16 chains, shift at 100 MHz | 16 chains of 131 to 698 flops, all 10,587 flush on the final netlist | trial 10 (not measured on trial 11's hand-off database) |
-| stall net | fanout, depth and slack from the routed database | `dec_ready_q`: fanout 2, depth 0, 49 endpoints, +299.5 ps setup at SS, +13.2 ps hold at FF; `prod_ready_q`: 5, 0, 29, +292.8 ps, +27.5 ps (*Stall net* in doc/) | trial 11 |
-| Liberty models | port arcs as the block's own timing | 1,240 arcs at SS and FF agree within 0.001 ps (setup, hold) and 0.37 ps (clock to output); the reset inputs' `set_max_delay` has no Liberty form and is left to the top (*Timing at the boundary* in the integration notes) | trial 10 (`make check-liberty-arcs`) |
-| coverage, mutants | 90%; 26 of 30 | coverage and mutants pass (28 of 30 caught, 17 of 20 in control logic); the five survivors change no behaviour that the specification fixes at the ports (commit 617be25) | trial 11 sign-off |
+| compute clock at SS, 0.63 V, 100 C | 889 ps, setup uncertainty 27 ps, 5% OCV | WNS +3.7 ps at SS (`u_feedback.capture_use[1]` to `u_feedback.g_recent[1].sum_row[11]`); +181.4 ps at TT, +260.2 ps at FF | trial 12 sign-off |
+| hold | 8 ps uncertainty, at SS, TT and FF; 6 ps more kept for flat timing at the chip | +9.3 ps at SS, +9.4 at TT, +8.0 at FF, in both modes | trial 12 sign-off |
+| modes | `func`, and `shift` at 100 MHz | both timed at SS, TT and FF; sdc, constrained and exceptions pass; `shift` setup +629.3 ps at SS | trial 12 sign-off |
+| port registers | within 44 ps of the mean clock arrival at every corner | worst +15.1 ps at FF, +10.9 at SS, +13.4 at TT (`checks/clock_tree.py` on the hand-off SPEF; sign-off's port skew 15.1 ps) | trial 12 |
+| clock tree | clock slew within sign-off's limit; `clk` registers within 35 ps at SS (stage budget) | clocks passes (42.5 ps of slew at TT against 60, `clock_skew` 29.4 ps); the clock tree check passes with 24.2 ps at SS (25.9 at TT, 29.4 at FF) | trial 12 sign-off and checks |
+| slew, capacitance and fanout | Liberty and SDC limits | electrical passes; worst slew 317.5 ps against 320 at SS | trial 12 sign-off |
+| feedforward latency | at most 7 cycles | 6 cycles | trial 12 sign-off (bench) |
+| line rate, `dec_ready` low on 15% of cycles | at least 1,760 Msymbol/s, no lost or repeated symbol | 2,166.0 (seed 1, 15.5% low) and 2,183.4 (seed 2, 14.6% low) Msymbol/s; 44,352 and 43,904 symbols in and out, on the RTL and on the final netlist (bench and gatesim) | trial 12 sign-off |
+| solve time | at most 18,000 cycles | 10,453 cycles at one lane | trial 12 sign-off (bench) |
+| size | about 68,000 placed cells (corrected from 50,000), ceiling 140,000 | 68,525 synthesized, 72,767 placed and routed before fill | trial 12 sign-off |
+| outline | die at most 28,218 um2 | 28,218 um2 (goal passes) | trial 12 sign-off |
+| starting utilization | 52% | 52.1% (54.1% routed) | trial 12 |
+| SLVT share | at most 35% of cells | 8.0% (5,792 of 72,767) | trial 12 |
+| static IR drop | 3% per rail | 2.78% (19.4 mV) on VDD, 1.97% (13.8 mV) on VSS at 78.9 mW, a total that holds the SRAMs' 19 mW on top of their Liberty power (*Power* in the integration notes) | trial 12 sign-off |
+| routing, DRC, LVS | no overflow, no marker beyond a stock block's | routing, drc (60 of 297 windows) and lvs pass; 573,114 um of wire | trial 12 sign-off |
+| equivalence, bench on netlists | pass | equiv, rtl and gatesim pass | trial 12 sign-off |
+| scan | 16 chains, shift at 100 MHz | 16 chains of 131 to 698 flops, all 10,587 flush on the final netlist | trial 12 |
+| stall net | fanout, depth and slack from the routed database | `dec_ready_q`: fanout 2, depth 0, 49 endpoints, +299.5 ps setup at SS, +13.2 ps hold at FF; `prod_ready_q`: 5, 0, 29, +292.8 ps, +27.5 ps (*Stall net* in doc/) | trial 12 |
+| Liberty models | port arcs as the block's own timing | 1,240 arcs at SS and at FF agree within 0.001 ps (setup, hold) and 0.49 ps (clock to output); the reset inputs' `set_max_delay` has no Liberty form and is left to the top (*Timing at the boundary* in the integration notes) | trial 12 (`make check-liberty-arcs`) |
+| coverage, mutants | 90%; 26 of 30 | lines 98.5%, branches 97.1%; 28 of 30 mutants caught, 17 of 20 in control logic; the five survivors change no behaviour that the specification fixes at the ports (commit 617be25) | trial 12 sign-off |
 
 The run records in `runs/` give the tool lines behind each figure, and
 `runs/signoff.csv` holds the figures of the recorded run.
@@ -74,39 +74,35 @@ Closed: the specification, interface and integration notes (`doc/`), the
 bit-exact reference model (`model/`), the RTL of every unit (frozen), the
 self-checking testbench with its twelve runs, coverage and mutants, the
 constraints of both modes, and the flow from synthesis to the GDS and the
-hand-off views, ECO stage included. In trial 11's whole sign-off run, made
-from an empty build folder, every check but `slack` passed: hold in both
-modes at every corner, clocks, electrical, rtl, equivalence, the bench on
-the final netlist, IR drop, DRC, LVS and routing. Synthesis keeps the RTL's
-register names (trial 8), which closed the rtl check's 447 unmatched
-registers. The compute clock's registers spread over 24.3 ps at SS on the
-routed tree (trial 11, after the clock flavors), within the 35 ps of the
-stage budget; trial 10 had 55.6 ps. Hold keeps the block's own 6 ps at
-every corner (+7.8 ps at FF, trial 11).
+hand-off views, with the ECO and the flavor round after it. Trial 12's whole
+sign-off run and the release run pass every check that applies, from an empty
+build folder. The compute clock's registers spread over 24.2 ps at SS on the
+hand-off SPEF, within the 35 ps of the stage budget (82.4 ps in trial 4),
+and hold keeps the block's own 6 ps at every corner (+8.0 ps at FF).
 
-Open:
+Open, none of it a sign-off miss:
 
-- setup at SS misses by 2.4 ps at one endpoint of 21,598 in trial 11
-  (`u_feedback.capture_use[1]` to `u_feedback.g_recent[3].sum_row[15]`).
-  The ECO's swaps had left +3.8 ps in its own session, but its insertion
-  branch (6 slew and 7 hold buffers) then routed the block again and the
-  ECO does not time the result. The release (1.0) waits for it;
-- the ECO's insertion branch routes the whole block again (49 minutes in
-  trial 11), because 88 input pins came out of the detailed route up to
-  21 ps over the 320 ps slew limit at SS after the global route's repair
-  had passed them on estimates;
-- the own checks on trial 11's hand-off database: the utilization, SLVT
-  share, scan and Liberty rows above give trial 10's figures, because
-  trial 11's output of `make check-routed` was lost when its machine was
-  replaced;
-- run time: trial 11's stages add up to about 4 h 20 min from synthesis to
-  the end of the sign-off run at eight threads (about 3 h 30 min without
-  the ECO's second route), against the five hours that the closure work
-  allows;
-- CI: a clean clone of 3d8bfc8 passed in 1,524 s, run at low priority
-  beside a detailed route, so that time is not a measure. Synthesis (330 s)
-  and global placement (962 s, of which 670 s is the first timing-driven
-  step, run record *Trial 11*) are most of it.
+- margins: setup keeps 3.7 ps at SS and the worst slew 2.5 ps under the
+  320 ps limit at SS (trial 12);
+- the ECO's insertion branch routes the whole block again (21 minutes in
+  trial 12), because 88 input pins come out of the detailed route up to
+  21 ps over the slew limit at SS after the global route's repair passed
+  them on estimates. Slew margin in that repair changes the route and needs
+  a trial of its own;
+- skew still costs the 20 worst setup paths 25.9 ps on average
+  (`checks/clock_share.tcl`, trial 12);
+- what sign-off notes as estimated or left out: the SRAMs have typical
+  timing and power views only, so their paths, the power and the IR drop
+  are estimates; equivalence and the rtl check compare with `scan_en` and
+  `test_mode` at 0, and 3 of the rtl check's 32,596 compare points rest on
+  20,000 random cycles instead of a proof; DRC ran on 60 of the die's 297
+  windows, and 31,361 markers in 18 rules that stock blocks break too are
+  not judged; five mutants survive (commit 617be25);
+- CI: a clean clone of 1cc5d79 passed in 759 s at low priority beside trial
+  12's detailed route; synthesis and global placement are most of it. The
+  first timing-driven step of global placement took 670 s of trial 11's
+  932 s (run record *Trial 11*), and a later or single step would save most
+  of it, but it changes the placement and waits for a trial of its own.
 
 ## Hand-off views
 
@@ -121,6 +117,7 @@ Open:
 | SDC, `func` and `shift`, budgets resolved against the routed tree | `make views` | `build/fde/6_final_func.sdc`, `build/fde/6_final_shift.sdc` |
 | Liberty timing model at SS and at FF, one corner a session, inputs driven with zero resistance | `make views` | `build/fde/6_final_SS.lib`, `build/fde/6_final_FF.lib` |
 | static IR drop per rail | `make signoff` (the sign-off run's `ir` check) | `build/signoff/fde/ir/` |
+| release run's report | `make release`, after `make signoff` | `build/signoff/fde_release/report.json` |
 | layout picture, registers coloured by unit | `make views` | `build/fde/6_final_units.png` |
 | comparison of the Liberty models with the block's own timing | `make check-liberty-arcs` | `build/fde/checks/liberty_arcs/` |
 
@@ -140,6 +137,7 @@ is installed by the project.
                     # database, SPEF and GDS (ECO=0 skips both)
     make views      # Liberty models at SS and FF, the abstract LEF and the SDC of both modes
     make signoff    # all of the above, the whole sign-off run (recorded), then the own checks
+    make release    # the release run on that build: every bar, nothing open
     make check-routed          # the own checks on the hand-off database
     make stall-report          # the stall net's page in doc/
     make unit-sizes            # cells of each unit, from a hierarchical synthesis
@@ -149,7 +147,8 @@ is installed by the project.
 
 Each stage runs again only when the content of its inputs changes, so a
 fresh checkout with an existing `build/` redoes nothing that is current.
-Detailed routing took 1 h 35 min and 25.2 GB at eight threads on trial 11.
+Detailed routing took 2,128 s and 25.0 GB at eight threads on trial 12, and `make signoff` from an empty build
+folder about 2 h 10 min to the end of the own checks (run record *Trial 12*).
 
 Own checks for targets that `signoff` does not measure are in `checks/`
 (reset X check, scan flush, SLVT share, stall net, utilization, clock tree
