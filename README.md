@@ -32,7 +32,8 @@ The outline is frozen with it: die 326.592 x 86.4 um (28,218 um2) around a 322.2
 starting utilization. The floorplan check in CI holds it.
 
 The first plan put the block at about 50,000 placed cells. With one solver lane, the fewest that the solver
-allows, the frozen RTL synthesizes to 68,297 cells and places at about 68,000, so the estimate is corrected to
+allows, the frozen RTL synthesized to 68,297 cells and placed at about 68,000 (trials 3 and 4; 68,525 in trial 12, after
+synthesis was made to keep the register names in trial 8), so the estimate is corrected to
 that measured count rather than met by cutting or padding. The specification's cell budget gives each unit's
 measured count beside its plan (solver 45,289 against 18,000, feedback filter 17,921 against 10,000, from
 `make unit-sizes`). The locked cells ceiling is 140,000, twice the corrected estimate.
