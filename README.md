@@ -99,8 +99,10 @@ Open, none of it a sign-off miss:
   20,000 random cycles instead of a proof; DRC ran on 60 of the die's 297
   windows, and 31,361 markers in 18 rules that stock blocks break too are
   not judged; five mutants survive (commit 617be25);
-- CI: a clean clone of 1cc5d79 passed in 759 s at low priority beside trial
-  12's detailed route; synthesis and global placement are most of it. The
+- CI: a clean clone of d364cb2 passed in 911 s with no other run on the
+  machine, and one of 1cc5d79 in 759 s at low priority beside trial 12's
+  detailed route, both within the 20 minutes aimed at; synthesis and global
+  placement are most of it. The
   first timing-driven step of global placement took 670 s of trial 11's
   932 s (run record *Trial 11*), and a later or single step would save most
   of it, but it changes the placement and waits for a trial of its own.
