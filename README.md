@@ -52,7 +52,7 @@ Figures from the whole sign-off run of trial 12 (commit c73a4c3, run record *Tri
 | clock tree | clock slew within sign-off's limit; `clk` registers within 35 ps at SS (stage budget) | clocks passes (42.5 ps of slew at TT against 60, `clock_skew` 29.4 ps); the clock tree check passes with 24.2 ps at SS (25.9 at TT, 29.4 at FF) | trial 12 sign-off and checks |
 | slew, capacitance and fanout | Liberty and SDC limits | electrical passes; worst slew 317.5 ps against 320 at SS | trial 12 sign-off |
 | feedforward latency | at most 7 cycles | 6 cycles | trial 12 sign-off (bench) |
-| line rate, `dec_ready` low on 15% of cycles | at least 1,760 Msymbol/s, no lost or repeated symbol | 2,166.0 (seed 1, 15.5% low) and 2,183.4 (seed 2, 14.6% low) Msymbol/s; 44,352 and 43,904 symbols in and out, on the RTL and on the final netlist (bench and gatesim) | trial 12 sign-off |
+| line rate, `dec_ready` low on 15% of cycles | at least 1,760 Msymbol/s, no lost or repeated symbol | 2,166.0 (seed 1, 15.5% low) and 2,183.4 (seed 2, 14.6% low) Msymbol/s; 44,352 and 43,904 symbols in and out, on the RTL (bench); the same two runs pass on the synthesized and the final netlist (gatesim), for which sign-off lists no rate | trial 12 sign-off |
 | solve time | at most 18,000 cycles | 10,453 cycles at one lane | trial 12 sign-off (bench) |
 | size | about 68,000 placed cells (corrected from 50,000), ceiling 140,000 | 68,525 synthesized, 72,767 placed and routed before fill | trial 12 sign-off |
 | outline | die at most 28,218 um2 | 28,218 um2 (goal passes) | trial 12 sign-off |
