@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
+.PHONY: eco-src all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
 all: final
 
 # synthesis
@@ -295,6 +295,22 @@ signoff: final views
 # whole sign-off run's report beside it
 release:
 	signoff run signoff/fde.toml --release --out build/signoff/fde_release -j $(NUM_CORES)
+
+# release 1.1: the functional ECO on release 1.0's hand-off database (eco/README.rst)
+# The patches in eco/eco1 are applied to copies of the released sources in the ECO's own build folder; rtl/, tb/,
+# model/ and tests/ stay as released. eco/eco1/cases.sh, if present, then rebuilds the copies' generated vectors.
+ECO_BUILD = build/fde_eco1
+ECO_SRC = $(ECO_BUILD)/src
+ECO_SOURCES = $(sort $(shell find rtl tb model tests eco/eco1 -type f -not -name '*.pyc'))
+
+eco-src: $(ECO_SRC)/patched
+$(ECO_SRC)/patched: FORCE
+	$(call stage,$@,$(ECO_SOURCES),\
+	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb model tests $(ECO_SRC)/ && \
+	  for p in $(sort $(wildcard eco/eco1/*.patch)); do \
+	    patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$p || exit 1; done && \
+	  { [ ! -f eco/eco1/cases.sh ] || sh eco/eco1/cases.sh $(ECO_SRC); } && \
+	  date -u > $@)
 
 clean:
 	rm -rf $(BUILD)
