@@ -1,0 +1,101 @@
+Release 1.1
+===========
+
+Release 1.1 adds one field to ``STATUS``. Bits 7 to 4 read ``solve_order``, the order that the last completed
+solve's Levinson recursion reached (*Jeromite-FDE interface*, *Register map*). Nothing else changes at the ports.
+The change is made as a functional ECO on the routed hand-off database of release 1.0, so that the placement, the
+clock tree and every wire that the change does not touch stay as released.
+
+Sources
+-------
+
+Release 1.0's RTL, testbench, model and vectors stay as released. The changes for 1.1 are patches in ``eco/eco1``,
+which ``make eco-src`` applies to copies in ``build/fde_eco1/src``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - ``fde_levinson``
+     - new output ``reached``, the order register less one, which is the last order whose taps were updated
+   * - ``fde_solver``
+     - new register ``solve_order``, reset to 0 and loaded from ``reached`` in the cycle in which ``solve_count``
+       counts the completed solve
+   * - ``fde_register_crossing``
+     - ``status_hold`` grows from 20 to 24 bits. Bits 23 to 20 carry ``solve_order``, and a change of it raises a
+       status handshake like a change of any other field
+   * - ``fde_registers``
+     - ``status`` grows from 19 to 23 bits, and the ``STATUS`` read returns bits 22 to 19 in bits 7 to 4
+
+Existing register bits keep their positions, so every register of release 1.0 keeps its name, and the new bits
+are new registers.
+
+Changed registers
+-----------------
+
+``eco/eco1/registers.txt`` lists the 39 registers whose next state the patch changes. Twelve are new
+(``solve_order[3:0]``, ``status_hold[23:20]`` and ``status[22:19]``). The other 27 are the status sender's
+``status_request``, ``refresh_due``, ``status_due`` and ``status_hold[19:0]``, whose launch condition now compares
+the order too, and ``reg_rdata[7:4]``, whose read value now holds the order. The sign-off's equivalence check
+compares the final netlist with the resynthesized one register by register, so a register missing from the list
+fails there.
+
+Estimate
+--------
+
+The cones were counted with ``eco/cones.py`` on the resynthesized netlist before the ECO stage ran. The goals of
+the ECO's sign-off configuration allow twice the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - basis
+     - goal
+   * - cells added
+     - 216
+     - 204 gates in the union of the 39 fan-in cones, and 12 scan flops
+     - at most 432
+   * - cells removed
+     - about 100
+     - the old cones of the 27 changed registers, less the gates that other logic still reads
+     - none
+   * - nets rerouted
+     - about 400
+     - 216 new nets, about 80 cone inputs that gain a pin, up to 12 clock leaves, 12 scan enable nets and 12
+       chain nets, and about 70 nets that lose a pin
+     - at most 800
+   * - cells moved
+     - 0
+     - every cell of release 1.0 is locked while the new cells are placed
+     - 0
+
+Method
+------
+
+The ECO runs as stages on release 1.0's ``6_final.odb``, each writing its own database in ``build/fde_eco1``.
+
+1. The patched RTL is synthesized by release 1.0's synthesis rule and settings, which keep the register names.
+2. ``eco/cones.py`` reads the new netlist and writes the union of the changed registers' fan-in cones, traced
+   from each D pin back to registers, input ports and macros.
+3. ``eco/functional.tcl`` checks that both netlists hold the same registers apart from the listed new ones, removes
+   the fill, creates the new registers as scan flops of their drive and flavor, and copies the cones' gates under
+   new names (``eco1_cell_*``, ``eco1_net_*``). A cone input is taken from the register of the same name, or from a
+   port behind its input buffer. The changed registers' D pins move to the new cones, and gates whose outputs are
+   left without a load are swept until none is left.
+4. Each new register is clocked from the leaf net of the nearest register of the same clock and clock gate, and is
+   stitched into that register's scan chain just ahead of it. A synchronizer's second stage is never chosen, so its
+   first stage still feeds it alone.
+5. The new cells are placed in free sites near their nets, with every other cell locked, and the stage fails if
+   any cell of release 1.0 moved. The wires of every net that gained or lost a pin are removed.
+6. ``eco/route.tcl`` routes only the nets without wires, with every other wire held (the touched-net route of
+   release 1.0's ECO).
+7. Release 1.0's stages then follow in the ECO's build folder: extraction, the flavor round on the ECO's own
+   extraction, fill, the hand-off database, GDS and the views.
+
+``signoff/fde_eco1.toml`` signs the result off under the same locked limits. Its ``[frozen]`` table starts from
+release 1.0's database and keeps ports, pins, pin order, outline, placement and clock tree. The cells that the
+stage adds and removes are excepted by name, from the list that ``eco/functional.tcl`` writes beside its database,
+since the removed cells' names come from release 1.0's synthesis.
