@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: eco-src all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
+.PHONY: release-eco1 eco eco-src eco-synth all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
 all: final
 
 # synthesis
@@ -213,19 +213,23 @@ check-floorplan-bad: $(BUILD)/3_2_stitched.odb
 
 # the bench, coverage and mutants run beside the flow, which is mostly global placement; the checks on the placed
 # design then run side by side. The test fails if any part does.
-test:
+test: eco-src
 	@mkdir -p $(BUILD)
 	@signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench -j 6 \
 	  > $(BUILD)/signoff_bench.log 2>&1 & bench=$$!; \
+	signoff run signoff/fde_eco1.toml -D frozen_except=eco/eco1/frozen_before_eco.toml --only lock,design,bench \
+	  --out $(ECO_BUILD)/signoff_bench -j 2 > $(ECO_BUILD)/signoff_bench.log 2>&1 & eco_bench=$$!; \
 	status=0; \
 	$(MAKE) $(BUILD)/3_2_stitched.odb || status=1; \
 	[ $$status = 1 ] || $(MAKE) -j5 -k --output-sync=target early-check check-floorplan check-floorplan-bad || status=1; \
 	wait $$bench || status=1; \
-	cat $(BUILD)/signoff_bench.log; \
+	wait $$eco_bench || status=1; \
+	cat $(BUILD)/signoff_bench.log $(ECO_BUILD)/signoff_bench.log; \
 	exit $$status
 
 # own checks on the hand-off database ('checks/README.rst'); each runs even when an earlier one fails, and the
 # target fails if any did
+FLOORPLAN_ODB = $(BUILD)/2_2_floorplan.odb
 check-routed: $(BUILD)/6_final.gds $(BUILD)/6_final.spef $(BUILD)/6_final_SS.lib $(BUILD)/6_final_FF.lib
 	@mkdir -p $(BUILD)/checks; failed=0; \
 	CHECK_SPEF=$(BUILD)/6_final.spef python3 checks/clock_tree.py $(BUILD)/6_final.odb --build $(BUILD)/checks/clock_tree \
@@ -241,7 +245,7 @@ check-routed: $(BUILD)/6_final.gds $(BUILD)/6_final.spef $(BUILD)/6_final_SS.lib
 	  grep '^CHECK clock_share' $(BUILD)/checks/clock_share.log; \
 	python3 checks/scan/scan_chains.py $(BUILD)/6_final.odb || failed=1; \
 	python3 checks/slvt_share.py $(BUILD)/6_final.odb || failed=1; \
-	python3 checks/utilization.py $(BUILD)/2_2_floorplan.odb $(BUILD)/6_final.odb || failed=1; \
+	python3 checks/utilization.py $(FLOORPLAN_ODB) $(BUILD)/6_final.odb || failed=1; \
 	$(MAKE) --no-print-directory check-liberty-arcs || failed=1; \
 	exit $$failed
 
@@ -287,14 +291,21 @@ check-liberty-arcs-bad: $(BUILD)/6_final_SS.lib
 	@echo "the Liberty arc check failed on the bad case, as it must"
 
 # every level from the committed files to the GDS, then the sign-off command, recorded, and the own checks
-signoff: final views
-	signoff run signoff/fde.toml --record -j $(NUM_CORES)
-	$(MAKE) check-routed
+signoff: final views eco
+	@failed=0; \
+	signoff run signoff/fde.toml --record -j $(NUM_CORES) || failed=1; \
+	signoff run signoff/fde_eco1.toml --record -j $(NUM_CORES) || failed=1; \
+	$(MAKE) --no-print-directory check-routed || failed=1; \
+	$(ECO_MAKE) check-routed FLOORPLAN_ODB=$(BUILD)/2_2_floorplan.odb || failed=1; \
+	exit $$failed
 
 # the release run, with every bar and nothing open, on the build that make signoff left; its own folder keeps the
 # whole sign-off run's report beside it
 release:
 	signoff run signoff/fde.toml --release --out build/signoff/fde_release -j $(NUM_CORES)
+
+release-eco1:
+	signoff run signoff/fde_eco1.toml --release --out build/signoff/fde_eco1_release -j $(NUM_CORES)
 
 # release 1.1: the functional ECO on release 1.0's hand-off database (eco/README.rst)
 # The patches in eco/eco1 are applied to copies of the released sources in the ECO's own build folder; rtl/, tb/,
@@ -311,6 +322,55 @@ $(ECO_SRC)/patched: FORCE
 	    patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$p || exit 1; done && \
 	  { [ ! -f eco/eco1/cases.sh ] || sh eco/eco1/cases.sh $(ECO_SRC); } && \
 	  date -u > $@)
+
+# the patched RTL, synthesized with release 1.0's settings and rule
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+
+eco-synth: eco-src
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" $(ECO_BUILD)/1_synth.v
+
+# the changed registers' fan-in cones in the new netlist
+CELL_LEFS = $(foreach f,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+$(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/1_synth.v FORCE
+	$(call stage,$@,eco/cones.py eco/eco1/registers.txt $<,\
+	  python3 eco/cones.py $< eco/eco1/registers.txt $@ --lef $(CELL_LEFS) > $(ECO_BUILD)/cones.log)
+
+# the cones copied into release 1.0's hand-off database, then placed with every other cell locked, and the wires of
+# every net whose pins changed removed
+ECO_START = build/fde/6_final.odb
+ECO_SESSION = BUILD_DIR=$(ECO_BUILD) FLOW_DIR=$(abspath flow) ECO_START=$(ECO_START) ECO_PREFIX=eco1 $(OPENROAD)
+
+$(ECO_BUILD)/6_1_patch.odb: $(ECO_BUILD)/cones.tcl FORCE
+	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/route_touched.tcl eco/functional.tcl $(ECO_START) $<,\
+	  $(ECO_SESSION) -log $(ECO_BUILD)/6_1_patch.log eco/functional.tcl > /dev/null)
+
+# the nets without wires, routed with every other wire held
+$(ECO_BUILD)/6_2_route.odb: $(ECO_BUILD)/6_1_patch.odb FORCE
+	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/route_touched.tcl flow/route_scratch.tcl \
+	  flow/route_check.tcl eco/route.tcl $(SDC_FILES) $<,\
+	  $(ECO_SESSION) -log $(ECO_BUILD)/6_2_route.log eco/route.tcl > /dev/null)
+
+# flavor swaps on the ECO's own extraction, as in release 1.0's trim stage
+$(ECO_BUILD)/6_3_trim.odb: $(ECO_BUILD)/6_2_route.spef FORCE
+	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/flavor_swap.tcl flow/eco_trim.tcl $(SDC_FILES) \
+	  $(ECO_BUILD)/6_2_route.odb $<,\
+	  STAGE_IN=6_2_route STAGE_OUT=6_3_trim BUILD_DIR=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/6_3_trim.log \
+	    flow/eco_trim.tcl > /dev/null)
+
+# fill, GDS, SPEF and views by release 1.0's rules, in the ECO's build folder
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" FINAL_IN=6_3_trim
+
+# the hand-off block with the ECO's added cells in red and the removed ones' places framed in blue
+$(ECO_BUILD)/6_final_eco.png: $(ECO_BUILD)/6_final.odb FORCE
+	$(call stage,$@,eco/eco_boxes.py eco/eco_picture.py $< $(ECO_BUILD)/6_1_patch_cells.txt,\
+	  openroad -no_init -exit -python eco/eco_boxes.py $< $(ECO_BUILD)/6_1_patch_cells.txt $(ECO_BUILD)/6_final_eco.json \
+	    > /dev/null && \
+	  $(PYTHON_EXE) eco/eco_picture.py $(ECO_BUILD)/6_final_eco.json $@ > /dev/null)
+
+eco: final views eco-src
+	$(ECO_MAKE) final views $(ECO_BUILD)/6_final_eco.png
 
 clean:
 	rm -rf $(BUILD)

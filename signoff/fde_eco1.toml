@@ -1,6 +1,12 @@
 # release 1.1: STATUS[7:4] reads the order of the last solve, as a functional ECO on release 1.0's hand-off database
-include = "signoff/fde.limits.toml"
+# The cells that the ECO adds and removes are excepted from the [frozen] table by name. eco/functional.tcl writes that
+# list beside its database, since the removed cells' names come from release 1.0's synthesis. Runs made before the
+# ECO has run (CI) pass -D frozen_except=eco/eco1/frozen_before_eco.toml, which excepts nothing.
+include = ["signoff/fde.limits.toml", "$frozen_except"]
 design = "eco/eco1/design.json"
+
+[vars]
+frozen_except = "build/fde_eco1/frozen_except.toml"
 
 [files]
 synth = "build/fde_eco1/1_synth.v"
@@ -11,6 +17,21 @@ gds = "build/fde_eco1/6_final.gds"
 [frozen]
 start = "build/fde/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = """the functional ECO adds the copied fan-in cones of the changed registers (eco1_cell_*) and twelve new scan \
+flops, which are new sinks of the clock tree, and removes the old cones' gates that no longer drive anything"""
+
+# twice the ECO's own estimate (Release 1.1 in the documents)
+[[goal]]
+figure = "cells_added"
+max = 432
+
+[[goal]]
+figure = "nets_rerouted"
+max = 800
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[macro]]
 name = "fakeram_256x64"
