@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: release-eco1 eco eco-src eco-synth all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
+.PHONY: eco-unit eco-unit-bad release-eco1 eco eco-src eco-synth all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
 all: final
 
 # synthesis
@@ -222,6 +222,7 @@ test: eco-src
 	status=0; \
 	$(MAKE) $(BUILD)/3_2_stitched.odb || status=1; \
 	[ $$status = 1 ] || $(MAKE) -j5 -k --output-sync=target early-check check-floorplan check-floorplan-bad || status=1; \
+	$(MAKE) --no-print-directory eco-unit eco-unit-bad || status=1; \
 	wait $$bench || status=1; \
 	wait $$eco_bench || status=1; \
 	cat $(BUILD)/signoff_bench.log $(ECO_BUILD)/signoff_bench.log; \
@@ -322,6 +323,19 @@ $(ECO_SRC)/patched: FORCE
 	    patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$p || exit 1; done && \
 	  { [ ! -f eco/eco1/cases.sh ] || sh eco/eco1/cases.sh $(ECO_SRC); } && \
 	  date -u > $@)
+
+# the order that the patched recursion reaches, at unit level, for every order and both stops; the port-level
+# bench sees only orders 0 and 8 (Release 1.1 in the documents)
+eco-unit: eco-src
+	sh eco/eco1/levinson/run.sh
+
+eco-unit-bad: eco-src
+	@for bad in order stuck; do \
+	  if sh eco/eco1/levinson/run.sh --bad $$bad > $(ECO_BUILD)/levinson_bad_$$bad.log 2>&1; then \
+	    echo "the levinson unit bench passed the bad copy $$bad"; exit 1; fi; \
+	  tail -1 $(ECO_BUILD)/levinson_bad_$$bad.log; \
+	done
+	@echo "the levinson unit bench failed on both bad copies, as it must"
 
 # the patched RTL, synthesized with release 1.0's settings and rule
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))

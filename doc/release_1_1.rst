@@ -2,7 +2,7 @@ Release 1.1
 ===========
 
 Release 1.1 adds one field to ``STATUS``. Bits 7 to 4 read ``solve_order``, the order that the last completed
-solve's Levinson recursion reached (*Jeromite-FDE interface*, *Register map*). Nothing else changes at the ports.
+solve's Levinson recursion reached (*Jeromite-FDE interface*, *Register port*). Nothing else changes at the ports.
 The change is made as a functional ECO on the routed hand-off database of release 1.0, so that the placement, the
 clock tree and every wire that the change does not touch stay as released.
 
