@@ -420,7 +420,15 @@ The register port is a four-phase request/acknowledge port, synchronous to
      - ``swap_pending``
      - a new set waits for the next block
    * - ``STATUS``
-     - [15:3]
+     - [3]
+     -
+     - read 0
+   * - ``STATUS``
+     - [7:4]
+     - ``solve_order``
+     - from release 1.1, the order that the last solve's Levinson recursion reached, 0 to 8 (release 1.0 reads 0)
+   * - ``STATUS``
+     - [15:8]
      -
      - read 0
    * - ``STATUS``
@@ -431,6 +439,16 @@ The register port is a four-phase request/acknowledge port, synchronous to
 ``CONTROL`` and ``NOISE_VARIANCE`` reach the solver as the settings. The
 modulation takes effect with the coefficient set that the next solve
 produces, not with the write.
+
+``solve_order`` is 8 when the recursion solved every order. It is less when
+the recursion stopped at the prediction-error floor or at a reflection
+coefficient of magnitude one, and then gives the last order whose taps were
+kept (chapter *Solver arithmetic*, section Levinson recursion). A solve with
+``feedback_enable`` at 0 runs no order and gives 0. The field reads 0 from
+the compute reset until the first solve after it completes. It changes in the
+same ``clk`` cycle as ``solve_count`` and crosses to ``clk_reg`` with the rest
+of ``STATUS`` under the bounds below, so a read never shows the count of one
+solve with the order of another.
 
 Settings and status crossing
 ----------------------------

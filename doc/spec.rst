@@ -215,8 +215,9 @@ with a mantissa and an exponent, so that bins far below the strongest keep
 their precision, and a zero input saturates it. The noise variance is raised
 to a fixed floor. The recursion stops at the last order whose prediction error
 is above a floor and whose reflection coefficient is below one in magnitude,
-and the remaining taps are zero. The chapter *Solver arithmetic* defines all
-of it bit-exactly.
+and the remaining taps are zero. From release 1.1 the order reached is read
+back as ``solve_order`` in ``STATUS``. The chapter *Solver arithmetic* defines
+all of it bit-exactly.
 
 The tap set travels to the filter on the tap-set bus, 531 wires that carry a
 valid, the target tag, eight taps, eight share terms, the LLR scale and the
@@ -540,8 +541,10 @@ The settings (``CONTROL`` and ``NOISE_VARIANCE``, 34 bits) cross from
 ``clk_reg`` to ``clk`` as held data under a four-phase handshake, and the
 request and acknowledge each pass a two-stage synchronizer. The status
 (active set, solve running, swap pending and the 16-bit solve count, 19 bits,
-with one refresh flag) crosses back the same way. No other signal crosses
-between the domains.
+with one refresh flag) crosses back the same way. From release 1.1 it also
+carries the 4-bit order of the last solve, which changes in the same cycle as
+the solve count, so 23 bits cross. No other signal crosses between the
+domains.
 
 .. list-table::
    :header-rows: 1
