@@ -64,18 +64,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=workload +seed=2",
-      "+test=product_stall",
-      "+test=compute_reset",
-      "+test=register_reset",
-      "+test=swap_in_flight",
-      "+test=limits",
-      "+test=estimate_during_solve",
-      "+test=solve_before_swap",
-      "+test=ready_after_valid",
-      "+test=reset_stalled",
-      "+test=registers"
+      "+test=workload +cases=build/fde_eco1/src/tests/cases",
+      "+test=workload +seed=2 +cases=build/fde_eco1/src/tests/cases",
+      "+test=product_stall +cases=build/fde_eco1/src/tests/cases",
+      "+test=compute_reset +cases=build/fde_eco1/src/tests/cases",
+      "+test=register_reset +cases=build/fde_eco1/src/tests/cases",
+      "+test=swap_in_flight +cases=build/fde_eco1/src/tests/cases",
+      "+test=limits +cases=build/fde_eco1/src/tests/cases",
+      "+test=estimate_during_solve +cases=build/fde_eco1/src/tests/cases",
+      "+test=solve_before_swap +cases=build/fde_eco1/src/tests/cases",
+      "+test=ready_after_valid +cases=build/fde_eco1/src/tests/cases",
+      "+test=reset_stalled +cases=build/fde_eco1/src/tests/cases",
+      "+test=registers +cases=build/fde_eco1/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",
