@@ -1115,3 +1115,46 @@ acknowledged between these two limits may go either way by the interface
 chapter, so no run checks which settings its solve uses. With these checks the
 coverage and the mutant counts above are unchanged, and the five survivors
 pass both.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 adds ``solve_order`` to ``STATUS``. Its testbench is release
+1.0's with the patch in ``eco/eco1``, built by ``make eco-src`` into
+``build/fde_eco1/src`` with the patched RTL and model, and it reads the
+vectors that the patched model writes there (plusarg ``+cases``). Each solve
+word of the vectors carries the order that the model's recursion reaches for
+that case. A notch channel is added to ``limits``, full scale in every bin but
+17 zero bins, whose first reflection coefficient has a squared magnitude of
+0.989.
+
+Every ``STATUS`` access is checked to pair the solve count with the order of
+that same solve. The count and order from before a compute reset are accepted
+until the zero status must have crossed after it, and a read first seen 16
+``clk_reg`` cycles or more after the last change must show the current count
+and order. Every run reads the order back after each solve that it makes,
+once a block has taken the new set. ``STATUS`` is also read back to back
+across the solve ends at which the order changes. In ``solve_before_swap`` it
+falls to 0 with a solve without feedback and rises to 8 with the next. In
+``compute_reset`` and ``reset_stalled`` the reads start in the first
+``clk_reg`` cycle after ``rst_n`` ends and run to the end of the first solve,
+and in ``register_reset`` they cover the solve after each ``rst_reg_n``. A
+third register reset in ``register_reset`` holds a ``STATUS`` read across it,
+which must return 0 or the current status, and the current status within the
+bound.
+
+The runs see the orders 0 and 8 only. No estimate can stop the recursion
+short of order 8, because the floor on the noise variance bounds the spread of
+the reciprocals to 2^13. The prediction error of every order then stays above
+2^-13 of E_0, and every reflection coefficient below one, while the error
+floor is at most 2^-15 of E_0. The orders 1 to 7 are therefore not seen at the
+ports, and the stop paths of the recursion remain covered only by the model
+checks with constructed lags.
+
+``signoff run signoff/fde_eco1.toml --only lock,design,bench`` passes the
+twelve runs on the patched sources, with 4.8 s of simulation in all. With
+``--only coverage,mutants`` the runs cover 98.5% of the lines (2,026 of 2,056)
+and 97.1% of the branches (826 of 851), and catch 28 of the first 30 mutants
+and 17 of the 20 in control logic, 45 of 50. The five survivors are the
+mutants 12, 25, 93, 96 and 108 of the table above, and none of the 50 lies in
+the new logic.
