@@ -1152,7 +1152,7 @@ ports, and the stop paths of the recursion remain covered only by the model
 checks with constructed lags.
 
 ``signoff run signoff/fde_eco1.toml --only lock,design,bench`` passes the
-twelve runs on the patched sources, with 4.8 s of simulation in all. With
+twelve runs on the patched sources, with 6.1 s of simulation in all. With
 ``--only coverage,mutants`` the runs cover 98.5% of the lines (2,026 of 2,056)
 and 97.1% of the branches (826 of 851), and catch 28 of the first 30 mutants
 and 17 of the 20 in control logic, 45 of 50. The five survivors are the

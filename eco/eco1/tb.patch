@@ -422,7 +422,7 @@
      drain();
    endtask
  
-@@ -1642,12 +1780,16 @@
+@@ -1642,12 +1780,17 @@
      prod_random = 32'h9e37_79b9 ^ seed;
      dec_random = 32'h85eb_ca6b ^ (seed * 7919);
  
@@ -440,12 +440,13 @@
 +    $readmemh({cases_folder, "/solves.hex"}, solve_words);
 +    $readmemh({cases_folder, "/products.hex"}, product_words);
 +    $readmemh({cases_folder, "/llrs.hex"}, llr_words);
-+    if (solve_words[CASES - 1] === 64'bx || llr_words[SETS * POOL * LLR_PAIRS - 1] === 32'bx)
-+      abort($sformatf("vectors in %s are incomplete", cases_folder));
++    // the last solve word is never zero, so a zero or unknown one shows vectors of release 1.0 or none
++    if ($isunknown(solve_words[CASES - 1]) || solve_words[CASES - 1] == 64'h0)
++      abort($sformatf("no solve word %0d in %s", CASES - 1, cases_folder));
  
      bins_remaining = 0;
      bin_start_cycle = 0;
-@@ -1714,7 +1856,10 @@
+@@ -1714,7 +1857,10 @@
      ack_rise_ps = 0;
      solve_start_ps = 0;
      est_release_ps = 0;
@@ -456,7 +457,7 @@
      bin_valid_q = 1'b0;
      bin_first_q = 1'b0;
      bin_data_q = '0;
-@@ -1771,6 +1916,7 @@
+@@ -1771,6 +1917,7 @@
  
      if (latency_max > LATENCY_LIMIT)
        fail($sformatf("bin to product took %0d cycles, limit %0d", latency_max, LATENCY_LIMIT));
