@@ -1148,10 +1148,26 @@ short of order 8, because the floor on the noise variance bounds the spread of
 the reciprocals to 2^13. The prediction error of every order then stays above
 2^-13 of E_0, and every reflection coefficient below one, while the error
 floor is at most 2^-15 of E_0. The orders 1 to 7 are therefore not seen at the
-ports, and the stop paths of the recursion remain covered only by the model
-checks with constructed lags.
+ports, and no limits case stops short there.
 
-``signoff run signoff/fde_eco1.toml --only lock,design,bench`` passes the
+Every order is shown at unit level instead. ``make eco-unit`` runs the
+patched ``fde_levinson`` with ``fde_reciprocal``, wired as the solver wires
+them during the recursion, on 13 lag sets built from chosen reflection
+coefficients. A set is kept only when the model's recursion reaches the
+intended order with the intended stop. The cases cover feedback disabled
+(maximum order 0), a full order-8 solve, and stops at orders 0 to 7, by a
+reflection coefficient of one or more (one of them exactly one) and by the
+prediction-error floor. Each case compares ``reached``, the final and sent
+taps, the unique-word share and the LLR scale with the model, and all 13
+pass. Copies of the recursion with ``reached`` one too high, or with its
+bit 2 stuck at 0, fail 13 and 5 cases (``make eco-unit-bad``). The path from
+``reached`` through ``solve_order`` to ``STATUS`` is shown at the ports for
+the orders 0 and 8 only, so bits 6 to 4 of the field are never seen at 1
+there.
+
+``signoff run signoff/fde_eco1.toml --only lock,design,bench`` (with
+``-D frozen_except=eco/eco1/frozen_before_eco.toml`` before the ECO stage has
+run) passes the
 twelve runs on the patched sources, with 6.1 s of simulation in all. With
 ``--only coverage,mutants`` the runs cover 98.5% of the lines (2,026 of 2,056)
 and 97.1% of the branches (826 of 851), and catch 28 of the first 30 mutants
