@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: eco-src all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
+.PHONY: eco-src all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-xprop-netlist check-xprop-netlist-bad check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
 all: final
 
 # synthesis
@@ -285,6 +285,25 @@ check-liberty-arcs-bad: $(BUILD)/6_final_SS.lib
 	grep -q '^miss: dec_valid clock-to-output rise' $(BUILD)/checks/liberty_arcs_bad/SS.txt || \
 	  { echo "the Liberty arc check failed, but not on the shifted arc"; exit 1; }
 	@echo "the Liberty arc check failed on the bad case, as it must"
+
+# the four-state check on a netlist or database of fde, by default the hand-off netlist
+NETLIST ?= $(BUILD)/6_final.v
+
+check-xprop-netlist:
+	python3 checks/xprop/xprop.py --netlist $(NETLIST) --build $(BUILD)/checks/xprop_netlist
+
+# the four-state check must fail on a copy of the netlist whose reg_ack register has an undriven D pin, and name
+# reg_ack. NETLIST must be a Verilog netlist here.
+check-xprop-netlist-bad:
+	@mkdir -p $(BUILD)/checks/xprop_netlist_bad
+	python3 tests/cases/checks/xprop_undriven_ack.py $(NETLIST) $(BUILD)/checks/xprop_netlist_bad/undriven_ack.v
+	if python3 checks/xprop/xprop.py --netlist $(BUILD)/checks/xprop_netlist_bad/undriven_ack.v \
+	  --build $(BUILD)/checks/xprop_netlist_bad > $(BUILD)/checks/xprop_netlist_bad/check.txt 2>&1; then \
+	  cat $(BUILD)/checks/xprop_netlist_bad/check.txt; echo "the four-state check passed an undriven reg_ack register"; exit 1; fi
+	cat $(BUILD)/checks/xprop_netlist_bad/check.txt
+	grep -q '^unknown reg_ack ' $(BUILD)/checks/xprop_netlist_bad/check.txt || \
+	  { echo "the four-state check failed, but not on reg_ack"; exit 1; }
+	@echo "the four-state check failed on the bad case, as it must"
 
 # every level from the committed files to the GDS, then the sign-off command, recorded, and the own checks
 signoff: final views
