@@ -317,6 +317,7 @@ signoff: final views eco
 	signoff run signoff/fde_eco1.toml --record -j $(NUM_CORES) || failed=1; \
 	$(MAKE) --no-print-directory check-routed || failed=1; \
 	$(ECO_MAKE) check-routed FLOORPLAN_ODB=$(BUILD)/2_2_floorplan.odb || failed=1; \
+	$(ECO_MAKE) check-xprop-netlist NETLIST=$(ECO_BUILD)/6_final.v || failed=1; \
 	exit $$failed
 
 # the release run, with every bar and nothing open, on the build that make signoff left; its own folder keeps the
@@ -385,25 +386,38 @@ $(ECO_BUILD)/6_2_route.odb: $(ECO_BUILD)/6_1_patch.odb FORCE
 	  flow/route_check.tcl eco/route.tcl $(SDC_FILES) $<,\
 	  $(ECO_SESSION) -log $(ECO_BUILD)/6_2_route.log eco/route.tcl > /dev/null)
 
+# slew and capacitance of the ECO's own nets, repaired on its extraction with every other cell and net held
+$(ECO_BUILD)/6_3_repair.odb: $(ECO_BUILD)/6_2_route.spef FORCE
+	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/flavor_swap.tcl flow/route_touched.tcl \
+	  flow/route_scratch.tcl flow/route_check.tcl eco/repair.tcl $(SDC_FILES) $(ECO_BUILD)/6_2_route.odb \
+	  $(ECO_BUILD)/6_1_patch_cells.txt $<,\
+	  $(ECO_SESSION) -log $(ECO_BUILD)/6_3_repair.log eco/repair.tcl > /dev/null)
+
+# the cells that sign-off's [frozen] table must except
+$(ECO_BUILD)/frozen_except.toml: $(ECO_BUILD)/6_3_repair.odb FORCE
+	$(call stage,$@,eco/frozen_except.py $(ECO_BUILD)/6_1_patch_cells.txt $(ECO_BUILD)/6_3_repair_cells.txt,\
+	  python3 eco/frozen_except.py $@ $(ECO_BUILD)/6_1_patch_cells.txt $(ECO_BUILD)/6_3_repair_cells.txt)
+
 # flavor swaps on the ECO's own extraction, as in release 1.0's trim stage
-$(ECO_BUILD)/6_3_trim.odb: $(ECO_BUILD)/6_2_route.spef FORCE
+$(ECO_BUILD)/6_4_trim.odb: $(ECO_BUILD)/6_3_repair.spef FORCE
 	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/flavor_swap.tcl flow/eco_trim.tcl $(SDC_FILES) \
-	  $(ECO_BUILD)/6_2_route.odb $<,\
-	  STAGE_IN=6_2_route STAGE_OUT=6_3_trim BUILD_DIR=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/6_3_trim.log \
+	  $(ECO_BUILD)/6_3_repair.odb $<,\
+	  STAGE_IN=6_3_repair STAGE_OUT=6_4_trim BUILD_DIR=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/6_4_trim.log \
 	    flow/eco_trim.tcl > /dev/null)
 
 # fill, GDS, SPEF and views by release 1.0's rules, in the ECO's build folder
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" FINAL_IN=6_3_trim
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" FINAL_IN=6_4_trim
 
 # the hand-off block with the ECO's added cells in red and the removed ones' places framed in blue
 $(ECO_BUILD)/6_final_eco.png: $(ECO_BUILD)/6_final.odb FORCE
-	$(call stage,$@,eco/eco_boxes.py eco/eco_picture.py $< $(ECO_BUILD)/6_1_patch_cells.txt,\
-	  openroad -no_init -exit -python eco/eco_boxes.py $< $(ECO_BUILD)/6_1_patch_cells.txt $(ECO_BUILD)/6_final_eco.json \
-	    > /dev/null && \
+	$(call stage,$@,eco/eco_boxes.py eco/eco_picture.py $< $(ECO_BUILD)/6_1_patch_cells.txt \
+	  $(ECO_BUILD)/6_3_repair_cells.txt,\
+	  openroad -no_init -exit -python eco/eco_boxes.py $< $(ECO_BUILD)/6_final_eco.json $(ECO_BUILD)/6_1_patch_cells.txt \
+	    $(ECO_BUILD)/6_3_repair_cells.txt > /dev/null && \
 	  $(PYTHON_EXE) eco/eco_picture.py $(ECO_BUILD)/6_final_eco.json $@ > /dev/null)
 
 eco: final views eco-src
-	$(ECO_MAKE) final views $(ECO_BUILD)/6_final_eco.png
+	$(ECO_MAKE) final views $(ECO_BUILD)/6_final_eco.png $(ECO_BUILD)/frozen_except.toml
 
 clean:
 	rm -rf $(BUILD)

@@ -92,10 +92,17 @@ The ECO runs as stages on release 1.0's ``6_final.odb``, each writing its own da
    any cell of release 1.0 moved. The wires of every net that gained or lost a pin are removed.
 6. ``eco/route.tcl`` routes only the nets without wires, with every other wire held (the touched-net route of
    release 1.0's ECO).
-7. Release 1.0's stages then follow in the ECO's build folder: extraction, the flavor round on the ECO's own
+7. ``eco/repair.tcl`` works on that route's extraction. A cone input whose net passes the slew guard of 304 ps
+   gets a buffer beside its driver for the copied cones' loads, so that its old loads see the net as it was.
+   ``repair_design`` then sizes and buffers the copied cones' own nets, with every other cell and net held by
+   dont-touch. A new register that made its chain longer than 700 flops moves to the nearest register of the
+   same clock and gate in a chain with room. The new and resized cells are legalized with every other cell
+   locked, and the nets whose pins changed are routed again alone.
+8. Release 1.0's stages then follow in the ECO's build folder: extraction, the flavor round on the ECO's own
    extraction, fill, the hand-off database, GDS and the views.
 
 ``signoff/fde_eco1.toml`` signs the result off under the same locked limits. Its ``[frozen]`` table starts from
 release 1.0's database and keeps ports, pins, pin order, outline, placement and clock tree. The cells that the
 stage adds and removes are excepted by name, from the list that ``eco/functional.tcl`` writes beside its database,
-since the removed cells' names come from release 1.0's synthesis.
+since the removed cells' names come from release 1.0's synthesis. ``eco/frozen_except.py`` writes that list from the stages' records as
+``build/fde_eco1/frozen_except.toml``, and the configuration includes it.

@@ -10,12 +10,13 @@ scale = block.getDbUnitsPerMicron()
 
 added = set()
 removed = []
-for line in open(sys.argv[2]):
-    words = line.split()
-    if words and words[0] == "added":
-        added.add(words[1])
-    elif words and words[0] == "removed":
-        removed.append([float(words[3]), float(words[4])])
+for record in sys.argv[3:]:
+    for line in open(record):
+        words = line.split()
+        if words and words[0] == "added":
+            added.add(words[1])
+        elif words and words[0] == "removed":
+            removed.append([float(words[3]), float(words[4])])
 
 boxes = {"die": None, "macro": [], "other": [], "added": [], "removed": removed}
 die = block.getDieArea()
@@ -36,6 +37,6 @@ for instance in block.getInsts():
 missing = len(added) - len(boxes["added"])
 if missing:
     sys.exit(f"{missing} added cells are not in {sys.argv[1]}")
-with open(sys.argv[3], "w") as handle:
+with open(sys.argv[2], "w") as handle:
     json.dump(boxes, handle)
-print("wrote", sys.argv[3], {key: len(value) for key, value in boxes.items() if key != "die"})
+print("wrote", sys.argv[2], {key: len(value) for key, value in boxes.items() if key != "die"})

@@ -316,7 +316,7 @@ foreach net [$block getNets] {
 }
 puts "[dict size $touched] nets touched, [llength $route_nets] nets to route"
 
-# the record of the change, and the cells that the sign-off's [frozen] table must except
+# the record of the change
 set record [open $build/6_1_patch_cells.txt w]
 foreach inst $added {
   lassign [location $inst] x y
@@ -326,17 +326,8 @@ foreach entry $removed {
   lassign $entry name master at
   puts $record "removed $name $master [expr {[lindex $at 0] / double($dbu)}] [expr {[lindex $at 1] / double($dbu)}]"
 }
-foreach entry $stitched { puts $record "stitched {*}$entry" }
+foreach entry $stitched { puts $record "stitched [join $entry]" }
 foreach name [lsort [dict keys $touched]] { puts $record "rerouted $name" }
 close $record
-
-set except [open $build/frozen_except.toml w]
-puts $except "# written by eco/functional.tcl: the cells that the functional ECO adds and removes"
-puts $except "\[frozen\]"
-puts $except "except = \["
-foreach inst $added { puts $except "  '[$inst getName]'," }
-foreach entry $removed { puts $except "  '[lindex $entry 0]'," }
-puts $except "\]"
-close $except
 
 finish_stage 6_1_patch

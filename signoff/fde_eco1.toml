@@ -1,7 +1,8 @@
 # release 1.1: STATUS[7:4] reads the order of the last solve, as a functional ECO on release 1.0's hand-off database
-# The cells that the ECO adds and removes are excepted from the [frozen] table by name. eco/functional.tcl writes that
-# list beside its database, since the removed cells' names come from release 1.0's synthesis. Runs made before the
-# ECO has run (CI) pass -D frozen_except=eco/eco1/frozen_before_eco.toml, which excepts nothing.
+# The cells that the ECO removes and its new registers are excepted from the [frozen] table by name.
+# eco/frozen_except.py writes that list from the ECO stages' records, since the removed cells' names come from
+# release 1.0's synthesis. Runs made before the ECO has run (CI) pass -D frozen_except=eco/eco1/frozen_before_eco.toml,
+# which excepts nothing.
 include = ["signoff/fde.limits.toml", "$frozen_except"]
 design = "eco/eco1/design.json"
 
@@ -17,8 +18,8 @@ gds = "build/fde_eco1/6_final.gds"
 [frozen]
 start = "build/fde/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = """the functional ECO adds the copied fan-in cones of the changed registers (eco1_cell_*) and twelve new scan \
-flops, which are new sinks of the clock tree, and removes the old cones' gates that no longer drive anything"""
+reason = """the functional ECO removes the old cones' gates of the changed registers, which no longer drive anything, \
+and adds twelve new scan flops, which are new sinks of the clock tree"""
 
 # twice the ECO's own estimate (Release 1.1 in the documents)
 [[goal]]

@@ -159,8 +159,16 @@ is installed by the project.
     make final      # ECO on the routed database, a flavor round on its own extraction, fill, the hand-off
                     # database, SPEF and GDS (ECO=0 skips both)
     make views      # Liberty models at SS and FF, the abstract LEF and the SDC of both modes
-    make signoff    # all of the above, the whole sign-off run (recorded), then the own checks
-    make release    # the release run on that build: every bar, nothing open
+    make eco        # release 1.1: the functional ECO on release 1.0's hand-off database, in build/fde_eco1
+    make signoff    # all of the above for both releases, the whole sign-off run of fde and of fde_eco1
+                    # (recorded), then the own checks on both hand-off databases
+    make release    # release 1.0's release run on that build: every bar, nothing open
+    make release-eco1          # the same for release 1.1
+    make eco-src               # the released sources copied to build/fde_eco1/src with the patches of eco/eco1
+    make eco-unit              # release 1.1's unit bench of the recursion's order, every order 0 to 8
+    make eco-unit-bad          # that bench must fail on two bad copies of the recursion
+    make check-xprop-netlist NETLIST=...   # the four-state check on a gate-level netlist
+    make check-xprop-netlist-bad NETLIST=...  # it must fail on a copy whose reg_ack register has an undriven D pin
     make check-routed          # the own checks on the hand-off database
     make stall-report          # the stall net's page in doc/
     make unit-sizes            # cells of each unit, from a hierarchical synthesis
