@@ -106,3 +106,11 @@ release 1.0's database and keeps ports, pins, pin order, outline, placement and 
 stage adds and removes are excepted by name, from the list that ``eco/functional.tcl`` writes beside its database,
 since the removed cells' names come from release 1.0's synthesis. ``eco/frozen_except.py`` writes that list from the stages' records as
 ``build/fde_eco1/frozen_except.toml``, and the configuration includes it.
+
+Results
+-------
+
+Trial 15 built release 1.1 from release 1.0's database and passed the whole sign-off run of ``fde_eco1``. The
+stages added 223 cells, removed 81, resized 2 of the added ones and moved no cell of release 1.0, and routed 463
+nets again. Setup, hold, slew, skew and IR drop are within 1.2 ps and 0.01% of release 1.0's. The run record
+*Trial 15* gives the tool lines, the faults of the first pass and the figures against release 1.0.

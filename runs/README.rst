@@ -197,3 +197,14 @@ Overflow is the global route's; DRC is sign-off's deck on the GDS. The record of
      - 0
      - drc passes
      - 322.3 x 82.1
+   * - trial 15, release 1.1, functional ECO on trial 14 (trial-15-release-1-1.rst)
+     - af5a763
+     - 1
+     - whole sign-off run of fde_eco1 PASS
+     - 68,616 / 72,934
+     - +15.8 (sign-off, extracted)
+     - 0.0
+     - +8.0 (SS and FF)
+     - not run (touched-net route)
+     - drc passes
+     - 322.3 x 82.1

@@ -24,6 +24,40 @@ and 14*). An earlier clean run of 158b99e on another machine had failed on 31 pi
 the release that trial 12 had signed off was not what every clean checkout built. The cause and the fix are in the
 same record.
 
+## Release 1.1
+
+Release 1.1 adds `solve_order`, the order that the last solve's Levinson recursion reached, to `STATUS[7:4]`
+(*Jeromite-FDE interface*, *Register port*). It is made as a functional ECO on release 1.0's hand-off database,
+and release 1.0's RTL, testbench, model and flow stages stay as released: the changes are patches in `eco/eco1`,
+and the ECO's stages are scripts in `eco/` (*Release 1.1* in the documents). `make eco` builds it in
+`build/fde_eco1`, and `signoff/fde_eco1.toml` signs it off under the same locked limits with a `[frozen]` table
+on release 1.0's database.
+
+![release 1.1 (trial 15), ECO cells in red, removed cells framed in blue](runs/trial-15-eco.png)
+
+**Release 1.1 passes the whole sign-off run on trial 15 (commit af5a763), from trial 14's database.**
+`signoff run signoff/fde_eco1.toml --record` ended with `SIGNOFF PASS fde_eco1: 29 passed`, frozen and goals
+included: 223 cells added, 81 removed, 2 resized, none moved, and 463 nets rerouted, against goals of at most 432
+cells added and 800 nets rerouted, twice the ECO's estimate in the documents. @RELEASE@ The own checks on its hand-off
+database pass, except the four-state check on the gate-level netlist, which fails as it does on release 1.0's
+netlist (below, and `signoff/pending`). `make signoff` has not been run from a clean checkout for release 1.1:
+trial 15 started from a copy of trial 14's build folder (run record *Trial 15*).
+
+| figure | release 1.0 (trial 14, 0f4cccc) | release 1.1 (trial 15, af5a763) |
+|---|---|---|
+| setup slack at SS, TT, FF | +15.9, +182.6, +260.3 ps | +15.8, +181.4, +261.1 ps |
+| hold slack at SS, TT, FF | +8.0, +9.2, +8.0 ps | +8.0, +9.2, +8.0 ps |
+| worst slew at SS, TT, FF (limit 320) | 302.6, 290.0, 294.1 ps | 302.6, 290.1, 294.2 ps |
+| clock skew, port skew | 30.0, 14.4 ps | 29.9, 14.3 ps |
+| IR drop, power | 2.78%, 78.9 mW | 2.78%, 78.9 mW |
+| cells synthesized, placed | 68,525, 72,792 | 68,616, 72,934 |
+| scan | 16 chains of 131 to 698, 10,587 flops | 16 chains of 135 to 700, 10,599 flops |
+| coverage, mutants | 98.5%, 97.1%; 45 of 50 | 98.5%, 97.1%; 45 of 50 |
+
+At the ports only the orders 0 and 8 can occur, because the noise-variance floor keeps the recursion from
+stopping early, so the testbench shows those two. `make eco-unit` shows every order from 0 to 8, and both kinds
+of stop, on the patched recursion at unit level (*Verification* in the specification).
+
 ## RTL freeze and size
 
 The RTL is frozen as it stands at commit 1a9944e, the netlist of trials 3 and 4. From here on an RTL change needs
@@ -85,6 +119,16 @@ slew is now repaired and judged at SS and FF with margin in the flow
 
 Open, none of it a sign-off miss:
 
+- the four-state check on a gate-level netlist (`make check-xprop-netlist`) fails on the hand-off netlists of
+  both releases with 1,257 unknown samples on `est_ready` and `scan_out`. Each chain's last flop, which has no
+  reset, drives `scan_out`, and `est_ready` turns unknown through gates that take an unreset register and its own
+  inverse, which four-state gate models do not resolve. The RTL passes the check (`signoff/pending`, run record
+  *Trial 15*);
+- release 1.1 has not been built by `make signoff` from a clean checkout, and its ECO stages have run only on
+  trial 14's database. The ECO took about 2 h 10 min, most of it in two touched-net routes of 66 and 40 minutes;
+- the orders 1 to 7 of `solve_order` and a limits case that stops short cannot be made at the ports, so the
+  testbench shows only 0 and 8 end to end, and bits 6 to 4 of the field are shown only at unit level;
+
 - synthesis is not repeatable: the same RTL gives one of several netlists,
   and so one of several placements (*Repeatability* below);
 - the ECO's route of the touched nets took 1,845 s for 38 nets in trial 14,
@@ -129,7 +173,8 @@ the ECO and in the trim stage, the largest spread seen between two runs at one s
 
 ## Hand-off views
 
-`make views` builds every view from the hand-off database `build/fde/6_final.odb`. None is committed.
+`make views` builds every view from the hand-off database `build/fde/6_final.odb`. None is committed. `make eco`
+builds the same views of release 1.1 under the same names in `build/fde_eco1`.
 
 | view | command | path |
 |---|---|---|
@@ -152,7 +197,8 @@ module and the `signoff` command, which is the project's sign-off. None of them
 is installed by the project.
 
     make test       # the CI test: bench, coverage and mutants beside the flow through global placement,
-                    # signoff --early on the placed database, and the floorplan check
+                    # signoff --early on the placed database, and the floorplan check; release 1.1's bench
+                    # (fde_eco1 lock, design and bench) and its unit bench of the recursion's order
     make place      # synthesis through detailed placement, in build/fde
     make cts        # the clock tree, with hold repaired in both modes
     make route      # global and detailed routing
