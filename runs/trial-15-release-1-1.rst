@@ -102,7 +102,8 @@ signoff/fde_eco1.toml --record``) ended with::
     PASS  goals        7 of 7 items passed
     SIGNOFF PASS fde_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-``make release-eco1`` is reported in the README.
+The release run on the same build (``make release-eco1``) ended with
+``SIGNOFF PASS fde_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults``.
 
 Stage times at eight threads, with other runs on the machine: synthesis
 141 s, patch 23 s, route 3,977 s, extraction 113 s, repair 2,546 s,

@@ -38,7 +38,7 @@ on release 1.0's database.
 **Release 1.1 passes the whole sign-off run on trial 15 (commit af5a763), from trial 14's database.**
 `signoff run signoff/fde_eco1.toml --record` ended with `SIGNOFF PASS fde_eco1: 29 passed`, frozen and goals
 included: 223 cells added, 81 removed, 2 resized, none moved, and 463 nets rerouted, against goals of at most 432
-cells added and 800 nets rerouted, twice the ECO's estimate in the documents. @RELEASE@ The own checks on its hand-off
+cells added and 800 nets rerouted, twice the ECO's estimate in the documents. The release run on the same build (`make release-eco1`) ended with `SIGNOFF PASS fde_eco1: 30 passed`. The own checks on its hand-off
 database pass, except the four-state check on the gate-level netlist, which fails as it does on release 1.0's
 netlist (below, and `signoff/pending`). `make signoff` has not been run from a clean checkout for release 1.1:
 trial 15 started from a copy of trial 14's build folder (run record *Trial 15*).
@@ -153,8 +153,8 @@ Open, none of it a sign-off miss:
   are not judged; five of the mutants check's 50 survive, and none changes
   what the specification fixes at the ports (*Verification* in the
   specification);
-- CI: a clean clone of 6231c35 passed in 848 s with no other run on the
-  machine; synthesis and global placement are most of it.
+- CI: a clean clone of 238aea1 passed in 1,037 s while a sign-off run shared
+  the machine (848 s for 6231c35 alone); synthesis and global placement are most of it.
 
 ## Repeatability
 
