@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: eco-unit eco-unit-bad release-eco1 eco eco-src eco-synth all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-xprop-netlist check-xprop-netlist-bad check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
+.PHONY: eco-unit eco-unit-bad release-eco1 eco eco-src eco-synth all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-xprop check-xprop-bad check-xprop-netlist check-xprop-netlist-bad check-releases check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
 all: final
 
 # synthesis
@@ -223,6 +223,8 @@ test: eco-src
 	$(MAKE) $(BUILD)/3_2_stitched.odb || status=1; \
 	[ $$status = 1 ] || $(MAKE) -j5 -k --output-sync=target early-check check-floorplan check-floorplan-bad || status=1; \
 	$(MAKE) --no-print-directory eco-unit eco-unit-bad || status=1; \
+	$(MAKE) --no-print-directory check-xprop check-xprop-bad || status=1; \
+	$(ECO_MAKE) check-xprop XPROP_RTL=$(ECO_SRC)/rtl || status=1; \
 	wait $$bench || status=1; \
 	wait $$eco_bench || status=1; \
 	cat $(BUILD)/signoff_bench.log $(ECO_BUILD)/signoff_bench.log; \
@@ -291,33 +293,71 @@ check-liberty-arcs-bad: $(BUILD)/6_final_SS.lib
 	  { echo "the Liberty arc check failed, but not on the shifted arc"; exit 1; }
 	@echo "the Liberty arc check failed on the bad case, as it must"
 
+# the four-state check on the RTL, by default release 1.0's (XPROP_RTL=$(ECO_SRC)/rtl for release 1.1's)
+XPROP_RTL ?= rtl
+
+check-xprop:
+	python3 checks/xprop/xprop.py --rtl $(XPROP_RTL) --build $(BUILD)/checks/xprop
+
+# the four-state check must fail on a copy of the RTL whose reg_ack has neither a reset nor a clear before the first
+# access, naming reg_ack, and on one whose scan_out comes from a register with no reset, naming scan_out
+check-xprop-bad:
+	@mkdir -p $(BUILD)/checks/xprop_bad; failed=0; \
+	for case in unreset_ack:reg_ack unreset_output:scan_out; do \
+	  patch=$${case%%:*}; port=$${case##*:}; out=$(BUILD)/checks/xprop_bad/$$patch.txt; \
+	  if python3 checks/xprop/xprop.py --patch tests/cases/checks/xprop_$$patch.patch \
+	    --build $(BUILD)/checks/xprop_bad/$$patch > $$out 2>&1; then \
+	    cat $$out; echo "the four-state check passed xprop_$$patch.patch"; failed=1; continue; fi; \
+	  grep '^CHECK' $$out; \
+	  grep -q "^unknown $$port " $$out || { echo "the four-state check failed xprop_$$patch.patch, but not on $$port"; \
+	    failed=1; }; \
+	done; \
+	[ $$failed = 0 ] && echo "the four-state check failed on both bad copies of the RTL, as it must"; exit $$failed
+
 # the four-state check on a netlist or database of fde, by default the hand-off netlist
 NETLIST ?= $(BUILD)/6_final.v
 
 check-xprop-netlist:
 	python3 checks/xprop/xprop.py --netlist $(NETLIST) --build $(BUILD)/checks/xprop_netlist
 
-# the four-state check must fail on a copy of the netlist whose reg_ack register has an undriven D pin, and name
-# reg_ack. NETLIST must be a Verilog netlist here.
+# the four-state check must fail on a copy of the netlist whose reg_ack register has an undriven D pin, naming
+# reg_ack, and on one whose reg_ack register keeps the state it starts with, where the runs from different initial
+# states must differ on reg_ack. NETLIST must be a Verilog netlist here.
 check-xprop-netlist-bad:
-	@mkdir -p $(BUILD)/checks/xprop_netlist_bad
-	python3 tests/cases/checks/xprop_undriven_ack.py $(NETLIST) $(BUILD)/checks/xprop_netlist_bad/undriven_ack.v
-	if python3 checks/xprop/xprop.py --netlist $(BUILD)/checks/xprop_netlist_bad/undriven_ack.v \
-	  --build $(BUILD)/checks/xprop_netlist_bad > $(BUILD)/checks/xprop_netlist_bad/check.txt 2>&1; then \
-	  cat $(BUILD)/checks/xprop_netlist_bad/check.txt; echo "the four-state check passed an undriven reg_ack register"; exit 1; fi
-	cat $(BUILD)/checks/xprop_netlist_bad/check.txt
-	grep -q '^unknown reg_ack ' $(BUILD)/checks/xprop_netlist_bad/check.txt || \
-	  { echo "the four-state check failed, but not on reg_ack"; exit 1; }
-	@echo "the four-state check failed on the bad case, as it must"
+	@mkdir -p $(BUILD)/checks/xprop_netlist_bad; failed=0; \
+	for case in undriven hold; do \
+	  copy=$(BUILD)/checks/xprop_netlist_bad/$$case.v; out=$(BUILD)/checks/xprop_netlist_bad/$$case.txt; \
+	  python3 tests/cases/checks/xprop_undriven_ack.py $$( [ $$case = hold ] && echo --hold ) $(NETLIST) $$copy \
+	    || { failed=1; continue; }; \
+	  if python3 checks/xprop/xprop.py --netlist $$copy --build $(BUILD)/checks/xprop_netlist_bad/$$case \
+	    > $$out 2>&1; then cat $$out; echo "the four-state check passed the $$case copy"; failed=1; continue; fi; \
+	  grep -E '^(CHECK|miss)' $$out; \
+	  if [ $$case = undriven ]; then pattern='^unknown reg_ack '; \
+	  else pattern='^miss: init [^ ]+ differs from init 0 at trace line [0-9]+ on reg_ack '; fi; \
+	  grep -Eq "$$pattern" $$out || { echo "the four-state check failed the $$case copy, but not as it must"; \
+	    failed=1; }; \
+	done; \
+	[ $$failed = 0 ] && echo "the four-state check failed on both bad copies of the netlist, as it must"; \
+	exit $$failed
+
+# the own checks of both releases: the hand-off databases' checks, and the four-state check on each release's RTL
+# and hand-off netlist
+check-releases:
+	@failed=0; \
+	$(MAKE) --no-print-directory check-routed || failed=1; \
+	$(ECO_MAKE) check-routed FLOORPLAN_ODB=$(BUILD)/2_2_floorplan.odb || failed=1; \
+	$(MAKE) --no-print-directory check-xprop || failed=1; \
+	$(ECO_MAKE) check-xprop XPROP_RTL=$(ECO_SRC)/rtl || failed=1; \
+	$(MAKE) --no-print-directory check-xprop-netlist || failed=1; \
+	$(ECO_MAKE) check-xprop-netlist || failed=1; \
+	exit $$failed
 
 # every level from the committed files to the GDS, then the sign-off command, recorded, and the own checks
 signoff: final views eco
 	@failed=0; \
 	signoff run signoff/fde.toml --record -j $(NUM_CORES) || failed=1; \
 	signoff run signoff/fde_eco1.toml --record -j $(NUM_CORES) || failed=1; \
-	$(MAKE) --no-print-directory check-routed || failed=1; \
-	$(ECO_MAKE) check-routed FLOORPLAN_ODB=$(BUILD)/2_2_floorplan.odb || failed=1; \
-	$(ECO_MAKE) check-xprop-netlist NETLIST=$(ECO_BUILD)/6_final.v || failed=1; \
+	$(MAKE) --no-print-directory check-releases || failed=1; \
 	exit $$failed
 
 # the release run, with every bar and nothing open, on the build that make signoff left; its own folder keeps the

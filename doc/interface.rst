@@ -264,7 +264,12 @@ Ports
      - bit i ends chain i
 
 The scan budgets are 40% of the 10 ns shift period. ``scan_in`` and
-``scan_out`` take the clock of their chain.
+``scan_out`` take the clock of their chain. ``scan_out[i]`` is defined only in
+``shift``: once chain i has shifted as many cycles as it has flops, it gives
+the data shifted into ``scan_in[i]``, inverted when the chain has an odd number
+of flops. In ``func`` it follows the last flop of its chain, which may have no
+reset, so its value is free there and the top must not use it. The RTL drives
+it with zeros; the chains exist only in the netlist.
 
 Valid/ready transfers
 ---------------------

@@ -208,3 +208,8 @@ Overflow is the global route's; DRC is sign-off's deck on the GDS. The record of
      - not run (touched-net route)
      - drc passes
      - 322.3 x 82.1
+
+Records of runs that are not flow runs: the ECO's touched-net route on trial 14
+(eco-route-touched.rst), and the four-state check on the hand-off netlists of
+both releases before and after its netlist mode judged runs from four initial
+flop states (xprop-netlist.rst).

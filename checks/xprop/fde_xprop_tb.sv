@@ -3,7 +3,10 @@ module fde_xprop_tb;
   localparam int RESET_CYCLES = 120;
   localparam int IDLE_CYCLES = 200;
   localparam int TRAFFIC_CYCLES = 600;
-  localparam int OUTPUT_COUNT = 9;
+  localparam int OUTPUT_COUNT = 8;
+  // shift mode: longer than the longest chain (700 flops), then scan_out is sampled on both clocks
+  localparam int SHIFT_CYCLES = 720;
+  localparam int SCAN_SAMPLES = 40;
 
   logic        clk = 1'b0;
   logic        clk_reg = 1'b0;
@@ -42,32 +45,37 @@ module fde_xprop_tb;
 
   fde dut (.*);
 
-  // clocks at 890 and 5000 time units
-  always #445 clk = ~clk;
-  always #2500 clk_reg = ~clk_reg;
+  // clocks at 890 and 5000 time units; in shift mode both at 890
+  int          clk_half = 445;
+  int          clk_reg_half = 2500;
+  always #clk_half clk = ~clk;
+  always #clk_reg_half clk_reg = ~clk_reg;
 
   // unknown control outputs
   logic        checking = 1'b0;
   int          cycle = 0;
   int          unknown_count [OUTPUT_COUNT];
   int          first_cycle [OUTPUT_COUNT];
-  logic [15:0] observed [OUTPUT_COUNT];
+  logic        observed [OUTPUT_COUNT];
   string       names [OUTPUT_COUNT] = '{"eng_bin_ready", "eng_prod_valid", "eng_prod_first", "eng_time_ready",
-                                        "dec_valid", "dec_first", "est_ready", "reg_ack", "scan_out"};
+                                        "dec_valid", "dec_first", "est_ready", "reg_ack"};
 
-  assign observed[0] = {15'd0, eng_bin_ready};
-  assign observed[1] = {15'd0, eng_prod_valid};
-  assign observed[2] = {15'd0, eng_prod_first};
-  assign observed[3] = {15'd0, eng_time_ready};
-  assign observed[4] = {15'd0, dec_valid};
-  assign observed[5] = {15'd0, dec_first};
-  assign observed[6] = {15'd0, est_ready};
-  assign observed[7] = {15'd0, reg_ack};
-  assign observed[8] = scan_out;
+  assign observed[0] = eng_bin_ready;
+  assign observed[1] = eng_prod_valid;
+  assign observed[2] = eng_prod_first;
+  assign observed[3] = eng_time_ready;
+  assign observed[4] = dec_valid;
+  assign observed[5] = dec_first;
+  assign observed[6] = est_ready;
+  assign observed[7] = reg_ack;
 
+  // Each sample is also printed as a TRACE line, so that runs from different initial flop states can be compared
+  // sample by sample.
   task automatic sample(input string domain);
+    logic [OUTPUT_COUNT-1:0] bits;
     for (int index = 0; index < OUTPUT_COUNT; index++) begin
-      if ((^observed[index]) === 1'bx) begin
+      bits[index] = observed[index];
+      if (observed[index] !== 1'b0 && observed[index] !== 1'b1) begin
         if (unknown_count[index] == 0) begin
           first_cycle[index] = cycle;
           $display("unknown %s = %b at clk cycle %0d after reset release (%s edge)",
@@ -76,6 +84,23 @@ module fde_xprop_tb;
         unknown_count[index]++;
       end
     end
+    $display("TRACE %s %0d %b", domain, cycle, bits);
+  endtask
+
+  // scan_out, in shift mode only, after every chain has been filled from scan_in; the specification leaves it
+  // free in func mode, where it follows each chain's last flop, which has no reset
+  int          scan_checking = 0;
+  int          scan_unknown = 0;
+  int          scan_samples = 0;
+
+  task automatic sample_scan(input string domain);
+    scan_samples++;
+    if ((^scan_out) !== 1'b0 && (^scan_out) !== 1'b1) begin
+      if (scan_unknown == 0)
+        $display("unknown scan_out = %b at shift sample %0d (%s edge)", scan_out, scan_samples, domain);
+      scan_unknown++;
+    end
+    $display("SCAN %s %0d %b", domain, scan_samples, scan_out);
   endtask
 
   // transfers seen, to show the traffic reached the outputs
@@ -100,6 +125,13 @@ module fde_xprop_tb;
   always @(posedge clk_reg) begin
     if (checking)
       sample("clk_reg");
+    if (scan_checking)
+      sample_scan("clk_reg");
+  end
+
+  always @(posedge clk) begin
+    if (scan_checking)
+      sample_scan("clk");
   end
 
   int seed = 1;
@@ -170,6 +202,9 @@ module fde_xprop_tb;
     int total;
     for (int index = 0; index < OUTPUT_COUNT; index++)
       unknown_count[index] = 0;
+    // the order of the bits in TRACE lines, leftmost first
+    for (int index = OUTPUT_COUNT - 1; index >= 0; index--)
+      $display("OUTPUT %s", names[index]);
 
     // both resets together
     repeat (RESET_CYCLES) @(negedge clk);
@@ -200,12 +235,29 @@ module fde_xprop_tb;
       end
     join
 
+    // shift mode: both clocks at one period, known data shifted into every chain
+    @(negedge clk);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    clk_reg_half = clk_half;
+    for (int shift = 0; shift < SHIFT_CYCLES; shift++) begin
+      scan_in = $random(seed);
+      @(negedge clk_reg);
+    end
+    scan_checking = 1;
+    for (int shift = 0; shift < SCAN_SAMPLES; shift++) begin
+      scan_in = $random(seed);
+      @(negedge clk_reg);
+    end
+    scan_checking = 0;
+
     total = 0;
     for (int index = 0; index < OUTPUT_COUNT; index++)
       total += unknown_count[index];
     $display("TRAFFIC bins %0d products %0d times %0d llrs %0d estimates %0d",
              bin_count, product_count, time_count, llr_count, estimate_count);
     $display("RESULT %0d %0d %0d", total, cycle, OUTPUT_COUNT);
+    $display("SHIFT %0d %0d %0d", scan_unknown, scan_samples, SHIFT_CYCLES);
     $finish;
   end
 

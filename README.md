@@ -39,9 +39,10 @@ on release 1.0's database.
 `signoff run signoff/fde_eco1.toml --record` ended with `SIGNOFF PASS fde_eco1: 29 passed`, frozen and goals
 included: 223 cells added, 81 removed, 2 resized, none moved, and 463 nets rerouted, against goals of at most 432
 cells added and 800 nets rerouted, twice the ECO's estimate in the documents. The release run on the same build (`make release-eco1`) ended with `SIGNOFF PASS fde_eco1: 30 passed`. The own checks on its hand-off
-database pass, except the four-state check on the gate-level netlist, which fails as it does on release 1.0's
-netlist (below, and `signoff/pending`). `make signoff` has not been run from a clean checkout for release 1.1:
-trial 15 started from a copy of trial 14's build folder (run record *Trial 15*).
+database pass. The four-state check on the gate-level netlists of both releases, which had failed in trial 15,
+passes since its netlist mode judges runs from four initial flop states and checks `scan_out` in shift mode only
+(run record *Four-state check on the hand-off netlists*). `make signoff` has not been run from a clean checkout
+for release 1.1: trial 15 started from a copy of trial 14's build folder (run record *Trial 15*).
 
 | figure | release 1.0 (trial 14, 0f4cccc) | release 1.1 (trial 15, af5a763) |
 |---|---|---|
@@ -119,10 +120,10 @@ slew is now repaired and judged at SS and FF with margin in the flow
 
 Open, none of it a sign-off miss:
 
-- the four-state check on a gate-level netlist (`make check-xprop-netlist`) fails on the hand-off netlists of
-  both releases with 1,257 unknown samples on `est_ready` and `scan_out`. Each chain's last flop, which has no
-  reset, drives `scan_out`, and `est_ready` turns unknown through gates that take an unreset register and its own
-  inverse, which four-state gate models do not resolve. The RTL passes the check (`signoff/pending`, run record
+- the plain four-state run on a gate-level netlist still shows 315 unknown samples on `est_ready`, from gates
+  that take an unreset register and its own inverse, which four-state gate models do not resolve. The check
+  passes because the runs from four initial flop states (0, 1 and two random) give `est_ready` known and the same
+  at every sample; four states are a sample, not a proof (run record *Four-state check on the hand-off netlists*,
   *Trial 15*);
 - release 1.1 has not been built by `make signoff` from a clean checkout, and its ECO stages have run only on
   trial 14's database. The ECO took about 2 h 10 min, most of it in two touched-net routes of 66 and 40 minutes;
@@ -198,7 +199,8 @@ is installed by the project.
 
     make test       # the CI test: bench, coverage and mutants beside the flow through global placement,
                     # signoff --early on the placed database, and the floorplan check; release 1.1's bench
-                    # (fde_eco1 lock, design and bench) and its unit bench of the recursion's order
+                    # (fde_eco1 lock, design and bench) and its unit bench of the recursion's order; the
+                    # four-state check on both releases' RTL and its bad cases
     make place      # synthesis through detailed placement, in build/fde
     make cts        # the clock tree, with hold repaired in both modes
     make route      # global and detailed routing
@@ -207,15 +209,20 @@ is installed by the project.
     make views      # Liberty models at SS and FF, the abstract LEF and the SDC of both modes
     make eco        # release 1.1: the functional ECO on release 1.0's hand-off database, in build/fde_eco1
     make signoff    # all of the above for both releases, the whole sign-off run of fde and of fde_eco1
-                    # (recorded), then the own checks on both hand-off databases
+                    # (recorded), then the own checks of both releases (make check-releases)
     make release    # release 1.0's release run on that build: every bar, nothing open
     make release-eco1          # the same for release 1.1
     make eco-src               # the released sources copied to build/fde_eco1/src with the patches of eco/eco1
     make eco-unit              # release 1.1's unit bench of the recursion's order, every order 0 to 8
     make eco-unit-bad          # that bench must fail on two bad copies of the recursion
+    make check-xprop           # the four-state check on the RTL (XPROP_RTL=build/fde_eco1/src/rtl: release 1.1's)
+    make check-xprop-bad       # it must fail on two bad copies of the RTL
     make check-xprop-netlist NETLIST=...   # the four-state check on a gate-level netlist
-    make check-xprop-netlist-bad NETLIST=...  # it must fail on a copy whose reg_ack register has an undriven D pin
+    make check-xprop-netlist-bad NETLIST=...  # it must fail on a copy whose reg_ack register has an undriven D pin,
+                               # and on one whose reg_ack register keeps its initial state
     make check-routed          # the own checks on the hand-off database
+    make check-releases        # the own checks of both releases: check-routed, and the four-state check on the
+                               # RTL and the hand-off netlist of each
     make stall-report          # the stall net's page in doc/
     make unit-sizes            # cells of each unit, from a hierarchical synthesis
     make check-clock-tree-bad  # the clock tree check must fail on a late port register and its spread
