@@ -208,6 +208,28 @@ Overflow is the global route's; DRC is sign-off's deck on the GDS. The record of
      - not run (touched-net route)
      - drc passes
      - 322.3 x 82.1
+   * - trial 16, release 1.0 from a clean checkout (trial-16-clean.rst)
+     - 3f0918e (fresh clone, empty build folder), sign-off by e2e5823 with the same stage inputs
+     - 1
+     - whole sign-off run PASS, release run PASS
+     - 68,525 / 72,625
+     - +17.4 (sign-off, extracted)
+     - 0.0
+     - +8.0 (FF)
+     - 0
+     - drc passes
+     - 322.3 x 82.1
+   * - trial 16, release 1.1, functional ECO on trial 16's release 1.0 (trial-16-clean.rst)
+     - 3f0918e, sign-off by e2e5823
+     - 1
+     - whole sign-off run of fde_eco1 PASS, release run PASS
+     - 68,616 / 72,763
+     - +17.4 (sign-off, extracted)
+     - 0.0
+     - +8.0 (FF)
+     - not run (touched-net route)
+     - drc passes
+     - 322.3 x 82.1
 
 Records of runs that are not flow runs: the ECO's touched-net route on trial 14
 (eco-route-touched.rst), and the four-state check on the hand-off netlists of

@@ -7,19 +7,19 @@ fde,bench_line_rate_msps,2166
 fde,bench_solve_cycles,10453
 fde,bench_symbols_in,44352
 fde,bench_symbols_out,44352
-fde,cell_area_um2,10456.2
+fde,cell_area_um2,10442.9
 fde,core_area_um2,26452.1
 fde,die_area_um2,28217.5
 fde,excepted_endpoints,240
 fde,exceptions,10
-fde,hold_slack_ns,0.008004
+fde,hold_slack_ns,0.008007
 fde,max_delays_ns,0.889
 fde,period_ns,0.889
-fde,power_mw,78.9124
-fde,setup_slack_ns,0.015872
+fde,power_mw,78.7997
+fde,setup_slack_ns,0.017367
 fde,synth_cells,68525
 fde,timed_endpoints,43480
-fde,wire_length_um,573208
+fde,wire_length_um,573142
 fde_eco1,bench_blocks_in,101
 fde_eco1,bench_blocks_out,101
 fde_eco1,bench_dec_ready_low_pct,15.4
@@ -28,16 +28,16 @@ fde_eco1,bench_line_rate_msps,2166.9
 fde_eco1,bench_solve_cycles,10453
 fde_eco1,bench_symbols_in,45248
 fde_eco1,bench_symbols_out,45248
-fde_eco1,cell_area_um2,10471.6
+fde_eco1,cell_area_um2,10458
 fde_eco1,core_area_um2,26452.1
 fde_eco1,die_area_um2,28217.5
 fde_eco1,excepted_endpoints,256
 fde_eco1,exceptions,10
-fde_eco1,hold_slack_ns,0.008005
+fde_eco1,hold_slack_ns,0.008004
 fde_eco1,max_delays_ns,0.889
 fde_eco1,period_ns,0.889
-fde_eco1,power_mw,78.8613
-fde_eco1,setup_slack_ns,0.015829
+fde_eco1,power_mw,78.7508
+fde_eco1,setup_slack_ns,0.017367
 fde_eco1,synth_cells,68616
 fde_eco1,timed_endpoints,43528
-fde_eco1,wire_length_um,576219
+fde_eco1,wire_length_um,576021

@@ -35,25 +35,34 @@ on release 1.0's database.
 
 ![release 1.1 (trial 15), ECO cells in red, removed cells framed in blue](runs/trial-15-eco.png)
 
+**Both releases pass from a clean checkout (trial 16).** `make signoff` of commit 3f0918e, in a fresh clone with an
+empty build folder, built release 1.0 and then release 1.1 as the ECO on that new database. `make signoff` of
+commit e2e5823, which changes no stage input, then ran on that build, found every stage current but the copy of the patched sources, and ended with
+`SIGNOFF PASS fde: 28 passed` and `SIGNOFF PASS fde_eco1: 29 passed`. Every own check of both releases passed (`make check-releases`: clock tree, stall nets, scan flush, SLVT share, utilization, Liberty models, and the four-state check on each release's RTL and netlist). The release runs on the same
+build ended with `SIGNOFF PASS fde: 29 passed` and `SIGNOFF PASS fde_eco1: 30 passed` (run record *Trial 16*).
+Synthesis gave another netlist than trial 14's, so trial 16's figures differ a little from trials 14 and 15
+(table below).
+
 **Release 1.1 passes the whole sign-off run on trial 15 (commit af5a763), from trial 14's database.**
 `signoff run signoff/fde_eco1.toml --record` ended with `SIGNOFF PASS fde_eco1: 29 passed`, frozen and goals
 included: 223 cells added, 81 removed, 2 resized, none moved, and 463 nets rerouted, against goals of at most 432
 cells added and 800 nets rerouted, twice the ECO's estimate in the documents. The release run on the same build (`make release-eco1`) ended with `SIGNOFF PASS fde_eco1: 30 passed`. The own checks on its hand-off
 database pass. The four-state check on the gate-level netlists of both releases, which had failed in trial 15,
 passes since its netlist mode judges runs from four initial flop states and checks `scan_out` in shift mode only
-(run record *Four-state check on the hand-off netlists*). `make signoff` has not been run from a clean checkout
-for release 1.1: trial 15 started from a copy of trial 14's build folder (run record *Trial 15*).
+(run record *Four-state check on the hand-off netlists*). Trial 15 started from a copy of trial 14's build folder
+(run record *Trial 15*).
 
-| figure | release 1.0 (trial 14, 0f4cccc) | release 1.1 (trial 15, af5a763) |
-|---|---|---|
-| setup slack at SS, TT, FF | +15.9, +182.6, +260.3 ps | +15.8, +181.4, +261.1 ps |
-| hold slack at SS, TT, FF | +8.0, +9.2, +8.0 ps | +8.0, +9.2, +8.0 ps |
-| worst slew at SS, TT, FF (limit 320) | 302.6, 290.0, 294.1 ps | 302.6, 290.1, 294.2 ps |
-| clock skew, port skew | 30.0, 14.4 ps | 29.9, 14.3 ps |
-| IR drop, power | 2.78%, 78.9 mW | 2.78%, 78.9 mW |
-| cells synthesized, placed | 68,525, 72,792 | 68,616, 72,934 |
-| scan | 16 chains of 131 to 698, 10,587 flops | 16 chains of 135 to 700, 10,599 flops |
-| coverage, mutants | 98.5%, 97.1%; 45 of 50 | 98.5%, 97.1%; 45 of 50 |
+| figure | release 1.0 (trial 14, 0f4cccc) | release 1.1 (trial 15, af5a763) | release 1.0 (trial 16, clean) | release 1.1 (trial 16, clean) |
+|---|---|---|---|---|
+| setup slack at SS, TT, FF | +15.9, +182.6, +260.3 ps | +15.8, +181.4, +261.1 ps | +17.4, +189.8, +264.5 ps | +17.4, +189.5, +264.4 ps |
+| hold slack at SS, TT, FF | +8.0, +9.2, +8.0 ps | +8.0, +9.2, +8.0 ps | +11.4, +11.8, +8.0 ps | +11.4, +11.8, +8.0 ps |
+| worst slew at SS, TT, FF (limit 320) | 302.6, 290.0, 294.1 ps | 302.6, 290.1, 294.2 ps | 300.7, 296.4, 302.9 ps | 300.7, 296.4, 302.9 ps |
+| clock skew, port skew | 30.0, 14.4 ps | 29.9, 14.3 ps | 33.6, 14.4 ps | 34.0, 14.6 ps |
+| IR drop, power | 2.78%, 78.9 mW | 2.78%, 78.9 mW | 2.65%, 78.8 mW | 2.65%, 78.8 mW |
+| cells synthesized, placed | 68,525, 72,792 | 68,616, 72,934 | 68,525, 72,625 | 68,616, 72,763 |
+| cells added, removed, moved; nets rerouted (goals: 432, none moved, 800) | | 223, 81, 0; 463 | | 218, 80, 0; 455 |
+| scan | 16 chains of 131 to 698, 10,587 flops | 16 chains of 135 to 700, 10,599 flops | 16 chains of 131 to 699, 10,587 flops | 16 chains of 135 to 700, 10,599 flops |
+| coverage, mutants | 98.5%, 97.1%; 45 of 50 | 98.5%, 97.1%; 45 of 50 | 98.5%, 97.1%; 45 of 50 | 98.5%, 97.1%; 45 of 50 |
 
 At the ports only the orders 0 and 8 can occur, because the noise-variance floor keeps the recursion from
 stopping early, so the testbench shows those two. `make eco-unit` shows every order from 0 to 8, and both kinds
@@ -125,8 +134,10 @@ Open, none of it a sign-off miss:
   passes because the runs from four initial flop states (0, 1 and two random) give `est_ready` known and the same
   at every sample; four states are a sample, not a proof (run record *Four-state check on the hand-off netlists*,
   *Trial 15*);
-- release 1.1 has not been built by `make signoff` from a clean checkout, and its ECO stages have run only on
-  trial 14's database. The ECO took about 2 h 10 min, most of it in two touched-net routes of 66 and 40 minutes;
+- release 1.1's ECO takes longer than building release 1.0: 2 h 29 min in trial 16 (about 2 h 10 min in trial 15),
+  most of it in two touched-net routes of 83 and 51 minutes, five and four attempts of 12 to 17 minutes, since
+  the router's pin access covers the whole die for a few hundred nets. `make signoff` from an empty build folder
+  took 4 h 9 min of stages and about 40 minutes of sign-off runs and own checks (*Trial 16*);
 - the orders 1 to 7 of `solve_order` and a limits case that stops short cannot be made at the ports, so the
   testbench shows only 0 and 8 end to end, and bits 6 to 4 of the field are shown only at unit level;
 
@@ -233,8 +244,8 @@ Each stage runs again only when the content of its inputs changes, so a
 fresh checkout with an existing `build/` redoes nothing that is current.
 Trial 14's stages took 7,895 s at eight threads on a 15-core machine, detailed routing 2,910 s at 25.6 GB and
 the ECO 1,973 s of it, while other runs shared the machine (detailed routing took 2,531 s alone in trial 13).
-The whole sign-off run adds about 810 s and the own checks about 560 s. `make signoff` from an empty build
-folder is about 2 h 30 min on this machine with nothing else running (run record *Trials 13 and 14*).
+The whole sign-off run adds about 810 s and the own checks about 560 s. Release 1.0 alone took 1 h 40 min
+of stages in trial 16, and release 1.1's ECO 2 h 29 min more (run record *Trial 16*).
 
 Own checks for targets that `signoff` does not measure are in `checks/`
 (reset X check, scan flush, SLVT share, stall net, utilization, clock tree
