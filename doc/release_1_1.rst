@@ -114,3 +114,10 @@ Trial 15 built release 1.1 from release 1.0's database and passed the whole sign
 stages added 223 cells, removed 81, resized 2 of the added ones and moved no cell of release 1.0, and routed 463
 nets again. Setup, hold, slew, skew and IR drop are within 1.2 ps and 0.01% of release 1.0's. The run record
 *Trial 15* gives the tool lines, the faults of the first pass and the figures against release 1.0.
+
+Trial 16 ran ``make signoff`` from a clean checkout with an empty build folder. Its synthesis of release 1.0 gave
+another netlist, so the ECO ran on another database: it added 218 cells, removed 80, resized 8 and moved none, and
+routed 455 nets again, within the same goals. Both whole sign-off runs and both release runs passed, and so did
+every own check of both releases, the four-state check on each release's netlist included. The ECO's stages took
+2 h 29 min, most of it in the two touched-net routes. The run record *Trial 16* gives the tool lines and the
+figures of both releases against trials 14 and 15.
