@@ -165,8 +165,8 @@ Open, none of it a sign-off miss:
   are not judged; five of the mutants check's 50 survive, and none changes
   what the specification fixes at the ports (*Verification* in the
   specification);
-- CI: a clean clone of 238aea1 passed in 1,037 s while a sign-off run shared
-  the machine (848 s for 6231c35 alone); synthesis and global placement are most of it.
+- CI: a clean clone of 89ab78b passed in 834 s with nothing else running (e2e5823: 1,072 s beside trial 16);
+  synthesis and global placement are most of it.
 
 ## Repeatability
 
