@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: eco-unit eco-unit-bad release-eco1 eco eco-src eco-synth all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-xprop check-xprop-bad check-xprop-netlist check-xprop-netlist-bad check-releases check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
+.PHONY: levinson-unit levinson-unit-bad all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-xprop check-xprop-bad check-xprop-netlist check-xprop-netlist-bad check-release check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
 all: final
 
 # synthesis
@@ -213,21 +213,17 @@ check-floorplan-bad: $(BUILD)/3_2_stitched.odb
 
 # the bench, coverage and mutants run beside the flow, which is mostly global placement; the checks on the placed
 # design then run side by side. The test fails if any part does.
-test: eco-src
+test:
 	@mkdir -p $(BUILD)
 	@signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench -j 6 \
 	  > $(BUILD)/signoff_bench.log 2>&1 & bench=$$!; \
-	signoff run signoff/fde_eco1.toml -D frozen_except=eco/eco1/frozen_before_eco.toml --only lock,design,bench \
-	  --out $(ECO_BUILD)/signoff_bench -j 2 > $(ECO_BUILD)/signoff_bench.log 2>&1 & eco_bench=$$!; \
 	status=0; \
 	$(MAKE) $(BUILD)/3_2_stitched.odb || status=1; \
 	[ $$status = 1 ] || $(MAKE) -j5 -k --output-sync=target early-check check-floorplan check-floorplan-bad || status=1; \
-	$(MAKE) --no-print-directory eco-unit eco-unit-bad || status=1; \
+	$(MAKE) --no-print-directory levinson-unit levinson-unit-bad || status=1; \
 	$(MAKE) --no-print-directory check-xprop check-xprop-bad || status=1; \
-	$(ECO_MAKE) check-xprop XPROP_RTL=$(ECO_SRC)/rtl || status=1; \
 	wait $$bench || status=1; \
-	wait $$eco_bench || status=1; \
-	cat $(BUILD)/signoff_bench.log $(ECO_BUILD)/signoff_bench.log; \
+	cat $(BUILD)/signoff_bench.log; \
 	exit $$status
 
 # own checks on the hand-off database ('checks/README.rst'); each runs even when an earlier one fails, and the
@@ -293,7 +289,7 @@ check-liberty-arcs-bad: $(BUILD)/6_final_SS.lib
 	  { echo "the Liberty arc check failed, but not on the shifted arc"; exit 1; }
 	@echo "the Liberty arc check failed on the bad case, as it must"
 
-# the four-state check on the RTL, by default release 1.0's (XPROP_RTL=$(ECO_SRC)/rtl for release 1.1's)
+# the four-state check on the RTL
 XPROP_RTL ?= rtl
 
 check-xprop:
@@ -340,24 +336,20 @@ check-xprop-netlist-bad:
 	[ $$failed = 0 ] && echo "the four-state check failed on both bad copies of the netlist, as it must"; \
 	exit $$failed
 
-# the own checks of both releases: the hand-off databases' checks, and the four-state check on each release's RTL
-# and hand-off netlist
-check-releases:
+# the own checks of the release: the hand-off database's checks, and the four-state check on the RTL and the
+# hand-off netlist
+check-release:
 	@failed=0; \
 	$(MAKE) --no-print-directory check-routed || failed=1; \
-	$(ECO_MAKE) check-routed FLOORPLAN_ODB=$(BUILD)/2_2_floorplan.odb || failed=1; \
 	$(MAKE) --no-print-directory check-xprop || failed=1; \
-	$(ECO_MAKE) check-xprop XPROP_RTL=$(ECO_SRC)/rtl || failed=1; \
 	$(MAKE) --no-print-directory check-xprop-netlist || failed=1; \
-	$(ECO_MAKE) check-xprop-netlist || failed=1; \
 	exit $$failed
 
-# every level from the committed files to the GDS, then the sign-off command, recorded, and the own checks
-signoff: final views eco
+# every stage from the committed files to the GDS, then the sign-off command, recorded, and the own checks
+signoff: final views
 	@failed=0; \
 	signoff run signoff/fde.toml --record -j $(NUM_CORES) || failed=1; \
-	signoff run signoff/fde_eco1.toml --record -j $(NUM_CORES) || failed=1; \
-	$(MAKE) --no-print-directory check-releases || failed=1; \
+	$(MAKE) --no-print-directory check-release || failed=1; \
 	exit $$failed
 
 # the release run, with every bar and nothing open, on the build that make signoff left; its own folder keeps the
@@ -365,99 +357,18 @@ signoff: final views eco
 release:
 	signoff run signoff/fde.toml --release --out build/signoff/fde_release -j $(NUM_CORES)
 
-release-eco1:
-	signoff run signoff/fde_eco1.toml --release --out build/signoff/fde_eco1_release -j $(NUM_CORES)
+# the order that the recursion reaches, at unit level, for every order and both stops; the port-level bench sees
+# only orders 0 and 8 (Verification in the specification)
+levinson-unit:
+	sh tests/unit/levinson/run.sh
 
-# release 1.1: the functional ECO on release 1.0's hand-off database (eco/README.rst)
-# The patches in eco/eco1 are applied to copies of the released sources in the ECO's own build folder; rtl/, tb/,
-# model/ and tests/ stay as released. eco/eco1/cases.sh, if present, then rebuilds the copies' generated vectors.
-ECO_BUILD = build/fde_eco1
-ECO_SRC = $(ECO_BUILD)/src
-ECO_SOURCES = $(sort $(shell find rtl tb model tests eco/eco1 -type f -not -name '*.pyc'))
-
-eco-src: $(ECO_SRC)/patched
-$(ECO_SRC)/patched: FORCE
-	$(call stage,$@,$(ECO_SOURCES),\
-	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb model tests $(ECO_SRC)/ && \
-	  for p in $(sort $(wildcard eco/eco1/*.patch)); do \
-	    patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$p || exit 1; done && \
-	  { [ ! -f eco/eco1/cases.sh ] || sh eco/eco1/cases.sh $(ECO_SRC); } && \
-	  date -u > $@)
-
-# the order that the patched recursion reaches, at unit level, for every order and both stops; the port-level
-# bench sees only orders 0 and 8 (Release 1.1 in the documents)
-eco-unit: eco-src
-	sh eco/eco1/levinson/run.sh
-
-eco-unit-bad: eco-src
-	@for bad in order stuck; do \
-	  if sh eco/eco1/levinson/run.sh --bad $$bad > $(ECO_BUILD)/levinson_bad_$$bad.log 2>&1; then \
+levinson-unit-bad:
+	@mkdir -p $(BUILD); for bad in order stuck; do \
+	  if sh tests/unit/levinson/run.sh --bad $$bad > $(BUILD)/levinson_bad_$$bad.log 2>&1; then \
 	    echo "the levinson unit bench passed the bad copy $$bad"; exit 1; fi; \
-	  tail -1 $(ECO_BUILD)/levinson_bad_$$bad.log; \
+	  tail -1 $(BUILD)/levinson_bad_$$bad.log; \
 	done
 	@echo "the levinson unit bench failed on both bad copies, as it must"
-
-# the patched RTL, synthesized with release 1.0's settings and rule
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
-
-eco-synth: eco-src
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" $(ECO_BUILD)/1_synth.v
-
-# the changed registers' fan-in cones in the new netlist
-CELL_LEFS = $(foreach f,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-
-$(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/1_synth.v FORCE
-	$(call stage,$@,eco/cones.py eco/eco1/registers.txt $<,\
-	  python3 eco/cones.py $< eco/eco1/registers.txt $@ --lef $(CELL_LEFS) > $(ECO_BUILD)/cones.log)
-
-# the cones copied into release 1.0's hand-off database, then placed with every other cell locked, and the wires of
-# every net whose pins changed removed
-ECO_START = build/fde/6_final.odb
-ECO_SESSION = BUILD_DIR=$(ECO_BUILD) FLOW_DIR=$(abspath flow) ECO_START=$(ECO_START) ECO_PREFIX=eco1 $(OPENROAD)
-
-$(ECO_BUILD)/6_1_patch.odb: $(ECO_BUILD)/cones.tcl FORCE
-	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/route_touched.tcl eco/functional.tcl $(ECO_START) $<,\
-	  $(ECO_SESSION) -log $(ECO_BUILD)/6_1_patch.log eco/functional.tcl > /dev/null)
-
-# the nets without wires, routed with every other wire held
-$(ECO_BUILD)/6_2_route.odb: $(ECO_BUILD)/6_1_patch.odb FORCE
-	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/route_touched.tcl flow/route_scratch.tcl \
-	  flow/route_check.tcl eco/route.tcl $(SDC_FILES) $<,\
-	  $(ECO_SESSION) -log $(ECO_BUILD)/6_2_route.log eco/route.tcl > /dev/null)
-
-# slew and capacitance of the ECO's own nets, repaired on its extraction with every other cell and net held
-$(ECO_BUILD)/6_3_repair.odb: $(ECO_BUILD)/6_2_route.spef FORCE
-	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/flavor_swap.tcl flow/route_touched.tcl \
-	  flow/route_scratch.tcl flow/route_check.tcl eco/repair.tcl $(SDC_FILES) $(ECO_BUILD)/6_2_route.odb \
-	  $(ECO_BUILD)/6_1_patch_cells.txt $<,\
-	  $(ECO_SESSION) -log $(ECO_BUILD)/6_3_repair.log eco/repair.tcl > /dev/null)
-
-# the cells that sign-off's [frozen] table must except
-$(ECO_BUILD)/frozen_except.toml: $(ECO_BUILD)/6_3_repair.odb FORCE
-	$(call stage,$@,eco/frozen_except.py $(ECO_BUILD)/6_1_patch_cells.txt $(ECO_BUILD)/6_3_repair_cells.txt,\
-	  python3 eco/frozen_except.py $@ $(ECO_BUILD)/6_1_patch_cells.txt $(ECO_BUILD)/6_3_repair_cells.txt)
-
-# flavor swaps on the ECO's own extraction, as in release 1.0's trim stage
-$(ECO_BUILD)/6_4_trim.odb: $(ECO_BUILD)/6_3_repair.spef FORCE
-	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/flavor_swap.tcl flow/eco_trim.tcl $(SDC_FILES) \
-	  $(ECO_BUILD)/6_3_repair.odb $<,\
-	  STAGE_IN=6_3_repair STAGE_OUT=6_4_trim BUILD_DIR=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/6_4_trim.log \
-	    flow/eco_trim.tcl > /dev/null)
-
-# fill, GDS, SPEF and views by release 1.0's rules, in the ECO's build folder
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" FINAL_IN=6_4_trim
-
-# the hand-off block with the ECO's added cells in red and the removed ones' places framed in blue
-$(ECO_BUILD)/6_final_eco.png: $(ECO_BUILD)/6_final.odb FORCE
-	$(call stage,$@,eco/eco_boxes.py eco/eco_picture.py $< $(ECO_BUILD)/6_1_patch_cells.txt \
-	  $(ECO_BUILD)/6_3_repair_cells.txt,\
-	  openroad -no_init -exit -python eco/eco_boxes.py $< $(ECO_BUILD)/6_final_eco.json $(ECO_BUILD)/6_1_patch_cells.txt \
-	    $(ECO_BUILD)/6_3_repair_cells.txt > /dev/null && \
-	  $(PYTHON_EXE) eco/eco_picture.py $(ECO_BUILD)/6_final_eco.json $@ > /dev/null)
-
-eco: final views eco-src
-	$(ECO_MAKE) final views $(ECO_BUILD)/6_final_eco.png $(ECO_BUILD)/frozen_except.toml
 
 clean:
 	rm -rf $(BUILD)

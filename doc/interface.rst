@@ -431,7 +431,7 @@ The register port is a four-phase request/acknowledge port, synchronous to
    * - ``STATUS``
      - [7:4]
      - ``solve_order``
-     - from release 1.1, the order that the last solve's Levinson recursion reached, 0 to 8 (release 1.0 reads 0)
+     - the order that the last solve's Levinson recursion reached, 0 to 8
    * - ``STATUS``
      - [15:8]
      -

@@ -215,8 +215,8 @@ with a mantissa and an exponent, so that bins far below the strongest keep
 their precision, and a zero input saturates it. The noise variance is raised
 to a fixed floor. The recursion stops at the last order whose prediction error
 is above a floor and whose reflection coefficient is below one in magnitude,
-and the remaining taps are zero. From release 1.1 the order reached is read
-back as ``solve_order`` in ``STATUS``. The chapter *Solver arithmetic* defines
+and the remaining taps are zero. The order reached is read back as
+``solve_order`` in ``STATUS``. The chapter *Solver arithmetic* defines
 all of it bit-exactly.
 
 The tap set travels to the filter on the tap-set bus, 531 wires that carry a
@@ -541,8 +541,8 @@ The settings (``CONTROL`` and ``NOISE_VARIANCE``, 34 bits) cross from
 ``clk_reg`` to ``clk`` as held data under a four-phase handshake, and the
 request and acknowledge each pass a two-stage synchronizer. The status
 (active set, solve running, swap pending and the 16-bit solve count, 19 bits,
-with one refresh flag) crosses back the same way. From release 1.1 it also
-carries the 4-bit order of the last solve, which changes in the same cycle as
+with one refresh flag) crosses back the same way. It also carries the 4-bit
+order of the last solve, which changes in the same cycle as
 the solve count, so 23 bits cross. No other signal crosses between the
 domains.
 
@@ -1116,17 +1116,13 @@ chapter, so no run checks which settings its solve uses. With these checks the
 coverage and the mutant counts above are unchanged, and the five survivors
 pass both.
 
-Release 1.1
+Solve order
 ~~~~~~~~~~~
 
-Release 1.1 adds ``solve_order`` to ``STATUS``. Its testbench is release
-1.0's with the patch in ``eco/eco1``, built by ``make eco-src`` into
-``build/fde_eco1/src`` with the patched RTL and model, and it reads the
-vectors that the patched model writes there (plusarg ``+cases``). Each solve
-word of the vectors carries the order that the model's recursion reaches for
-that case. A notch channel is added to ``limits``, full scale in every bin but
-17 zero bins, whose first reflection coefficient has a squared magnitude of
-0.989.
+Each solve word of the vectors carries the order that the model's recursion
+reaches for that case. A notch channel in ``limits``, full scale in every bin
+but 17 zero bins, has a first reflection coefficient whose squared magnitude
+is 0.989.
 
 Every ``STATUS`` access is checked to pair the solve count with the order of
 that same solve. The count and order from before a compute reset are accepted
@@ -1150,9 +1146,9 @@ the reciprocals to 2^13. The prediction error of every order then stays above
 floor is at most 2^-15 of E_0. The orders 1 to 7 are therefore not seen at the
 ports, and no limits case stops short there.
 
-Every order is shown at unit level instead. ``make eco-unit`` runs the
-patched ``fde_levinson`` with ``fde_reciprocal``, wired as the solver wires
-them during the recursion, on 13 lag sets built from chosen reflection
+Every order is shown at unit level instead. ``make levinson-unit`` runs
+``fde_levinson`` with ``fde_reciprocal``, wired as the solver wires them
+during the recursion, on 13 lag sets built from chosen reflection
 coefficients. A set is kept only when the model's recursion reaches the
 intended order with the intended stop. The cases cover feedback disabled
 (maximum order 0), a full order-8 solve, and stops at orders 0 to 7, by a
@@ -1160,17 +1156,7 @@ reflection coefficient of one or more (one of them exactly one) and by the
 prediction-error floor. Each case compares ``reached``, the final and sent
 taps, the unique-word share and the LLR scale with the model, and all 13
 pass. Copies of the recursion with ``reached`` one too high, or with its
-bit 2 stuck at 0, fail 13 and 5 cases (``make eco-unit-bad``). The path from
-``reached`` through ``solve_order`` to ``STATUS`` is shown at the ports for
-the orders 0 and 8 only, so bits 6 to 4 of the field are never seen at 1
+bit 2 stuck at 0, fail 13 and 5 cases (``make levinson-unit-bad``). The path
+from ``reached`` through ``solve_order`` to ``STATUS`` is shown at the ports
+for the orders 0 and 8 only, so bits 6 to 4 of the field are never seen at 1
 there.
-
-``signoff run signoff/fde_eco1.toml --only lock,design,bench`` (with
-``-D frozen_except=eco/eco1/frozen_before_eco.toml`` before the ECO stage has
-run) passes the
-twelve runs on the patched sources, with 6.1 s of simulation in all. With
-``--only coverage,mutants`` the runs cover 98.5% of the lines (2,026 of 2,056)
-and 97.1% of the branches (826 of 851), and catch 28 of the first 30 mutants
-and 17 of the 20 in control logic, 45 of 50. The five survivors are the
-mutants 12, 25, 93, 96 and 108 of the table above, and none of the 50 lies in
-the new logic.

@@ -24,6 +24,10 @@ NOISE_HIGH = 0x0400_0000
 NOISE_MAX = 0xFFFF_FFFF
 NOISE_ECHO = 0x0020_0000
 
+# full scale in every bin but a notch of zeros, which sends the first reflection coefficient close to one
+NOTCH_START = 200
+NOTCH_WIDTH = 17
+
 # two paths, the second one symbol late at 0.94 of the first, so that the recursion's error after
 # the first order lies on a rounding tie of the reciprocal unit's mantissa
 ECHO_GAIN = 0.5
@@ -41,6 +45,7 @@ SOLVES = [
     (0, 0, 1, 0),
     (4, 1, 1, 0),
     (5, 1, 1, NOISE_ECHO),
+    (6, 0, 1, 0),
 ]
 
 # solve case that each pool block is made realistic for
@@ -87,6 +92,7 @@ def make_channels():
     for k in range(SYMBOLS):
         value = ECHO_GAIN * (1 - ECHO * np.exp(1j * (ECHO_PHASE - 2 * np.pi * k / SYMBOLS)))
         echo.append((sat(int(round(value.real * 32768)), 16), sat(int(round(value.imag * 32768)), 16)))
+    notch = [(0, 0) if 0 <= k - NOTCH_START < NOTCH_WIDTH else (32767, 32767) for k in range(SYMBOLS)]
     return [
         quantize_channel(np.fft.fft(first), 0.5),
         quantize_channel(np.fft.fft(second), 0.5),
@@ -94,6 +100,7 @@ def make_channels():
         [(0, 0)] * SYMBOLS,
         sweep,
         echo,
+        notch,
     ]
 
 
@@ -203,8 +210,11 @@ def main():
 
     channels = make_channels()
     sets = [solver.default_set()]
+    orders = []
     for channel, modulation, feedback_enable, noise_variance in SOLVES:
-        sets.append(solver.solve(channels[channel], noise_variance, modulation, feedback_enable))
+        trace = solver.solve_trace(channels[channel], noise_variance, modulation, feedback_enable)
+        sets.append(trace["set"])
+        orders.append(trace["order"])
 
     pool = []
     for case in POOL_SOLVES:
@@ -229,13 +239,13 @@ def main():
     bin_words = [pack_complex(bins[2 * m:2 * m + 2], 12) for bins, _ in pool for m in range(PAIRS)]
     sample_words = [word for _, samples in pool for word in time_words(samples)]
     channel_words = [pack_complex(channel[2 * w:2 * w + 2], 16) for channel in channels for w in range(PAIRS)]
-    solve_words = [channel << 56 | (modulation | feedback_enable << 1) << 32 | noise_variance
-                   for channel, modulation, feedback_enable, noise_variance in SOLVES]
+    solve_words = [channel << 56 | order << 40 | (modulation | feedback_enable << 1) << 32 | noise_variance
+                   for (channel, modulation, feedback_enable, noise_variance), order in zip(SOLVES, orders)]
 
     write_hex(output / "bins.hex", bin_words, 12, f"{POOL} blocks of 256 bin pairs")
     write_hex(output / "times.hex", sample_words, 16, f"{POOL} blocks of 256 time pairs in engine order")
     write_hex(output / "channels.hex", channel_words, 16, f"{len(channels)} estimates of 256 words")
-    write_hex(output / "solves.hex", solve_words, 16, "channel, control and noise variance of each solve")
+    write_hex(output / "solves.hex", solve_words, 16, "channel, order, control and noise variance of each solve")
     write_hex(output / "products.hex", [w for block in products for w in block], 14,
               f"{len(sets)} sets by {POOL} blocks of 256 product pairs")
     write_hex(output / "llrs.hex", [w for block in llrs for w in block], 8,

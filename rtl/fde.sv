@@ -72,6 +72,7 @@ module fde #(
   logic        solve_running;
   logic        swap_pending;
   logic [15:0] solve_count;
+  logic [3:0]  solve_order;
 
   fde_registers u_registers (
     .clk             (clk),
@@ -91,7 +92,8 @@ module fde #(
     .active_tag      (active_tag),
     .solve_running   (solve_running),
     .swap_pending    (swap_pending),
-    .solve_count     (solve_count)
+    .solve_count     (solve_count),
+    .solve_order     (solve_order)
   );
 
   // feedforward path
@@ -267,7 +269,8 @@ module fde #(
     .tapset_scale       (solver_tapset_scale),
     .tapset_modulation  (solver_tapset_modulation),
     .solve_running      (solve_running),
-    .solve_count        (solve_count)
+    .solve_count        (solve_count),
+    .solve_order        (solve_order)
   );
 
 endmodule

@@ -20,6 +20,7 @@ module fde_levinson (
   input  logic [5:0]         recip_exponent,
 
   output logic               done,
+  output logic [3:0]         reached,
   output logic [255:0]       taps,
   output logic [255:0]       share,
   output logic [15:0]        scale,
@@ -697,6 +698,9 @@ module fde_levinson (
   end
 
   assign mirror = order - index;
+  // the last order whose taps were updated: the recursion stops at order > limit, at a reflection coefficient of
+  // one or at the prediction-error floor, each before it updates the taps of the order that it stands at
+  assign reached = order - 4'd1;
   assign llr_amount = 8'(error_exponent) + 8'(exponent) + 8'(lag_shift) - 8'(smallest) - 8'sd52;
 
   for (genvar lag = 1; lag <= 8; lag++) begin : g_feedback

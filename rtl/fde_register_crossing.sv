@@ -5,7 +5,7 @@ module fde_register_crossing (
   input  logic [33:0] settings_hold,
   output logic        settings_ack,
   output logic        status_request,
-  output logic [19:0] status_hold,
+  output logic [23:0] status_hold,
   input  logic        status_ack,
   output logic        settings_valid,
   output logic        modulation,
@@ -14,7 +14,8 @@ module fde_register_crossing (
   input  logic        active_tag,
   input  logic        solve_running,
   input  logic        swap_pending,
-  input  logic [15:0] solve_count
+  input  logic [15:0] solve_count,
+  input  logic [3:0]  solve_order
 );
 
   logic settings_request_sync;
@@ -60,7 +61,8 @@ module fde_register_crossing (
   // status sender
   // No request is raised until the restarted acknowledge synchronizer has
   // sampled the far side twice. An acknowledge left over from a handshake cut
-  // short by the reset is then seen and waited out.
+  // short by the reset is then seen and waited out. The order of the last solve
+  // crosses in bits 23:20, beside the refresh flag in bit 19.
   logic [18:0] status_now;
   logic [1:0]  settled;
   logic        refresh_due;
@@ -69,7 +71,7 @@ module fde_register_crossing (
 
   assign status_now = {solve_count, swap_pending, solve_running, active_tag};
   assign launch = ~status_request & ~status_ack_sync & settled[1]
-                & (refresh_due | status_due | (status_now != status_hold[18:0]));
+                & (refresh_due | status_due | (status_now != status_hold[18:0]) | (solve_order != status_hold[23:20]));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -90,6 +92,6 @@ module fde_register_crossing (
 
   always_ff @(posedge clk)
     if (launch)
-      status_hold <= {refresh_due, status_now};
+      status_hold <= {solve_order, refresh_due, status_now};
 
 endmodule

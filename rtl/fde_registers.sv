@@ -16,7 +16,8 @@ module fde_registers (
   input  logic        active_tag,
   input  logic        solve_running,
   input  logic        swap_pending,
-  input  logic [15:0] solve_count
+  input  logic [15:0] solve_count,
+  input  logic [3:0]  solve_order
 );
 
   localparam logic [3:0] CONTROL = 4'h0;
@@ -27,7 +28,7 @@ module fde_registers (
   logic [33:0] settings_hold;
   logic        settings_ack;
   logic        status_request;
-  logic [19:0] status_hold;
+  logic [23:0] status_hold;
   logic        status_ack;
 
   // register file
@@ -38,7 +39,7 @@ module fde_registers (
   logic [1:0]  control_next;
   logic [31:0] noise;
   logic [31:0] noise_next;
-  logic [18:0] status;
+  logic [22:0] status;
   logic [31:0] read_value;
 
   assign access = reg_req & ~reg_ack;
@@ -51,7 +52,7 @@ module fde_registers (
     case (reg_addr)
       CONTROL:        read_value = {30'd0, control_next};
       NOISE_VARIANCE: read_value = noise_next;
-      STATUS:         read_value = {status[18:3], 13'd0, status[2:0]};
+      STATUS:         read_value = {status[18:3], 8'd0, status[22:19], 1'b0, status[2:0]};
       default:        read_value = 32'd0;
     endcase
   end
@@ -129,10 +130,10 @@ module fde_registers (
   always_ff @(posedge clk_reg) begin
     if (reset_reg) begin
       status_ack <= 1'b0;
-      status <= 19'd0;
+      status <= 23'd0;
     end else if (status_received) begin
       status_ack <= 1'b1;
-      status <= status_hold[18:0];
+      status <= {status_hold[23:20], status_hold[18:0]};
     end else if (~status_request_sync) begin
       status_ack <= 1'b0;
     end
@@ -155,7 +156,8 @@ module fde_registers (
     .active_tag       (active_tag),
     .solve_running    (solve_running),
     .swap_pending     (swap_pending),
-    .solve_count      (solve_count)
+    .solve_count      (solve_count),
+    .solve_order      (solve_order)
   );
 
 endmodule

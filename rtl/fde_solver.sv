@@ -33,7 +33,8 @@ module fde_solver #(
   output logic         tapset_modulation,
 
   output logic         solve_running,
-  output logic [15:0]  solve_count
+  output logic [15:0]  solve_count,
+  output logic [3:0]   solve_order
 );
 
   localparam int SWEEPS = (8 + LANES - 1) / LANES;
@@ -173,6 +174,7 @@ module fde_solver #(
   logic                levinson_recip_start;
   logic [47:0]         levinson_recip_value;
   logic                recursion_done;
+  logic [3:0]          recursion_reached;
   logic [287:0]        feedback;
 
   // coefficient pass
@@ -287,6 +289,7 @@ module fde_solver #(
       tapset_valid    <= 1'b0;
       solve_running   <= 1'b0;
       solve_count     <= 16'd0;
+      solve_order     <= 4'd0;
       recursion_start <= 1'b0;
       lag_write       <= 1'b0;
     end else begin
@@ -431,6 +434,7 @@ module fde_solver #(
           est_ready     <= 1'b1;
           solve_running <= 1'b0;
           solve_count   <= solve_count + 16'd1;
+          solve_order   <= recursion_reached;
           state         <= LOAD;
         end
 
@@ -771,6 +775,7 @@ module fde_solver #(
     .recip_quotient (unit_quotient),
     .recip_exponent (unit_exponent),
     .done           (recursion_done),
+    .reached        (recursion_reached),
     .taps           (tapset_taps),
     .share          (tapset_share),
     .scale          (tapset_scale),

@@ -264,6 +264,7 @@ def solve_trace(channel, noise_variance, modulation, feedback_enable):
         "aligned": aligned,
         "lags": lag_values,
         "levinson": recursion,
+        "order": recursion["order"],
         "final_taps": final,
         "binary_taps": binary,
         "responses": responses,

@@ -1,18 +1,12 @@
 #!/bin/sh
 set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-SOURCE=${SOURCE:-$ROOT/build/fde_eco1/src}
-BUILD=${BUILD:-$ROOT/build/fde_eco1/levinson}
+SOURCE=${SOURCE:-$ROOT}
+BUILD=${BUILD:-$ROOT/build/levinson}
 JOBS=${JOBS:-2}
 LEVINSON=$SOURCE/rtl/fde_levinson.sv
 
-if [ ! -f "$SOURCE/patched" ]; then
-  echo "no patched sources in $SOURCE (make eco-src)"
-  echo "LEVINSON UNIT FAIL"
-  exit 1
-fi
-
-# deliberately broken copies of the patched recursion, to show that the bench fails on them
+# broken copies of the recursion, to show that the bench fails on them
 if [ "$1" = "--bad" ]; then
   BUILD=$BUILD/bad_$2
   mkdir -p "$BUILD"
@@ -32,9 +26,9 @@ if [ "$1" = "--bad" ]; then
 fi
 mkdir -p "$BUILD"
 
-python3 "$ROOT/eco/eco1/levinson/generate_cases.py" "$SOURCE" "$BUILD/cases"
+python3 "$ROOT/tests/unit/levinson/generate_cases.py" "$SOURCE" "$BUILD/cases"
 
-SOURCES="$ROOT/eco/eco1/levinson/tb_fde_levinson.sv $LEVINSON
+SOURCES="$ROOT/tests/unit/levinson/tb_fde_levinson.sv $LEVINSON
   $SOURCE/rtl/fde_reciprocal.sv $SOURCE/rtl/fde_multiplier.sv $SOURCE/rtl/fde_prefix_adder.sv"
 
 if ! verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-WIDTH -Wno-lint -Wno-INITIALDLY \
