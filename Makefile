@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: levinson-unit levinson-unit-bad all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-xprop check-xprop-bad check-xprop-netlist check-xprop-netlist-bad check-release check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
+.PHONY: stage-digests levinson-unit levinson-unit-bad all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-xprop check-xprop-bad check-xprop-netlist check-xprop-netlist-bad check-release check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
 all: final
 
 # synthesis
@@ -37,11 +37,11 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
 synth: $(BUILD)/1_synth.v
 $(BUILD)/1_synth.v: FORCE
-	$(call stage,$@,flow/config.mk flow/synth_canonicalize.tcl $(SDC_FILES) $(RTL),\
+	$(call stage,$@,flow/config.mk flow/synth_canonicalize.tcl flow/synth_canonical.py $(SDC_FILES) $(RTL),\
 	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
 	    WORK_HOME=$(abspath $(BUILD))/orfs VERILOG_FILES="$(abspath $(RTL))" NUM_CORES=$(NUM_CORES) \
 	    DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys > $(BUILD)/1_synth.log 2>&1 && \
-	  cp $(BUILD)/orfs/results/asap7/fde/base/1_2_yosys.v $@ && \
+	  python3 flow/synth_canonical.py $(BUILD)/orfs/results/asap7/fde/base/1_2_yosys.v $@ >> $(BUILD)/1_synth.log && \
 	  cp $(BUILD)/orfs/reports/asap7/fde/base/synth_stat.txt $(BUILD)/1_synth_stat.txt,$(SYNTH_DONT_USE))
 
 # floorplan, macros, pins, taps and grid
@@ -142,12 +142,13 @@ $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_IN).odb FORCE
 
 # the fakeram macros have no layout in the kit, so their cells stay empty in the GDS
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb FORCE
-	$(call stage,$@,$(BUILD)/6_final.def flow/routed_image.py,\
+	$(call stage,$@,$(BUILD)/6_final.def flow/gds_canonical.py flow/routed_image.py,\
 	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD) > $(BUILD)/6_gds.log 2>&1 && \
 	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fde -rd in_def=$(BUILD)/6_final.def \
 	    -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/6_gds.log 2>&1 && \
+	  python3 flow/gds_canonical.py $@ >> $(BUILD)/6_gds.log && \
 	  $(PYTHON_EXE) flow/routed_image.py $(BUILD)/6_final.def $(BUILD)/6_final.png)
 
 final: $(BUILD)/6_final.gds $(BUILD)/6_final.spef
@@ -369,6 +370,24 @@ levinson-unit-bad:
 	  tail -1 $(BUILD)/levinson_bad_$$bad.log; \
 	done
 	@echo "the levinson unit bench failed on both bad copies, as it must"
+
+# digests of every stage's output up to the hand-off database, to compare two builds; the SPEF's date line is left
+# out, since it is the only line that changes from one extraction of a database to the next
+STAGE_OUTPUTS = 1_synth.v 2_1_scan.odb 2_2_floorplan.odb 2_3_macros.odb 2_4_pins.odb 2_5_grid.odb 3_1_global.odb \
+  3_1_spares.odb 3_2_stitched.odb 3_3_repaired.odb 3_4_placed.odb 4_1_cts.odb 4_2_cts_shift.odb 5_1_grt.odb \
+  5_2_grt_shift.odb 5_3_route.odb 5_3_route.spef 5_4_clock.odb 5_4_eco.odb 5_4_eco.spef 5_5_trim.odb 6_final.odb \
+  6_final.def 6_final.v 6_final.gds 6_final.spef
+
+stage-digests:
+	@for file in $(STAGE_OUTPUTS); do \
+	  path=$(BUILD)/$$file; \
+	  if [ ! -f $$path ]; then echo "missing $$file"; continue; fi; \
+	  case $$file in \
+	    *.spef) digest=$$(grep -v '^\*DATE ' $$path | sha256sum | cut -c1-16) ;; \
+	    *) digest=$$(sha256sum < $$path | cut -c1-16) ;; \
+	  esac; \
+	  echo "$$digest $$file"; \
+	done | tee $(BUILD)/stage_digests.txt
 
 clean:
 	rm -rf $(BUILD)

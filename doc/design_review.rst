@@ -5,7 +5,9 @@ The plan was reviewed from the requirements and the plan alone by reviewers
 who had no part in it. Every finding was worked through as a concrete case,
 and the specification carries every fix. Rows R1 to R9 are that review's
 findings. Rows S1 to S4 come from a second review of the plan, which found
-its cases by reading and ran nothing. Tests are runs of the testbench, named
+its cases by reading and ran nothing. Rows R10 to R14 come from the review of
+the plan for release 1.2, a new base with spare cells, which was also made by
+reading only. Tests are runs of the testbench, named
 by their ``+test=`` plusarg.
 
 .. list-table::
@@ -82,3 +84,28 @@ by their ``+test=`` plusarg.
      - medium
      - The compute side sends its full status after every settings transfer that it receives, and after ``rst_n`` ends with a refresh request.
      - ``+test=register_reset``
+   * - R10
+     - Spare flops are plain flops outside the chains. A later fix that takes one into use leaves a working flop that no chain controls or observes, and it cannot be stitched in metal alone.
+     - high
+     - Spare flops are scan flops, stitched into the chains in the base with D tied. The stitcher balances all 16 chains under the 700-flop limit, so chain 15 takes ``clk`` flops ahead of the ``clk_reg`` flops.
+     - scan flush check on release 1.2's hand-off netlist, spare flops counted in their chains
+   * - R11
+     - A one-cycle delay built from a spare flop on the free ``clk`` captures again in every frozen cycle of a stalled stage, and the mix has no mux to hold its value.
+     - high
+     - Some spare flops hang on the gated clocks behind the main stall gates of the filter, the sample buffer and the feedforward path, inside their units' areas, and the mix holds AO22 cells.
+     - spare list of the hand-off (clock of each spare flop), integration notes
+   * - R12
+     - Synthesis does not repeat across checkouts, so the base that a metal-only change is drawn on cannot be rebuilt, and metal drawn on another base does not fit the fabricated layers.
+     - high
+     - The synthesized netlist is made canonical before placement reads it, the GDS is written without time stamps, and the release notes record the digest of the hand-off DEF and GDS, which the metal-only stage checks first.
+     - two fresh clones in paths of different lengths compared stage by stage (``make stage-digests``), run record of release 1.2
+   * - R13
+     - A metal-only route may find a spare's pins unreachable with every other wire held, as release 1.1's ECO had to release untouched nets.
+     - high
+     - The base keeps the spares' pins reachable, and a function-neutral rehearsal shows it before release.
+     - metal-only rehearsal on release 1.2 with its own sign-off and a ``[frozen]`` table that keeps the base layers
+   * - R14
+     - Nothing states what the spares can carry. A spare gate with a long detour on a near-critical path, or one more load near the slew guard, fails setup or slew, and metal alone cannot resize base cells to recover.
+     - medium
+     - Two drive strengths in the mix, denser groups in the solver, filter and register port, and a capacity table per area from the rehearsal's measured cost.
+     - the rehearsal's cost per spare, spare table of the integration notes
