@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: stage-digests levinson-unit levinson-unit-bad all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-xprop check-xprop-bad check-xprop-netlist check-xprop-netlist-bad check-release check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
+.PHONY: check-chains-bad stage-digests levinson-unit levinson-unit-bad all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-xprop check-xprop-bad check-xprop-netlist check-xprop-netlist-bad check-release check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
 all: final
 
 # synthesis
@@ -64,7 +64,11 @@ $(BUILD)/2_5_grid.odb: $(BUILD)/2_4_pins.odb FORCE
 $(BUILD)/3_1_global.odb: $(BUILD)/2_5_grid.odb FORCE
 	$(call stage,$@,flow/setup.tcl flow/global_place.tcl $(SDC_FILES) $<,$(OPENROAD) -log $(BUILD)/3_1_global.log flow/global_place.tcl > /dev/null)
 
-$(BUILD)/3_2_stitched.odb: $(BUILD)/3_1_global.odb FORCE
+# spare gates and flops for later metal-only changes, legalized with the logic
+$(BUILD)/3_1_spares.odb: $(BUILD)/3_1_global.odb FORCE
+	$(call stage,$@,flow/setup.tcl flow/spares.tcl $<,$(OPENROAD) -log $(BUILD)/3_1_spares.log flow/spares.tcl > /dev/null)
+
+$(BUILD)/3_2_stitched.odb: $(BUILD)/3_1_spares.odb FORCE
 	$(call stage,$@,flow/setup.tcl flow/scan_stitch.tcl $<,$(OPENROAD) -log $(BUILD)/3_2_stitched.log flow/scan_stitch.tcl > /dev/null)
 
 $(BUILD)/3_3_repaired.odb: $(BUILD)/3_2_stitched.odb FORCE
@@ -173,7 +177,12 @@ $(BUILD)/6_final_units.png: $(BUILD)/6_final.odb FORCE
 	  openroad -no_init -exit -python flow/unit_boxes.py $< $(BUILD)/6_final_units.json > /dev/null && \
 	  $(PYTHON_EXE) flow/unit_picture.py $(BUILD)/6_final_units.json $@ > /dev/null)
 
-views: $(BUILD)/6_final_SS.lib $(BUILD)/6_final_FF.lib $(BUILD)/6_final_func.sdc $(BUILD)/6_final_shift.sdc \
+# the hand-off list of spare cells
+$(BUILD)/6_final_spares.csv: $(BUILD)/6_final.odb FORCE
+	$(call stage,$@,flow/spare_list.py $<,\
+	  openroad -no_init -exit -python flow/spare_list.py $< $@ > $(BUILD)/6_final_spares.log)
+
+views: $(BUILD)/6_final_spares.csv $(BUILD)/6_final_SS.lib $(BUILD)/6_final_FF.lib $(BUILD)/6_final_func.sdc $(BUILD)/6_final_shift.sdc \
   $(BUILD)/6_final_units.png
 
 # cells of each unit, from a hierarchical synthesis of the same RTL (specification, Cell budget)
@@ -212,6 +221,15 @@ check-floorplan-bad: $(BUILD)/3_2_stitched.odb
 	  tests/cases/floorplan_bad.json; then echo "the floorplan check passed a bad floorplan"; exit 1; fi
 	@echo "the floorplan check failed on the bad case, as it must"
 
+# the floorplan check and the scan check must fail on a stitched database whose chains 3 and 15 mix clocks
+check-chains-bad: $(BUILD)/3_2_stitched.odb
+	@mkdir -p $(BUILD)/checks
+	openroad -no_init -exit -python tests/cases/checks/scan_mixed_chains.py $< $(BUILD)/checks/mixed_chains.odb > /dev/null
+	if openroad -no_init -exit -python flow/check_floorplan.py $(BUILD)/checks/mixed_chains.odb $(BUILD)/2_2_floorplan.odb \
+	  > $(BUILD)/checks/mixed_chains.txt 2>&1; then echo "the floorplan check passed mixed chains"; exit 1; fi
+	grep -q 'chain 3 mixes clocks' $(BUILD)/checks/mixed_chains.txt
+	@echo "the floorplan check failed on mixed chains, as it must"
+
 # the bench, coverage and mutants run beside the flow, which is mostly global placement; the checks on the placed
 # design then run side by side. The test fails if any part does.
 test:
@@ -220,7 +238,7 @@ test:
 	  > $(BUILD)/signoff_bench.log 2>&1 & bench=$$!; \
 	status=0; \
 	$(MAKE) $(BUILD)/3_2_stitched.odb || status=1; \
-	[ $$status = 1 ] || $(MAKE) -j5 -k --output-sync=target early-check check-floorplan check-floorplan-bad || status=1; \
+	[ $$status = 1 ] || $(MAKE) -j5 -k --output-sync=target early-check check-floorplan check-floorplan-bad check-chains-bad || status=1; \
 	$(MAKE) --no-print-directory levinson-unit levinson-unit-bad || status=1; \
 	$(MAKE) --no-print-directory check-xprop check-xprop-bad || status=1; \
 	wait $$bench || status=1; \

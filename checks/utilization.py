@@ -39,7 +39,8 @@ def measure(design, build, tag):
                       "foreach inst [$block getInsts] {\n"
                       "  set master [$inst getMaster]\n"
                       "  set area [expr [$master getWidth] / $scale * [$master getHeight] / $scale]\n"
-                      "  puts $out \"inst [$master getType] $area [$master getName]\"\n"
+                      "  set spare [string match spare_* [$inst getName]]\n"
+                      "  puts $out \"inst [$master getType] $area [$master getName] $spare\"\n"
                       "}\n"
                       "close $out\n")
     try:
@@ -51,26 +52,28 @@ def measure(design, build, tag):
     if finished.returncode != 0 or not listing.exists():
         result(False, f"openroad could not read {design.name}, see {build / (tag + '.log')}")
 
-    core = None
-    cells = 0.0
-    macros = 0.0
+    figures = {"core": 0.0, "cells": 0.0, "macros": 0.0, "spares": 0.0, "cell_count": 0, "spare_count": 0}
     for line in listing.read_text().splitlines():
         fields = line.split()
         if len(fields) == 2 and fields[0] == "core":
-            core = float(fields[1])
-        elif len(fields) == 4 and fields[0] == "inst":
+            figures["core"] = float(fields[1])
+        elif len(fields) == 5 and fields[0] == "inst" and fields[4] in ("0", "1"):
             kind, area = fields[1], float(fields[2])
             if kind.startswith(EXCLUDED):
                 continue
             if kind.startswith("BLOCK"):
-                macros += area
+                figures["macros"] += area
+            elif fields[4] == "1":
+                figures["spares"] += area
+                figures["spare_count"] += 1
             else:
-                cells += area
+                figures["cells"] += area
+                figures["cell_count"] += 1
         else:
             result(False, f"unparsed line in {listing}: {line}")
-    if not core:
+    if not figures["core"]:
         result(False, f"{design.name} has no core area")
-    return core, cells, macros
+    return figures
 
 
 def main():
@@ -87,20 +90,28 @@ def main():
         if not design.exists():
             result(False, f"no database at {design}")
 
-    print(f"{'database':<28} {'core um2':>10} {'cells um2':>10} {'macros um2':>10} {'utilization':>11}")
-    figures = []
+    # spare cells are counted apart, and the target holds for the design without them
+    print(f"{'database':<28} {'core um2':>10} {'macros um2':>10} {'cells um2':>10} {'cells':>7} "
+          f"{'spares um2':>10} {'spares':>6} {'utilization':>11} {'with spares':>11}")
+    measured = []
     for index, design in enumerate(designs):
-        core, cells, macros = measure(design, build, f"design_{index}")
-        percent = 100.0 * (cells + macros) / core
-        figures.append(percent)
-        print(f"{design.name:<28} {core:>10.1f} {cells:>10.1f} {macros:>10.1f} {percent:>10.1f}%")
+        figures = measure(design, build, f"design_{index}")
+        figures["without"] = 100.0 * (figures["cells"] + figures["macros"]) / figures["core"]
+        figures["with"] = 100.0 * (figures["cells"] + figures["spares"] + figures["macros"]) / figures["core"]
+        measured.append(figures)
+        print(f"{design.name:<28} {figures['core']:>10.1f} {figures['macros']:>10.1f} {figures['cells']:>10.1f} "
+              f"{figures['cell_count']:>7} {figures['spares']:>10.1f} {figures['spare_count']:>6} "
+              f"{figures['without']:>10.1f}% {figures['with']:>10.1f}%")
 
-    start = figures[0]
+    start = measured[0]["without"]
     passed = abs(start - TARGET_PERCENT) <= TOLERANCE_POINTS
     figure = f"start {start:.1f}% ({designs[0].name})"
-    for design, percent in zip(designs[1:], figures[1:]):
-        figure += f", {percent:.1f}% ({design.name})"
+    for design, figures in zip(designs[1:], measured[1:]):
+        figure += f", {figures['without']:.1f}% ({design.name})"
     figure += f", start target {TARGET_PERCENT:.0f}% within {TOLERANCE_POINTS:.0f} point"
+    figure += ", with spares " + ", ".join(f"{figures['with']:.1f}%" for figures in measured)
+    figure += ", spare cells " + ", ".join(f"{figures['spare_count']:,} of "
+                                           f"{figures['cell_count'] + figures['spare_count']:,}" for figures in measured)
     result(passed, figure)
 
 

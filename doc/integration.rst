@@ -184,13 +184,15 @@ Scan
 ----
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. The
-chains are stitched by placement and hold at most 700 flops each, and no
-chain mixes ``clk`` and ``clk_reg`` flops. The scan flops (``SDFH``) have only
-an inverting output, so a chain with an odd number of flops delivers its data
-inverted. ``scan_en`` selects shift and opens every clock gate, and
-``test_mode`` holds the internal resets inactive. Both are constant in each
-mode. ``scan_in`` and ``scan_out`` are timed against the 10 ns shift clock of
-their chain.
+chains are stitched by placement and hold at most 700 flops each. Chain 15
+holds ``clk`` flops and then the ``clk_reg`` flops, and every other chain holds
+``clk`` flops alone. ``clk`` and ``clk_reg`` must be driven in phase in shift
+mode. The scan flops (``SDFH``) have only an inverting output, so a chain with
+an odd number of flops delivers its data inverted. ``scan_en`` selects shift
+and opens every clock gate, and ``test_mode`` holds the internal resets
+inactive. Both are constant in each mode. Every ``scan_in`` is timed against
+the 10 ns shift clock on ``clk``, ``scan_out[15]`` against the one on
+``clk_reg`` and the other scan outputs against ``clk``.
 
 Timing at the boundary
 ----------------------
@@ -250,12 +252,79 @@ Hand-off views
      - constraints for ``func`` and for ``shift``
    * - IR report
      - static drop on VDD and VSS at the workload's power
+   * - spare list
+     - every spare cell with its cell, kind, group, clock, centre and area (CSV)
 
 The Makefile builds every view from the routed database.
 
 The SRAM macros have a typical Liberty model only (0.7 V, 25 C). Their paths
 carry a 10% derate at every corner, and every timing or power figure that
 rests on them, inside the block or in its Liberty models, is an estimate.
+
+Spare cells
+-----------
+
+From release 1.2 the base layers hold spare gates and spare flops, so that a
+small functional change after tape-out can be made in the metal layers alone.
+The mix follows the fixes that a block of this kind usually needs: a missed
+term in a condition, an inverted or swapped enable, one more register bit, or a
+one-cycle delay with its hold fix. Every spare's instance name begins with
+``spare_``, and the hand-off's spare list gives each spare's cell, clock and
+place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - kind
+     - cells (LVT)
+     - use
+   * - inverter
+     - ``INVx1``, ``INVx4``
+     - polarity, a select for AO22, a pair in place of a buffer
+   * - buffer
+     - ``BUFx2``, ``BUFx4``
+     - delay for a hold fix, a stronger driver for one more load
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - a missed or extra term in a condition
+   * - AOI22, OAI22
+     - ``AOI22x1``, ``OAI22x1``
+     - a two-term condition in one cell
+   * - AO22
+     - ``AO22x1``
+     - a 2:1 mux with a spare inverter on its select, to hold a register's value, since the kit has no mux cell
+       that the flow may use
+   * - XOR2, XNOR2
+     - ``XOR2x1``, ``XNOR2x1``
+     - an inverted enable under a setting, a parity or count bit
+   * - scan flop
+     - ``SDFHx1``
+     - a register bit or a one-cycle delay, with D tied low and stitched into a scan chain
+
+The gates stand in groups on a grid. The core is cut into 12 by 3 cells of
+26.9 by 27.4 um, whose diagonal half is under 20 um, and each cell's group
+stands at its centre. A centre inside a macro, its halo or the pin channel of a
+macro pair moves to the keep-out's edge if that point stays in the same cell,
+and otherwise the cell has no group. A group holds one copy of every gate kind
+for each 690 logic cells in its cell, at least one, so that groups are denser
+in the solver, the feedback filter and the feedforward path, and an extra group
+of two copies stands among the ``clk_reg`` registers of the register port. Every
+input of a group's gates is tied low by the group's own ``TIELO`` cell, the
+outputs are open, and the gates and tie cells are ``dont_touch``, so that
+repair leaves them as placed.
+
+Spare flops are the flow's own scan flops and are stitched into the chains like
+any other, so that a flop taken into use stays under full scan. They are sinks
+of the clock tree and are not ``dont_touch``, because the tree builder stops at
+a ``dont_touch`` flop. Most hang on the free ``clk`` tree, spread over the
+groups in proportion to their logic. Twelve hang on each of the gated clocks
+that freeze a stage under ``dec_ready`` or ``eng_prod_ready``
+(``u_feedback.u_gate_presum``, ``u_sample_buffer.u_gate_read`` and
+``u_feedforward.u_multiply_gate``), placed among that gate's own registers, so
+that a frozen stage can gain a bit that freezes with it. Eight hang on
+``clk_reg`` beside the register port. ``spare_flop_junction`` is the ``clk``
+flop at which chain 15 passes to the ``clk_reg`` flops.
 
 Known misses and thin margins
 -----------------------------

@@ -506,8 +506,12 @@ the chapter *Jeromite-FDE interface*.
 
 Full scan uses the ASAP7 ``SDFH`` flops. They have only a QN output, so every
 flop inverts the chain data that passes through it. The chains are stitched by
-location after global placement into 16 chains of at most 700 flops, and a
-chain never mixes the two clocks. Clock gating uses ``ICGx*`` cells with the
+location after global placement into 16 chains of nearly equal length and at
+most 700 flops, spare flops included. Chains 0 to 14 hold ``clk`` flops.
+Chain 15 holds the westmost ``clk`` flops, ending with ``spare_flop_junction``,
+and then every ``clk_reg`` flop. In shift mode both clocks are driven in phase,
+so the one change of clock goes from the later ``clk`` tree to the earlier
+``clk_reg`` tree, where hold cannot fail. Clock gating uses ``ICGx*`` cells with the
 test enable tied to ``scan_en``. Clock gates, synchronizers and SRAMs are
 instantiated only through their wrappers (``fde_clock_gate``, ``fde_sync``,
 ``fde_sram_256x32`` and ``fde_sram_256x64``).

@@ -14,6 +14,8 @@ CORE = (2.16, 2.16, 324.432, 84.24)
 HALO = 2.0
 CHAIN_COUNT = 16
 CHAIN_LIMIT = 700
+REGISTER_CHAIN = 15
+JUNCTION = "spare_flop_junction"
 SECTION_ENDS = (115.0 / 270.0, 175.0 / 270.0)
 DENSITY_RANGE = (0.30, 0.65)
 SIGNAL_LAYERS = ("M2", "M7")
@@ -292,17 +294,39 @@ def clock_port(inst):
     return None
 
 
+# clocks along a chain
+# only the register chain may hold both clocks, every clk flop ahead of every clk_reg flop and the junction spare
+# last of the clk ones
+def clock_fault(index, names, clocks):
+    if not names:
+        return f"chain {index} has no flop"
+    unknown = [name for name, clock in zip(names, clocks) if clock not in ("clk", "clk_reg")]
+    if unknown:
+        return f"chain {index} has {len(unknown)} flops clocked from neither clk nor clk_reg (first {unknown[0]})"
+    if len(set(clocks)) == 1:
+        return None
+    if index != REGISTER_CHAIN:
+        return f"chain {index} mixes clocks clk and clk_reg"
+    turn = clocks.index("clk_reg")
+    if set(clocks[:turn]) != {"clk"} or set(clocks[turn:]) != {"clk_reg"}:
+        return f"chain {index} does not hold every clk flop ahead of every clk_reg flop"
+    if names[turn - 1] != JUNCTION:
+        return f"chain {index} passes from clk to clk_reg after {names[turn - 1]}, not after {JUNCTION}"
+    return None
+
+
 scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
 chained = set()
 chains = 0
+spares_chained = 0
 for index in range(CHAIN_COUNT):
     scan_in = block.findBTerm(f"scan_in[{index}]")
     if scan_in is None or scan_in.getNet() is None:
         fail(f"scan_in[{index}] is missing")
         continue
     net = scan_in.getNet()
-    length = 0
-    clocks = set()
+    names = []
+    clocks = []
     last = None
     ended = False
     while not ended:
@@ -312,24 +336,30 @@ for index in range(CHAIN_COUNT):
         if len(scan_loads) == 1 and scan_loads[0].getName() not in chained:
             last = scan_loads[0]
             chained.add(last.getName())
-            clocks.add(clock_port(last))
-            length += 1
+            names.append(last.getName())
+            clocks.append(clock_port(last))
             net = last.findITerm("QN").getNet()
         elif f"scan_out[{index}]" in ports:
             ended = True
         else:
-            fail(f"chain {index} breaks after {length} flops")
+            fail(f"chain {index} breaks after {len(names)} flops")
             break
     if not ended:
         continue
     chains += 1
-    print(f"chain {index}: {length} flops on {', '.join(sorted(str(clock) for clock in clocks))}")
+    length = len(names)
+    spares = sum(name.startswith("spare_flop_") for name in names)
+    spares_chained += spares
+    print(f"chain {index}: {length} flops ({spares} spare) on {', '.join(sorted(str(clock) for clock in set(clocks)))}")
     if length > CHAIN_LIMIT:
         fail(f"chain {index} has {length} flops, over {CHAIN_LIMIT}")
-    if len(clocks) != 1:
-        fail(f"chain {index} mixes clocks {sorted(str(clock) for clock in clocks)}")
+    fault = clock_fault(index, names, clocks)
+    if fault:
+        fail(fault)
     if last is not None and "sync" in last.getName() and "stage1" in last.getName():
         fail(f"chain {index} ends on the synchronizer stage {last.getName()}")
+spare_flops = {name for name in scan_flops if name.startswith("spare_flop_")}
+print(f"spare flops: {spares_chained} in the chains, of {len(spare_flops)}")
 if chains != CHAIN_COUNT:
     fail(f"{chains} complete chains, not {CHAIN_COUNT}")
 if chained != scan_flops:

@@ -49,15 +49,13 @@ set_output_delay {*}$register -min 0 $register_outputs
 set_output_delay {*}$register -max 2500 $register_outputs
 
 # scan, east edge
-# chain 15 holds the clk_reg flops, the other chains the clk flops
-set compute_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+# chain 15 starts with clk flops and ends with the clk_reg flops, the other chains hold clk flops alone
+set compute_scan_inputs [get_ports {scan_in[*]}]
 set compute_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$compute -min 0 $compute_scan_inputs
 set_input_delay {*}$compute -max 300 $compute_scan_inputs
 set_output_delay {*}$compute -min 0 $compute_scan_outputs
 set_output_delay {*}$compute -max 300 $compute_scan_outputs
-set_input_delay {*}$register -min 0 [get_ports {scan_in[15]}]
-set_input_delay {*}$register -max 300 [get_ports {scan_in[15]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[15]}]
 set_output_delay {*}$register -max 300 [get_ports {scan_out[15]}]
 
@@ -68,11 +66,3 @@ set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]
 set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
-
-# clk_reg and clk crossing
-# the clocks are asynchronous and only the settings and status handshakes cross, through synchronized requests and
-# acknowledges and held data. Bound every crossing path to one compute period and drop the hold check.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]

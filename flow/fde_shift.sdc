@@ -8,3 +8,9 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [file normalize [info script]]] fde_ports.sdc]
+
+# clk_reg to clk
+# The tester drives both clocks in phase, and no chain passes from clk_reg to clk. Chain 15 passes from clk to
+# clk_reg, which is timed. The functional paths from clk_reg to clk are not in use while scan_en is high, and their
+# hold check against the later clk tree is dropped so that shift mode adds no hold buffers to them.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]

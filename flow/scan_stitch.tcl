@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/3_1_global.odb
+read_db $build/3_1_spares.odb
 set block [ord::get_db_block]
 set chain_count 16
 set chain_limit 700
@@ -97,8 +97,7 @@ foreach inst [$block getInsts] {
 set followers [lmap inst [dict values $follower] {$inst getName}]
 
 # order by location
-# the clk flops are cut into vertical bands of equal count, one chain each, and every band is walked in
-# rows of 5 um that alternate in direction.
+# a chain's flops are walked in rows of 5 um that alternate in direction
 proc snake {insts} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set band [expr {5 * $dbu}]
@@ -124,20 +123,38 @@ proc with_followers {insts} {
   return $ordered
 }
 
-set compute_chains [expr {$chain_count - 1}]
+# chains of equal length
+# chain 15 takes the westmost clk flops, nearest the register port, then spare_flop_junction and every clk_reg flop,
+# so that it changes clock once, from a clk flop to a clk_reg flop. In shift mode both clocks run in phase, and the
+# late clk tree launches into the early clk_reg tree there, so that crossing holds. The other chains hold clk flops
+# in vertical bands of equal count, west to east.
+set junction_name spare_flop_junction
+set junction [$block findInst $junction_name]
+if {$junction eq "NULL" || $junction_name ni [lmap inst [dict get $flops clk] {$inst getName}]} {
+  error "$junction_name is missing or not clocked from clk"
+}
 set by_x {}
 foreach inst [dict get $flops clk] {
+  if {[$inst getName] eq $junction_name} continue
   lappend by_x [list [lindex [location $inst] 0] $inst]
 }
 set by_x [lmap entry [lsort -integer -index 0 $by_x] {lindex $entry 1}]
-set total [llength $by_x]
-set chains {}
-for {set chain 0} {$chain < $compute_chains} {incr chain} {
-  set first [expr {$chain * $total / $compute_chains}]
-  set last [expr {($chain + 1) * $total / $compute_chains - 1}]
-  dict set chains $chain [with_followers [snake [lrange $by_x $first $last]]]
+set register_flops [dict get $flops clk_reg]
+set total [expr {[llength $by_x] + 1 + [llength $register_flops]}]
+set compute_chains [expr {$chain_count - 1}]
+set west [expr {$total - $compute_chains * $total / $chain_count - [llength $register_flops] - 1}]
+if {$west < 0} {
+  error "[llength $register_flops] clk_reg flops do not fit in chain $register_chain"
 }
-dict set chains $register_chain [with_followers [snake [dict get $flops clk_reg]]]
+set chains {}
+set rest [lrange $by_x $west end]
+for {set chain 0} {$chain < $compute_chains} {incr chain} {
+  set first [expr {$chain * $total / $chain_count}]
+  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  dict set chains $chain [with_followers [snake [lrange $rest $first $last]]]
+}
+dict set chains $register_chain [concat [with_followers [snake [lrange $by_x 0 [expr {$west - 1}]]]] [list $junction] \
+  [with_followers [snake $register_flops]]]
 
 # every second stage must stand in a chain, next to its first stage
 set placed {}
@@ -170,7 +187,12 @@ dict for {chain insts} $chains {
     set scan_input [$inst findITerm SI]
     if {[$scan_input getNet] ne "NULL"} { $scan_input disconnect }
     $scan_input connect $net
-    set net [[$inst findITerm QN] getNet]
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $net
+    }
   }
   set output [find_port "scan_out\[$chain\]"]
   set tied [$output getNet]
@@ -191,7 +213,8 @@ dict for {chain insts} $chains {
     }
     odb::dbNet_destroy $tied
   }
-  puts "chain $chain: $length flops, [[lindex $insts 0] getName] to [[lindex $insts end] getName]"
+  set spares [llength [lsearch -all [lmap inst $insts {$inst getName}] spare_flop_*]]
+  puts "chain $chain: $length flops ($spares spare), [[lindex $insts 0] getName] to [[lindex $insts end] getName]"
 }
 
 # drop tie cells left without a load

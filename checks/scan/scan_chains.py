@@ -13,6 +13,9 @@ NAME = "scan"
 FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 LIBRARY = FLOW_HOME / "platforms/asap7/lib/NLDM"
 PATTERN_WINDOW = 64
+REGISTER_CHAIN = 15
+JUNCTION = "spare_flop_junction"
+SPARE_PREFIX = "spare_flop_"
 KEYWORDS = ("cell", "pin", "ff", "latch", "direction", "function", "next_state", "clock_gating")
 
 
@@ -30,6 +33,21 @@ def run(command, log, timeout, cwd=None):
     if finished.returncode != 0:
         result(False, f"{command[0]} failed, see {log}")
     return finished.stdout
+
+
+# only the register chain may hold both clocks, every clk flop ahead of every clk_reg flop and the junction spare
+# last of the clk ones
+def clock_fault(chain, flops, order):
+    if len(set(order)) <= 1:
+        return None
+    if chain != REGISTER_CHAIN or set(order) != {"clk", "clk_reg"}:
+        return f"chain {chain} mixes clocks {', '.join(sorted(set(order)))}"
+    turn = order.index("clk_reg")
+    if "clk" in order[turn:]:
+        return f"chain {chain} does not hold every clk flop ahead of every clk_reg flop"
+    if flops[turn - 1] != JUNCTION:
+        return f"chain {chain} passes from clk to clk_reg after {flops[turn - 1]}, not after {JUNCTION}"
+    return None
 
 
 def evaluate(expression, values):
@@ -330,10 +348,13 @@ def main():
         if end is not None and not flops:
             problems.append(f"chain {chain} has no flop")
             end = None
-        clocks = sorted({clock_source(flop) for flop in flops})
-        if len(clocks) > 1:
-            problems.append(f"chain {chain} mixes clocks {', '.join(clocks)}")
-        chains.append({"flops": len(flops), "parity": parity, "complete": end is not None, "clocks": clocks})
+        order = [clock_source(flop) for flop in flops]
+        fault = clock_fault(chain, flops, order)
+        if fault:
+            problems.append(fault)
+        spares = sum(flop.startswith(SPARE_PREFIX) for flop in flops)
+        chains.append({"flops": len(flops), "spares": spares, "parity": parity, "complete": end is not None,
+                       "clocks": sorted(set(order))})
 
     scan_flops = [name for name in instances if instances[name]["type"] in cells and kind(name) == "scan"]
     plain_flops = [name for name in instances if instances[name]["type"] in cells and kind(name) == "flop"]
@@ -382,15 +403,17 @@ def main():
             problems.append(f"chain {chain} flushes after {measured[0]} cycles with inversion {measured[1]}, "
                             f"traced {expected['flops']} flops with inversion {expected['parity']}")
 
-    print(f"{'chain':>5} {'flops':>6} {'inverts':>7} {'shifted':>7} {'clock':<10}")
+    print(f"{'chain':>5} {'flops':>6} {'spares':>6} {'inverts':>7} {'shifted':>7} {'clock':<10}")
     for chain, data in enumerate(chains):
         shifted = "none" if data["measured"] is None else f"{data['measured'][0]}/{data['measured'][1]}"
-        print(f"{chain:>5} {data['flops']:>6} {data['parity']:>7} {shifted:>7} {','.join(data['clocks']):<10}")
+        print(f"{chain:>5} {data['flops']:>6} {data['spares']:>6} {data['parity']:>7} {shifted:>7} "
+              f"{','.join(data['clocks']):<10}")
     for problem in problems:
         print(problem)
 
     lengths = [data["flops"] for data in chains]
-    figure = (f"{chain_count} chains, {len(on_chain)} of {len(scan_flops)} scan flops, "
+    spares = sum(data["spares"] for data in chains)
+    figure = (f"{chain_count} chains, {len(on_chain)} of {len(scan_flops)} scan flops, {spares} spare flops in them, "
               f"{len(plain_flops)} without scan, lengths {min(lengths)} to {max(lengths)}")
     if problems:
         result(False, f"{figure}, {len(problems)} fault{'s' if len(problems) > 1 else ''}")
