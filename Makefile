@@ -335,24 +335,27 @@ NETLIST ?= $(BUILD)/6_final.v
 check-xprop-netlist:
 	python3 checks/xprop/xprop.py --netlist $(NETLIST) --build $(BUILD)/checks/xprop_netlist
 
-# the four-state check must fail on a copy of the netlist whose reg_ack register has an undriven D pin, naming
-# reg_ack, and on one whose reg_ack register keeps the state it starts with, where the runs from different initial
-# states must differ on reg_ack. NETLIST must be a Verilog netlist here.
+# the four-state check must fail on three copies of the netlist, each with a refuted reg_ack sample: one whose reg_ack
+# register has an undriven D pin, one whose reg_ack register keeps the state it starts with, and one whose reg_ack
+# passes through an XOR with a register that has no reset and is never loaded. NETLIST must be a Verilog netlist.
 check-xprop-netlist-bad:
 	@mkdir -p $(BUILD)/checks/xprop_netlist_bad; failed=0; \
-	for case in undriven hold; do \
+	for case in undriven hold gate; do \
 	  copy=$(BUILD)/checks/xprop_netlist_bad/$$case.v; out=$(BUILD)/checks/xprop_netlist_bad/$$case.txt; \
-	  python3 tests/cases/checks/xprop_undriven_ack.py $$( [ $$case = hold ] && echo --hold ) $(NETLIST) $$copy \
-	    || { failed=1; continue; }; \
+	  case $$case in \
+	    undriven) python3 tests/cases/checks/xprop_undriven_ack.py $(NETLIST) $$copy ;; \
+	    hold) python3 tests/cases/checks/xprop_undriven_ack.py --hold $(NETLIST) $$copy ;; \
+	    gate) python3 tests/cases/checks/xprop_unreset_gate.py $(NETLIST) $$copy ;; \
+	  esac || { failed=1; continue; }; \
 	  if python3 checks/xprop/xprop.py --netlist $$copy --build $(BUILD)/checks/xprop_netlist_bad/$$case \
 	    > $$out 2>&1; then cat $$out; echo "the four-state check passed the $$case copy"; failed=1; continue; fi; \
-	  grep -E '^(CHECK|miss)' $$out; \
-	  if [ $$case = undriven ]; then pattern='^unknown reg_ack '; \
-	  else pattern='^miss: init [^ ]+ differs from init 0 at trace line [0-9]+ on reg_ack '; fi; \
-	  grep -Eq "$$pattern" $$out || { echo "the four-state check failed the $$case copy, but not as it must"; \
+	  grep -E '^(CHECK|proof)' $$out; \
+	  grep -q '^refuted reg_ack at ' $$out || { echo "the four-state check failed the $$case copy, but not on reg_ack"; \
 	    failed=1; }; \
+	  if [ $$case = gate ] && ! grep -q 'u_feedforward.skid_data\[0\]' $$out; then \
+	    echo "the four-state check did not name the unreset register of the gate copy"; failed=1; fi; \
 	done; \
-	[ $$failed = 0 ] && echo "the four-state check failed on both bad copies of the netlist, as it must"; \
+	[ $$failed = 0 ] && echo "the four-state check failed on all three bad copies of the netlist, as it must"; \
 	exit $$failed
 
 # the own checks of the release: the hand-off database's checks, and the four-state check on the RTL and the
