@@ -301,7 +301,7 @@ proc ::route_touched_nets {net_names work_dir {threads ""}} {
   if {$threads eq ""} {
     set threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : [ord::thread_count]}]
   }
-  set max_attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 6}]
+  set max_attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 8}]
   file mkdir $work_dir
 
   # touched and held nets
@@ -382,7 +382,9 @@ proc ::route_touched_nets {net_names work_dir {threads ""}} {
     } else {
       error "route_touched_nets: the scratch session stopped ($status), see $work_dir/scratch_$attempt.log"
     }
-    if {$release eq {} && $hold eq {}} {
+    # markers between routed nets alone, such as an end-of-line keep-out on one new route, leave nothing to hold or
+    # release, and the next attempt routes those nets again from scratch
+    if {$release eq {} && $hold eq {} && ($status ne "routed" || [read_lines $work_dir/reroute_nets.txt] eq {})} {
       error "route_touched_nets: attempt $attempt failed, and no held net can be held closer or released"
     }
     if {$attempt >= $max_attempts} { error "route_touched_nets: still failing after $attempt attempts" }
