@@ -342,6 +342,7 @@ proc ::route_touched_nets {net_names work_dir {threads ""}} {
   set routed $touched
   set fixed [dict create]
   set released {}
+  set from_scratch [dict create]
   file delete $work_dir/routes.txt $work_dir/seed_routes.txt $work_dir/reroute_nets.txt
   for {set attempt 1} {1} {incr attempt} {
     if {[file exists $work_dir/routes.txt]} { file rename -force $work_dir/routes.txt $work_dir/seed_routes.txt }
@@ -375,6 +376,18 @@ proc ::route_touched_nets {net_names work_dir {threads ""}} {
       puts "route_touched_nets: attempt $attempt left $violations violations, $markers check markers on routed nets,\
         [dict size $near] held nets as FIXED wires"
       if {$violations == 0 && $markers == 0} break
+      # Markers that name routed nets alone and stay after those nets were routed again from scratch are left to
+      # sign-off's DRC, which judges the GDS, since no held net can be moved for them.
+      set repeated [expr {$check_rerouted ne {}}]
+      foreach name $check_rerouted {
+        if {![dict exists $from_scratch $name]} { set repeated 0 }
+      }
+      if {$violations == 0 && $named eq {} && $repeated} {
+        puts "route_touched_nets: attempt $attempt keeps $markers check markers on routed nets alone ($check_rerouted),\
+          which routing them again from scratch did not clear; they are left to sign-off's DRC"
+        break
+      }
+      foreach name $check_rerouted { dict set from_scratch $name 1 }
       # a held net named beside a routed one is held as a FIXED wire next time, or released if it already was
       foreach name $named {
         if {[dict exists $near $name]} { lappend release $name } elseif {$name ni $release} { lappend hold $name }
