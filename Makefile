@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: check-chains-bad stage-digests levinson-unit levinson-unit-bad all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-xprop check-xprop-bad check-xprop-netlist check-xprop-netlist-bad check-release check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
+.PHONY: rehearsal signoff-rehearsal check-chains-bad stage-digests levinson-unit levinson-unit-bad all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-xprop check-xprop-bad check-xprop-netlist check-xprop-netlist-bad check-release check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
 all: final
 
 # synthesis
@@ -391,6 +391,35 @@ levinson-unit-bad:
 	  tail -1 $(BUILD)/levinson_bad_$$bad.log; \
 	done
 	@echo "the levinson unit bench failed on both bad copies, as it must"
+
+# the metal-only rehearsal on the release's hand-off database: a few buffers replaced by pairs of spare inverters,
+# routed with every other wire held, in a scratch variant that is not a release. The stage first checks the base's
+# DEF and GDS against the digests of the release notes.
+REHEARSAL_BUILD = build/fde_rehearsal
+REHEARSAL_BASE ?= build/fde
+export BASE_DIGESTS ?= eco/release_1_2.sha256
+
+ifneq ($(BUILD),$(REHEARSAL_BUILD))
+$(REHEARSAL_BUILD)/6_1_rewired.odb: $(REHEARSAL_BASE)/6_final.gds $(REHEARSAL_BASE)/6_final.spef FORCE
+	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl eco/base_digest.py eco/rehearsal.tcl $(BASE_DIGESTS) \
+	  $(SDC_FILES) $(REHEARSAL_BASE)/6_final.odb $(REHEARSAL_BASE)/6_final.spef,\
+	  BUILD_DIR=$(REHEARSAL_BUILD) REHEARSAL_BASE=$(REHEARSAL_BASE) $(OPENROAD) -log $(REHEARSAL_BUILD)/6_1_rewired.log \
+	    eco/rehearsal.tcl > /dev/null)
+
+$(REHEARSAL_BUILD)/6_final.odb: $(REHEARSAL_BUILD)/6_1_rewired.odb FORCE
+	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/route_touched.tcl flow/route_scratch.tcl \
+	  flow/route_check.tcl eco/rehearsal_route.tcl $(SDC_FILES) $< $(REHEARSAL_BUILD)/6_1_rewired_pairs.txt,\
+	  BUILD_DIR=$(REHEARSAL_BUILD) $(OPENROAD) -log $(REHEARSAL_BUILD)/6_2_route.log eco/rehearsal_route.tcl > /dev/null)
+endif
+
+# GDS and SPEF by the release's own rules; the variant's hand-off database is the route stage's, not flow/final.tcl's
+rehearsal: $(REHEARSAL_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory BUILD=$(REHEARSAL_BUILD) -o $(REHEARSAL_BUILD)/6_final.odb \
+	  $(REHEARSAL_BUILD)/6_final.gds $(REHEARSAL_BUILD)/6_final.spef
+	cat $(REHEARSAL_BUILD)/6_2_route_cost.txt
+
+signoff-rehearsal: rehearsal
+	signoff run signoff/fde_rehearsal.toml -j $(NUM_CORES)
 
 # digests of every stage's output up to the hand-off database, to compare two builds; the SPEF's date line is left
 # out, since it is the only line that changes from one extraction of a database to the next

@@ -10,4 +10,4 @@ Jeromite-FDE
    integration
    stall_net
    design_review
-   release_1_1
+   releases

@@ -1,5 +1,25 @@
+Releases
+========
+
+Each release is rebuilt by ``make`` from the commit that the README names. A
+release's RTL is locked once it is handed off, and a later change is either an
+ECO on its database or a new base built from synthesis.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new base. Its RTL is release 1.1's, that is release 1.0's
+with the ``solve_order`` field folded in, rebuilt from synthesis with spare
+cells for later changes in the metal layers alone (*Integration notes*, *Spare
+cells*). Level, clocks, modes, ports and pin positions, outline, macro
+placement, floorplan sections, power grid, budgets and limits are release
+1.0's. The synthesized netlist is made canonical before placement, and the GDS
+is written without time stamps, so that the database can be rebuilt exactly.
+
+@@DIGESTS@@
+
 Release 1.1
-===========
+-----------
 
 Release 1.1 adds one field to ``STATUS``. Bits 7 to 4 read ``solve_order``, the order that the last completed
 solve's Levinson recursion reached (*Jeromite-FDE interface*, *Register port*). Nothing else changes at the ports.
@@ -7,10 +27,12 @@ The change is made as a functional ECO on the routed hand-off database of releas
 clock tree and every wire that the change does not touch stay as released.
 
 Sources
--------
+~~~~~~~
 
-Release 1.0's RTL, testbench, model and vectors stay as released. The changes for 1.1 are patches in ``eco/eco1``,
-which ``make eco-src`` applies to copies in ``build/fde_eco1/src``.
+Release 1.0's RTL, testbench, model and vectors stayed as released. The changes for 1.1 were patches in
+``eco/eco1``, which ``make eco-src`` applied to copies in ``build/fde_eco1/src``. Those files, the ECO's stages and
+``signoff/fde_eco1.toml`` are in the commit that rebuilds release 1.1. From release 1.2 the patches are folded
+into the sources.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +54,7 @@ Existing register bits keep their positions, so every register of release 1.0 ke
 are new registers.
 
 Changed registers
------------------
+~~~~~~~~~~~~~~~~~
 
 ``eco/eco1/registers.txt`` lists the 39 registers whose next state the patch changes. Twelve are new
 (``solve_order[3:0]``, ``status_hold[23:20]`` and ``status[22:19]``). The other 27 are the status sender's
@@ -42,7 +64,7 @@ compares the final netlist with the resynthesized one register by register, so a
 fails there.
 
 Estimate
---------
+~~~~~~~~
 
 The cones were counted with ``eco/cones.py`` on the resynthesized netlist before the ECO stage ran. The goals of
 the ECO's sign-off configuration allow twice the estimate.
@@ -73,7 +95,7 @@ the ECO's sign-off configuration allow twice the estimate.
      - 0
 
 Method
-------
+~~~~~~
 
 The ECO runs as stages on release 1.0's ``6_final.odb``, each writing its own database in ``build/fde_eco1``.
 
@@ -108,7 +130,7 @@ since the removed cells' names come from release 1.0's synthesis. ``eco/frozen_e
 ``build/fde_eco1/frozen_except.toml``, and the configuration includes it.
 
 Results
--------
+~~~~~~~
 
 Trial 15 built release 1.1 from release 1.0's database and passed the whole sign-off run of ``fde_eco1``. The
 stages added 223 cells, removed 81, resized 2 of the added ones and moved no cell of release 1.0, and routed 463

@@ -1046,8 +1046,9 @@ Coverage and mutants
 
 ``signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants``
 runs the twelve runs, then coverage and the mutants check over them. On the
-RTL and testbench of release 1.0 the runs cover 98.5% of the lines (2,024 of
-2,054) and 97.1% of the branches (826 of 851), against 90% each.
+RTL and testbench of release 1.2 (release 1.1's function) the runs cover
+98.5% of the lines (2,026 of 2,056) and 97.1% of the branches (826 of 851),
+against 90% each.
 
 The mutants check draws 30 mutants over all modules and 20 more in control
 logic, and at least 26 and 14 of them must be caught. A mutant that its proof

@@ -119,3 +119,26 @@ all-1 runs and two random ones are the usual set for gate-level runs. The SRAM
 models and the clock gates' latches keep their unknown start in every run, as
 in the RTL check. The netlist's scan flops are all ``SDFH``; the check fails on
 any other sequential cell, for which it has no initialized model.
+
+The proof that replaced the sample
+----------------------------------
+
+For release 1.2 the four initialized runs were replaced by a proof on the
+netlist (``checks/xprop/proof.py``). Each net that the plain run shows as
+unknown becomes a Boolean function of the unknown register states at the first
+sample after reset and of unknown inputs. The functions are replayed through
+every clock edge, clock gates included, and each unknown control sample must
+reduce to a constant, or be shown constant by z3. An undecided or refuted
+sample fails the check. On the hand-off netlists of trials 14, 15 and 16::
+
+    proof: 315 unknown control samples, 315 proved by simplification, 0 by z3, 0 refuted, 0 undecided, over 942 samples and 99644 graph nodes in 19 s
+    CHECK xprop PASS 0 unknown samples on 8 control outputs over 800 cycles after reset, where the plain four-state run's 315 unknown samples are proved independent of every unknown value; scan_out known after filling the chains
+
+Each of the three bad copies fails with 942 refuted ``reg_ack`` samples, and
+the copy whose ``reg_ack`` passes through an XOR with
+``u_feedforward.skid_data[0]`` names that register. The proof trusts every
+value that the plain run shows as known. That holds for the kit's gate models,
+which give an unknown where they cannot decide. The SRAM models are covered
+only by a check that every write they skipped for an unknown enable or address
+lands on a word that the model already holds as unknown. z3 was not needed on
+these netlists.
