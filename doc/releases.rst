@@ -16,7 +16,9 @@ placement, floorplan sections, power grid, budgets and limits are release
 1.0's. The synthesized netlist is made canonical before placement, and the GDS
 is written without time stamps, so that the database can be rebuilt exactly.
 
-@@DIGESTS@@
+Release 1.2 is not signed off yet. Once it is, these notes record the SHA-256
+digests of its hand-off DEF and GDS, in ``eco/release_1_2.sha256``, and a
+metal-only stage refuses any base whose digests differ (``make rehearsal``).
 
 Release 1.1
 -----------

@@ -231,6 +231,18 @@ Overflow is the global route's; DRC is sign-off's deck on the GDS. The record of
      - drc passes
      - 322.3 x 82.1
 
+   * - trial 17, release 1.2, two fresh clones (trial-17-release-1-2.rst)
+     - d410600, ECO stage from b58230c
+     - 1
+     - ECO on the routed database, running
+     - 68,616 / 73,204 at the spare stage
+     - +11.7 (detailed route, flow's own)
+     - 0.0
+     - -0.9 (detailed route, flow's own)
+     - 0
+     - not run
+     - 322.3 x 82.1
+
 Records of runs that are not flow runs: the ECO's touched-net route on trial 14
 (eco-route-touched.rst), and the four-state check on the hand-off netlists of
 both releases before and after its netlist mode judged runs from four initial

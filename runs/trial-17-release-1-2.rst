@@ -1,0 +1,101 @@
+Trial 17: release 1.2 from two fresh clones
+===========================================
+
+Trial 17 built release 1.2, the new base with spare cells, in two fresh clones
+of commit d410600 with empty build folders, at eight threads each on the
+15-core machine:
+
+- clone B in a path of 94 characters
+  (``.../clones/b_a_considerably_longer_checkout_path_to_test_repeatability/jeromite-fde``),
+  started first, which went on to sign-off;
+- clone A in a path of 31 characters (``/var/cache/jeromite/r12/ca/fde``),
+  started 40 minutes later, for the comparison of every stage.
+
+Neither build ran as one make of one commit from start to end. Clone B's
+first make stopped in the ECO stage (below). Commit cc68bd7 then changed the
+touched-net route, both clones were moved to it, and a second make in each
+carried on from the ECO stage, with every earlier stage current. Clone A was
+moved to cc68bd7 while its detailed route was running, before its make reached
+the ECO stage. The commits between d410600 and cc68bd7 change no input of an
+earlier stage.
+
+Spares and chains
+-----------------
+
+From the spare stage and the stitcher::
+
+    spare groups: 34 on a 12 x 3 grid of 26.86 x 27.36 um, and the register port's
+    farthest logic cell from a group: 19.1 um, 29.3 um in the pin channels
+    spare gates by kind: inv_x1 101, inv_x4 101, buf_x2 101, buf_x4 101, nand2 101, nor2 101, aoi22 101, oai22 101, ao22 101, xor2 101, xnor2 101
+    spare flops by clock net: clk 157, u_feedback.presum_clk 12, u_sample_buffer.read_clk 12, u_feedforward.multiply_clk 12, clk_reg 8
+    spare gates: 1111 of 73204 placed cells (1.52%)
+    chain 15: 675 flops (23 spare), u_solver.solve_count\[6\]$_SDFFE_PP0P_ to u_registers.u_status_request_sync.sync_out$_SDFF_PP0_
+
+The logic cells in the pin channels between macro pairs are up to 29.3 um
+from a group, since no group stands in a channel. Everywhere else the 20 um
+of the plan holds.
+
+The ECO's touched-net route
+---------------------------
+
+The timing ECO on the routed database inserted 29 hold buffers and read
++15.2 ps of setup and +8.0 ps of hold before routing them. Its touched-net
+route then stopped the stage::
+
+    route_touched_nets: 82 nets to route, 74156 routed nets held
+    route_touched_nets: attempt 1 left 4 violations, 22 check markers on routed nets, 0 held nets as FIXED wires
+    route_touched_nets: attempt 2 left 0 violations, 3 check markers on routed nets, 18 held nets as FIXED wires
+    route_touched_nets: attempt 3 left 0 violations, 4 check markers on routed nets, 19 held nets as FIXED wires
+    route_touched_nets: attempt 4 left 0 violations, 3 check markers on routed nets, 20 held nets as FIXED wires
+
+The check's report put the three markers on routed nets alone, such as an
+end-of-line keep-out on the new route of ``_001157_``, with no held net beside
+them. The route therefore had nothing to hold closer or release and stopped
+with an error, although such markers are cleared by routing those nets again.
+From cc68bd7 the nets that such markers name are routed again from scratch in
+the next attempt, and a route may take eight attempts instead of six.
+
+With b58230c the ECO stage ran again in both clones from the start of its
+route. Its result, and every stage after it, had not ended when this record
+was written.
+
+Repeatability
+-------------
+
+``make stage-digests`` in both clones, after clone A's global route and
+clone B's first ECO stage::
+
+    1_synth.v          same 07b76ee176c8f980
+    2_1_scan.odb       same 373c56a23ec2d7f2
+    2_2_floorplan.odb  same 68e819a97f400983
+    2_3_macros.odb     same 2d2ab761ef063b87
+    2_4_pins.odb       same 576ffeecf076f46f
+    2_5_grid.odb       same c844e96773530d9f
+    3_1_global.odb     same 563b290dbb5549e4
+    3_1_spares.odb     same f0e71a11ec320046
+    3_2_stitched.odb   same e725429b67130deb
+    3_3_repaired.odb   same b25dbf3c9e54cd02
+    3_4_placed.odb     same e5ed4ec663fd5922
+    4_1_cts.odb        DIFF 15ccb2deaf15ce57 2f4e0e6149b22b9f
+    4_2_cts_shift.odb  same 3dc873af9a8ff9c0
+    5_1_grt.odb        same 95ad265b6bc36d22
+    5_2_grt_shift.odb  same 558c785ca067e7ba
+
+The DEFs written from the two ``4_1_cts.odb`` differ in two lines, the
+orientation of two hold buffers at x = 324.054 um, by the east core edge::
+
+    <     - hold7458 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 324054 39690 ) S ;
+    >     - hold7458 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 324054 39690 ) FS ;
+    <     - hold8536 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 324054 39420 ) N ;
+    >     - hold8536 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 324054 39420 ) FN ;
+
+The next stage's legalization sets both alike, and every later stage that
+was compared is identical. The cause of the flip in the tree stage was not
+found. The detailed route and the stages after it had not been compared
+when this record was written.
+
+Sign-off
+--------
+
+Not run yet: the whole sign-off run, the own checks and the release run of
+release 1.2, and the metal-only rehearsal on its database.
