@@ -16,9 +16,20 @@ placement, floorplan sections, power grid, budgets and limits are release
 1.0's. The synthesized netlist is made canonical before placement, and the GDS
 is written without time stamps, so that the database can be rebuilt exactly.
 
-Release 1.2 is not signed off yet. Once it is, these notes record the SHA-256
-digests of its hand-off DEF and GDS, in ``eco/release_1_2.sha256``, and a
-metal-only stage refuses any base whose digests differ (``make rehearsal``).
+The hand-off database of trial 17, built alike in two fresh clones in paths
+of different lengths, has these SHA-256 digests, which ``eco/release_1_2.sha256``
+holds for the metal-only stages. A metal-only stage refuses any base whose
+digests differ (``make rehearsal``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``6_final.def``
+     - ``a6ed0037c3b50c70887277ce2ab54d69c3370fc2ad224370be38a1d66f6b9371``
+   * - ``6_final.gds``
+     - ``d80fab314178516c39fd826bb2f09bb525fe37eb00f2c550d2883de61df94159``
 
 Release 1.1
 -----------
