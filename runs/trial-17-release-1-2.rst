@@ -56,14 +56,32 @@ From cc68bd7 the nets that such markers name are routed again from scratch in
 the next attempt, and a route may take eight attempts instead of six.
 
 With b58230c the ECO stage ran again in both clones from the start of its
-route. Its result, and every stage after it, had not ended when this record
-was written.
+route::
+
+    route_touched_nets: attempt 4 left 0 violations, 3 check markers on routed nets, 20 held nets as FIXED wires
+    route_touched_nets: attempt 4 keeps 3 check markers on routed nets alone (_001157_), which routing them again from scratch did not clear; they are left to sign-off's DRC
+    route_touched_nets: 87 nets routed (82 touched, 5 released) in 4 attempts, 2470 s
+    route_touched_nets: 74151 held nets, every digest unchanged (SHA-256 of the list e531e7b98ef615a8 before, e531e7b98ef615a8 after)
+
+Stage times in clone B, with clone A's stages running beside them::
+
+    build/fde/1_synth.v took 152 s
+    build/fde/3_1_global.odb took 618 s
+    build/fde/3_3_repaired.odb took 118 s
+    build/fde/4_1_cts.odb took 434 s
+    build/fde/5_1_grt.odb took 505 s
+    build/fde/5_3_route.odb took 2344 s
+    build/fde/5_4_eco.odb took 2612 s
+    build/fde/5_5_trim.odb took 85 s
+    build/fde/6_final.spef took 105 s
+
+The ECO stage took longer than the detailed route, nearly all of it in the
+four attempts of its touched-net route, about ten minutes each.
 
 Repeatability
 -------------
 
-``make stage-digests`` in both clones, after clone A's global route and
-clone B's first ECO stage::
+``make stage-digests`` in both clones once both had built the views::
 
     1_synth.v          same 07b76ee176c8f980
     2_1_scan.odb       same 373c56a23ec2d7f2
@@ -80,6 +98,17 @@ clone B's first ECO stage::
     4_2_cts_shift.odb  same 3dc873af9a8ff9c0
     5_1_grt.odb        same 95ad265b6bc36d22
     5_2_grt_shift.odb  same 558c785ca067e7ba
+    5_3_route.odb      same da62d49644abcd4f
+    5_3_route.spef     same 55717b2a3b8f20cc
+    5_4_clock.odb      same 47bfb743fb3ba400
+    5_4_eco.odb        same 16fbea00862b0ac5
+    5_4_eco.spef       same 6210d340b58af2e6
+    5_5_trim.odb       same 24edbb03c9bafac3
+    6_final.odb        same 5861e8b0b6ea9e4c
+    6_final.def        same a6ed0037c3b50c70
+    6_final.v          same 6e66586404eee029
+    6_final.gds        same d80fab314178516c
+    6_final.spef       same 758cb0753b9c5dff
 
 The DEFs written from the two ``4_1_cts.odb`` differ in two lines, the
 orientation of two hold buffers at x = 324.054 um, by the east core edge::
@@ -89,10 +118,8 @@ orientation of two hold buffers at x = 324.054 um, by the east core edge::
     <     - hold8536 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 324054 39420 ) N ;
     >     - hold8536 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 324054 39420 ) FN ;
 
-The next stage's legalization sets both alike, and every later stage that
-was compared is identical. The cause of the flip in the tree stage was not
-found. The detailed route and the stages after it had not been compared
-when this record was written.
+The next stage's legalization sets both alike, and every later stage is
+identical. The cause of the flip in the tree stage was not found.
 
 Sign-off
 --------

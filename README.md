@@ -9,10 +9,9 @@ A solver turns each channel estimate into a new coefficient set by a Levinson
 recursion. The block `fde` is hardened flat in ASAP7 at 1.125 GHz with eight
 SRAM macros.
 
-![release 1.2 (trial 17, detailed placement), registers coloured by unit, spare groups outlined](runs/trial-17-placed-units.png)
+![release 1.2 (trial 17), registers coloured by unit, spare groups outlined](runs/trial-17-units.png)
 
-Release 1.2 after detailed placement (trial 17, clone B, 326.6 x 86.4 um), from `build/fde/3_4_units.png`; the
-hand-off picture is `build/fde/6_final_units.png`. Registers are
+The hand-off block of release 1.2 (trial 17, 326.6 x 86.4 um), from `build/fde/6_final_units.png`. Registers are
 coloured by unit (solver blue, feedback filter red, feedforward path green, sample buffer yellow, coefficient banks
 violet, register port cyan), other cells are grey and the eight SRAMs are the dark rectangles. Spare gate groups are
 outlined in magenta and spare flops are magenta dots.
@@ -64,10 +63,9 @@ The figures of the last signed-off release, 1.1 on trial 16, are in the run reco
   cover the whole die. Cropping the scratch design to windows around the touched nets gained 16% in development
   (509 s against 604 s, byte-identical DEF), and cutting the die to a window crashed the global router, so the crop
   was not landed.
-- Repeatability: two clones in paths of 31 and 94 characters gave identical digests at every stage up to the global
-  route and at the detailed route's input, except `4_1_cts.odb`, where two hold buffers at the east core edge are
-  flipped differently (S against FS); the next stage's legalization makes them equal again. The later stages had
-  not been compared when this landed.
+- Repeatability: `4_1_cts.odb` differs between the two clones of trial 17 in the flip of two hold buffers at the
+  east core edge (S against FS). The next stage's legalization makes them equal again, and every later stage is
+  identical. The cause of the flip was not found.
 - Logic cells in the pin channels between macro pairs are up to 29.3 um from a spare group, since no group stands in
   a channel.
 - Releases 1.0 and 1.1 cannot be rebuilt exactly, since their synthesis did not repeat.
@@ -87,8 +85,11 @@ that each drives before placement reads the netlist. Syntheses in checkouts of f
 netlist. The GDS writer's time stamps are set to zero (`flow/gds_canonical.py`), and the SPEF's date line is the
 only line left out when builds are compared (`make stage-digests`).
 
-Trial 17 compares two fresh clones of one commit, in paths of 31 and 94 characters, at eight threads
-(run record *Trial 17*).
+Trial 17 built two fresh clones in paths of 31 and 94 characters at eight threads. Every stage's output, from
+the synthesized netlist to the hand-off database, DEF, netlist, GDS and SPEF, has the same digest in both, except
+the clock tree stage's `4_1_cts.odb`, where two hold buffers by the east core edge are flipped differently; the
+next stage makes them equal again (run record *Trial 17*). The hand-off DEF and GDS digests are in the release
+notes and in `eco/release_1_2.sha256`, which the metal-only stages check first.
 
 ## Hand-off views
 
