@@ -124,5 +124,43 @@ identical. The cause of the flip in the tree stage was not found.
 Sign-off
 --------
 
-Not run yet: the whole sign-off run, the own checks and the release run of
-release 1.2, and the metal-only rehearsal on its database.
+``make signoff`` in clone B, from the ECO stage on at b58230c, ended with
+status 0::
+
+    SIGNOFF PASS fde: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock was not compared in that run, because the clone's parent folder
+lacked the locked files; ``signoff lock`` in the clone then gave
+``LOCK PASS`` (0 of 27 locked files missing or changed), and the release run
+compared it. From its report::
+
+    slack  setup/func/SS  0.01519 ns, u_feedback.partial_tap_2[25]$_DFF_P_/QN to u_feedback.lag_3_select_b_inverted_q[0]$_DFF_P_/D
+    slack  hold/func/FF   0.008001 ns, u_feedback.g_set[1].share_q[79]$_DFF_P_/QN to u_feedback.g_set[0].share_q[79]$_DFF_P_/SI
+    electrical  slew/func/SS  0 pins over; worst u_solver.u_levinson.u_multiplier.g_split.increment[36]$_DFF_P_/SI 0.2982 ns (at most 0.32)
+    ir  drop/VDD  2.8469 % (at most 3), 19.9 mV at clkbuf_1_1_0_clk_regs (193.536, 40.23)
+    drc  note: 31299 markers lie in 19 rules that stock blocks break too, and are not judged
+
+The own checks that ``make signoff`` runs (``make check-release``)::
+
+    CHECK clock_tree PASS skew clk SS 23.9 ps within 35 ps; port registers within 44.0 ps of the mean
+    CHECK stall_net PASS dec_ready_q fanout 2 depth 0 endpoints 49 slack 228.5 ps, prod_ready_q fanout 5 depth 0 endpoints 29 slack 351.7 ps (SS setup, parasitics 6_final.spef)
+    CHECK stall_net PASS dec_ready_q fanout 2 depth 0 endpoints 49 slack 14.1 ps, prod_ready_q fanout 5 depth 0 endpoints 29 slack 21.1 ps (FF hold, parasitics 6_final.spef)
+    CHECK scan PASS 16 chains, 10800 of 10800 scan flops, 201 spare flops in them, 0 without scan, lengths 675 to 675, each flushed at its traced length and inversion
+    CHECK slvt_share PASS 8.9% SLVT (6666 of 75017 cells, 17172 LVT), limit 35%
+    CHECK utilization PASS start 52.1% (2_2_floorplan.odb), 54.5% (6_final.odb), start target 52% within 1 point, with spares 52.1%, 55.2%, spare cells 0 of 68,616, 1,350 of 75,017
+    CHECK liberty_arcs PASS SS: 1240 arcs compared, tolerance 3 ps
+    CHECK liberty_arcs PASS FF: 1240 arcs compared, tolerance 3 ps
+    CHECK xprop PASS 0 unknown samples on 8 control outputs over 800 cycles after reset; scan_out known in shift mode
+    proof: 318 unknown control samples, 318 proved by simplification, 0 by z3, 0 refuted, 0 undecided, over 942 samples and 101384 graph nodes in 26 s
+
+The hold at FF keeps +8.0 ps, 2 ps above the block's own 6 ps margin for
+flat timing, and setup +15.2 ps at SS. Against trial 16's release 1.1 the
+spares cost 2.2 ps of setup at SS and no hold, and raise the routed
+utilization from 54.1% to 55.2% with them (54.5% without).
+
+@@RELEASE@@
+
+Rehearsal
+---------
+
+@@REHEARSAL@@

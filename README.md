@@ -22,7 +22,7 @@ outlined in magenta and spare flops are magenta dots.
 |---|---|---|---|---|
 | 1.0 | 03abcc1 (`make final views`) | first hand-off | `SIGNOFF PASS fde: 28 passed` from a clean checkout, release run 29 passed | *Trials 13 and 14*, *Trial 16* |
 | 1.1 | 03abcc1 (`make eco`) | `STATUS[7:4]` reads `solve_order`, made as a functional ECO on release 1.0's database | `SIGNOFF PASS fde_eco1: 29 passed` with a `[frozen]` table on release 1.0, release run 30 passed | *Trial 15*, *Trial 16* |
-| 1.2 | b58230c (`make signoff`) | release 1.1's function rebuilt from synthesis as a new base, with 1,111 spare gates and 200 spare scan flops, and a build that repeats in any checkout | not yet signed off: the stages of trial 17 were still running when this landed (*Open items*) | *Trial 17* |
+| 1.2 | b58230c (`make signoff`) | release 1.1's function rebuilt from synthesis as a new base, with 1,111 spare gates and 200 spare scan flops, and a build that repeats in any checkout | `SIGNOFF PASS fde: 27 passed` and every own check, from two fresh clones (*Open items* for the makes) | *Trial 17* |
 
 Releases 1.0 and 1.1 were built by a synthesis that did not repeat across checkouts, so their commit rebuilds one
 of several netlists of the same function and not their exact databases. From release 1.2 the synthesized netlist is
@@ -32,33 +32,42 @@ the chapter *Releases* in `doc/`.
 
 ## Release 1.2: targets and results
 
-Release 1.2 is not signed off yet. Trial 17 built it in two fresh clones up to the timing ECO on the routed
-database, whose touched-net route needed the two fixes of cc68bd7 and b58230c, and the stages from the ECO on,
-the whole sign-off run and the release run had not ended when this landed (run record *Trial 17*). The figures
-measured so far, against the specification's targets:
+Figures of the whole sign-off run of trial 17 (clone B, commit b58230c, `make signoff`) and its own checks, run
+record *Trial 17*.
 
-| target | specification | measured (trial 17, clone B) |
-|---|---|---|
-| compute clock at SS, 0.63 V, 100 C | 889 ps, setup uncertainty 27 ps, 5% OCV | +11.7 ps after detailed routing, +15.2 ps after the ECO's repair before its route (flow's own timing, not sign-off's) |
-| hold | 8 ps uncertainty, at SS, TT and FF | -0.9 ps after detailed routing, +8.0 ps after the ECO's repair before its route |
-| size | about 68,000 placed cells, ceiling 140,000 | 68,616 synthesized (sign-off's count of release 1.1's netlist), 73,204 placed with spares at the spare stage |
-| spare gates | about 1 to 2% of the placed cells, within about 20 um of every point | 1,111 gates (1.52%) in 35 groups, every logic cell within 19.1 um of a group but in the pin channels (29.3 um) |
-| spare flops | in the chains, on the free clock, behind the stall gates and on `clk_reg` | 200: 157 on `clk`, 12 behind each of the three stall gates, 8 on `clk_reg`; 16 chains of 673 to 676 flops |
-| starting utilization | 52% | 52.1% at the floorplan; 52.5% without spares and 53.3% with them after detailed placement (`checks/utilization.py`) |
-| feedforward latency, line rate, solve time | at most 7 cycles, at least 1,760 Msymbol/s, at most 18,000 cycles | 6 cycles, 2,166.9 Msymbol/s (15.4% `dec_ready` low), 10,453 cycles (RTL bench, `make test`) |
-| coverage, mutants | 90%; 26 of 30, and 14 of 20 in control logic | lines 98.5%, branches 97.1%; 28 of 30 and 17 of 20 (`make test`) |
-
-The figures of the last signed-off release, 1.1 on trial 16, are in the run record *Trial 16*.
+| target | specification | measured | run |
+|---|---|---|---|
+| compute clock at SS, 0.63 V, 100 C | 889 ps, setup uncertainty 27 ps, 5% OCV | WNS +15.2 ps at SS (`u_feedback.partial_tap_2[25]` to `u_feedback.lag_3_select_b_inverted_q[0]`); +190.7 ps at TT, +255.1 ps at FF | trial 17 sign-off |
+| hold | 8 ps uncertainty, at SS, TT and FF | +12.6 ps at SS, +9.9 at TT, +8.0 at FF, in both modes | trial 17 sign-off |
+| modes | `func`, and `shift` at 100 MHz | both timed at SS, TT and FF; sdc, constrained and exceptions pass; `shift` setup +844.3 ps at SS | trial 17 sign-off |
+| port registers | within 44 ps of the mean clock arrival | sign-off's port skew 9.9 ps; own check worst -8.5 ps at FF, +9.9 at SS, -8.2 at TT | trial 17 sign-off and checks |
+| clock tree | clock slew within sign-off's limit; `clk` registers within 35 ps at SS | 43.5 ps of slew at TT against 60, `clock_skew` 31.6 ps; own check 23.9 ps at SS | trial 17 sign-off and checks |
+| slew, capacitance | Liberty and SDC limits, at every corner | worst slew 298.2 ps at SS, 245.6 at TT, 250.6 at FF against 320 | trial 17 sign-off |
+| feedforward latency | at most 7 cycles | 6 cycles | trial 17 sign-off (bench) |
+| line rate, `dec_ready` low on 15% of cycles | at least 1,760 Msymbol/s, no lost or repeated symbol | 2,166.9 (seed 1, 15.4% low) and 2,183.0 Msymbol/s (seed 2), 45,248 symbols in and out, on the RTL; gatesim passes on both netlists | trial 17 sign-off |
+| solve time | at most 18,000 cycles | 10,453 cycles at one lane | trial 17 sign-off (bench) |
+| size | about 68,000 placed cells, ceiling 140,000 | 68,616 synthesized; 75,017 placed, of them 1,350 spare gates, tie cells and flops | trial 17 sign-off |
+| spare gates | about 1 to 2% of the placed cells, within about 20 um of every point | 1,111 (1.52%) in 35 groups; every logic cell within 19.1 um of a group, but 29.3 um in the pin channels | trial 17 spare stage |
+| spare flops | in the chains, on `clk`, behind the stall gates and on `clk_reg` | 201: 157 on `clk`, 12 behind each of the three stall gates, 8 on `clk_reg`; 16 chains of 673 to 676 flops | trial 17 spare stage and stitcher |
+| outline, starting utilization | die at most 28,218 um2, 52% | 28,218 um2; 52.1% at the floorplan, 54.5% routed without spares and 55.2% with them | trial 17 sign-off and checks |
+| SLVT share | at most 35% of cells | 8.9% (6,666 of 75,017) | trial 17 checks |
+| static IR drop | 3% per rail | 2.85% (19.9 mV) on VDD, 1.99% (13.9 mV) on VSS at 80.1 mW | trial 17 sign-off |
+| routing, DRC, LVS | no overflow, no marker beyond a stock block's | routing, drc and lvs pass; 582,905 um of wire, 782,453 vias | trial 17 sign-off |
+| equivalence, bench on netlists | pass | equiv, rtl and gatesim pass | trial 17 sign-off |
+| scan | 16 chains, shift at 100 MHz | 16 chains of 675 flops, all 10,800 (201 spares) flush on the final netlist | trial 17 checks |
+| stall net | fanout, depth and slack from the routed database | `dec_ready_q`: fanout 2, depth 0, 49 endpoints, +228.5 ps setup at SS, +14.1 ps hold at FF; `prod_ready_q`: 5, 0, 29, +351.7 ps, +21.1 ps | trial 17 checks |
+| coverage, mutants | 90%; 26 of 30, and 14 of 20 in control logic | lines 98.5%, branches 97.1%; 45 of 50 (28 of 30, 17 of 20) | trial 17 sign-off |
+| repeatable build | the same databases in any checkout path | identical digests in two clones at every stage to the hand-off, but the tree stage's `4_1_cts.odb` | trial 17 |
 
 ## Open items
 
-- Release 1.2 is not signed off. Its stages from the ECO on, `make signoff`, `make release`, the metal-only
-  rehearsal and its sign-off, and the digests of the hand-off DEF and GDS for the release notes are the next work.
-  The rehearsal's stages and sign-off configuration ran only on a development base (release 1.0 with stand-in
-  spares), where five pairs cost 5 to 45 ps of setup and up to 64 ps of slew each and routed in 604 s.
-- No build ran as one make of one commit. Trial 17's clones started from d410600, and their ECO stage ran again
-  at b58230c after the touched-net route stopped on markers between routed nets alone. The route now leaves such
-  markers, when a route from scratch does not clear them, to sign-off's DRC.
+- The metal-only rehearsal on release 1.2 (`make rehearsal`, `make signoff-rehearsal`): @@REHEARSAL@@
+- No build ran as one make of one commit. Trial 17's clones started from d410600, and their ECO stage ran again at
+  b58230c after the touched-net route stopped on markers between routed nets alone; every stage before it was
+  current. The route now leaves such markers, when a route from scratch does not clear them, to sign-off's DRC,
+  which passes. `make signoff` took 4,506 s of stages to the detailed route's extraction, 2,612 s for the ECO stage,
+  about 7 minutes for the rest of the stages and 15 minutes for the sign-off run, at eight threads with the other
+  clone beside it.
 - The touched-net route still takes about ten minutes an attempt, since the router's pin access and first passes
   cover the whole die. Cropping the scratch design to windows around the touched nets gained 16% in development
   (509 s against 604 s, byte-identical DEF), and cutting the die to a window crashed the global router, so the crop
