@@ -326,10 +326,53 @@ that a frozen stage can gain a bit that freezes with it. Eight hang on
 ``clk_reg`` beside the register port. ``spare_flop_junction`` is the ``clk``
 flop at which chain 15 passes to the ``clk_reg`` flops.
 
+The hand-off's spare list counts the spares of each area, the area being the
+unit that owns most of the registers nearest each spare. The sample buffer's
+spares count with the feedback filter, whose registers surround its pin
+channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 22 38
+
+   * - area
+     - gates (of each kind)
+     - flops
+     - largest change in metal alone
+   * - solver
+     - 572 (50 to 55)
+     - 88 on ``clk``
+     - a 16-bit register with a hold mux on each bit and a two-term enable, or up to 50 gates of one kind
+   * - feedback filter and sample buffer
+     - 322 (27 to 32)
+     - 46 on ``clk``, 12 behind ``u_feedback.u_gate_presum``, 12 behind ``u_sample_buffer.u_gate_read``
+     - a 12-bit register that freezes with its stage, or a 16-bit register with hold muxes on the free clock
+   * - feedforward path
+     - 152 (12 to 15)
+     - 18 on ``clk``, 12 behind ``u_feedforward.u_multiply_gate``
+     - a 12-bit register that freezes with its stage, with at most 12 AO22 for its other logic
+   * - register port
+     - 58 (4 to 6)
+     - 8 on ``clk_reg``, 4 on ``clk``
+     - a 4-bit settings field with its hold mux and decode, or an 8-bit field without one
+   * - coefficient banks
+     - 7 (one group by the bank channel)
+     - 1 on ``clk``
+     - a missed term or an inverted enable in one condition
+
+The rehearsal on release 1.2 (run record *Trial 17*) replaced five buffers by
+pairs of spare inverters up to 20 um from their group. Each pair cost between
+14 and 44 ps of setup at SS on its worst path, and its nets' worst slew rose
+by up to 32 ps. A change in metal alone therefore fits where its path keeps
+about 45 ps of setup slack for every spare gate in series, beyond the 15 ps
+margin, and where each net that it loads reads at least 35 ps under the
+320 ps slew limit. A path that the change lengthens by more, or a register
+bit needed beyond an area's flops, needs new base layers.
+
 Known misses and thin margins
 -----------------------------
 
-Release 1.0 (trial 14) has no sign-off miss and no own check that fails.
+Release 1.2 (trial 17) has no sign-off miss and no own check that fails.
 What the top should know all the same:
 
 .. list-table::
@@ -339,12 +382,11 @@ What the top should know all the same:
    * - item
      - figure and cause
    * - setup margin
-     - +15.9 ps at SS, inside the block, from ``u_feedback.soft_use[0]`` to
-       ``u_feedback.u_llr_scale.carry_q[3][16]``, in the LLR scaling.
+     - +15.2 ps at SS, inside the block, from ``u_feedback.partial_tap_2[25]`` to
+       ``u_feedback.lag_3_select_b_inverted_q[0]``, in the feedback filter's carry-save sum.
    * - slew margin
-     - worst input slew 302.6 ps at SS, 290.0 ps at TT and 294.1 ps at FF against the 320 ps limit,
-       at ``_116893_/A``. Long nets with many loads can read a slower edge at FF than at SS, because
-       the FF Liberty gives their loads about 19% more input capacitance.
+     - worst input slew 298.2 ps at SS, 245.6 ps at TT and 250.6 ps at FF against the 320 ps limit,
+       at the scan input of ``u_solver.u_levinson.u_multiplier.g_split.increment[36]``.
    * - hold for flat timing
      - +8.0 ps at SS and FF in the block alone, against the 4 to 6 ps that flat timing at the chip
        reads worse (*Timing at the boundary*).
@@ -358,5 +400,5 @@ What the top should know all the same:
      - compared with ``scan_en`` and ``test_mode`` at 0; scan is checked by the scan flush on the final
        netlist instead.
    * - spare cells
-     - none. The base layers hold no spare gates or flip-flops, so a functional change after tape-out
-       cannot be made in the metal layers alone and needs new base layers.
+     - from release 1.2, 1,111 spare gates and 201 spare flops. Logic in the pin channels between macro pairs
+       is up to 29.3 um from a group, since no group stands in a channel.

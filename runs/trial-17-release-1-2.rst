@@ -154,11 +154,17 @@ The own checks that ``make signoff`` runs (``make check-release``)::
     proof: 318 unknown control samples, 318 proved by simplification, 0 by z3, 0 refuted, 0 undecided, over 942 samples and 101384 graph nodes in 26 s
 
 The hold at FF keeps +8.0 ps, 2 ps above the block's own 6 ps margin for
-flat timing, and setup +15.2 ps at SS. Against trial 16's release 1.1 the
-spares cost 2.2 ps of setup at SS and no hold, and raise the routed
-utilization from 54.1% to 55.2% with them (54.5% without).
+flat timing, and setup +15.2 ps at SS. Trial 16's release 1.1 kept +17.4 ps of
+setup at SS and +8.0 ps of hold at FF on another netlist and placement, so
+the spares' cost cannot be told from that spread. They raise the routed
+utilization from 54.1% to 55.2% (54.5% without them).
 
-@@RELEASE@@
+The release run on the same build (``make release``, at six threads beside
+the own checks and the rehearsal)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS fde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Rehearsal
 ---------

@@ -22,7 +22,7 @@ outlined in magenta and spare flops are magenta dots.
 |---|---|---|---|---|
 | 1.0 | 03abcc1 (`make final views`) | first hand-off | `SIGNOFF PASS fde: 28 passed` from a clean checkout, release run 29 passed | *Trials 13 and 14*, *Trial 16* |
 | 1.1 | 03abcc1 (`make eco`) | `STATUS[7:4]` reads `solve_order`, made as a functional ECO on release 1.0's database | `SIGNOFF PASS fde_eco1: 29 passed` with a `[frozen]` table on release 1.0, release run 30 passed | *Trial 15*, *Trial 16* |
-| 1.2 | b58230c (`make signoff`) | release 1.1's function rebuilt from synthesis as a new base, with 1,111 spare gates and 200 spare scan flops, and a build that repeats in any checkout | `SIGNOFF PASS fde: 27 passed` and every own check, from two fresh clones (*Open items* for the makes) | *Trial 17* |
+| 1.2 | b58230c (`make signoff`) | release 1.1's function rebuilt from synthesis as a new base, with 1,111 spare gates and 200 spare scan flops, and a build that repeats in any checkout | `SIGNOFF PASS fde: 27 passed` and every own check, release run `SIGNOFF PASS fde: 29 passed`, from a fresh clone (*Open items* for the makes) | *Trial 17* |
 
 Releases 1.0 and 1.1 were built by a synthesis that did not repeat across checkouts, so their commit rebuilds one
 of several netlists of the same function and not their exact databases. From release 1.2 the synthesized netlist is
