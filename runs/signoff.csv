@@ -1,25 +1,25 @@
 name,figure,value
-fde,bench_blocks_in,99
-fde,bench_blocks_out,99
-fde,bench_dec_ready_low_pct,15.5
+fde,bench_blocks_in,101
+fde,bench_blocks_out,101
+fde,bench_dec_ready_low_pct,15.4
 fde,bench_ff_latency_cycles,6
-fde,bench_line_rate_msps,2166
+fde,bench_line_rate_msps,2166.9
 fde,bench_solve_cycles,10453
-fde,bench_symbols_in,44352
-fde,bench_symbols_out,44352
-fde,cell_area_um2,10442.9
+fde,bench_symbols_in,45248
+fde,bench_symbols_out,45248
+fde,cell_area_um2,10743
 fde,core_area_um2,26452.1
 fde,die_area_um2,28217.5
-fde,excepted_endpoints,240
-fde,exceptions,10
-fde,hold_slack_ns,0.008007
+fde,excepted_endpoints,170
+fde,exceptions,11
+fde,hold_slack_ns,0.008001
 fde,max_delays_ns,0.889
 fde,period_ns,0.889
-fde,power_mw,78.7997
-fde,setup_slack_ns,0.017367
-fde,synth_cells,68525
-fde,timed_endpoints,43480
-fde,wire_length_um,573142
+fde,power_mw,80.0717
+fde,setup_slack_ns,0.01519
+fde,synth_cells,68616
+fde,timed_endpoints,43930
+fde,wire_length_um,582905
 fde_eco1,bench_blocks_in,101
 fde_eco1,bench_blocks_out,101
 fde_eco1,bench_dec_ready_low_pct,15.4

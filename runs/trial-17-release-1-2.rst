@@ -169,4 +169,52 @@ the own checks and the rehearsal)::
 Rehearsal
 ---------
 
-@@REHEARSAL@@
+``make rehearsal`` ran in clone A on its hand-off database, whose DEF and
+GDS digests are those of the release notes. The stage picked five buffers
+and the nearest free spare inverters::
+
+    35 spare groups with free inverters, the strongest x4
+    3020 candidate buffers
+    pair 1 in u_solver: place6349 at (102.6, 49.5) by spare_9_inv_x1_0 and spare_9_inv_x4_2 of spare_9_tielo
+    pair 2 in u_solver: place5939 at (67.1, 68.2) by spare_7_inv_x1_0 and spare_7_inv_x4_2 of spare_7_tielo
+    pair 3 in u_feedback: hold9836 at (257.7, 51.2) by spare_26_inv_x1_2 and spare_26_inv_x4_0 of spare_26_tielo
+    pair 4 in u_feedback: place2902 at (297.4, 46.0) by spare_32_inv_x1_0 and spare_32_inv_x4_1 of spare_32_tielo
+    pair 5 in u_registers: place5251 at (22.0, 71.4) by spare_2_inv_x1_0 and spare_2_inv_x4_1 of spare_2_tielo
+    route_touched_nets: 20 nets routed (20 touched, 0 released) in 3 attempts, 1204 s
+    route_touched_nets: 74223 held nets, every digest unchanged (SHA-256 of the list 5d50049d840998b2 before, 5d50049d840998b2 after)
+
+Every spare pin was reached with every other wire held, and no held net had
+to be released. Cost of each pair, in ps (setup at SS on the worst path
+through the pair, hold and slew the worse of SS and FF)::
+
+    pair unit        buffer     setup before after  hold before after  slew before after
+    1    u_solver    place6349   176.8  133.0        60.6  80.8         74.1  81.2
+    2    u_solver    place5939   437.2  423.0       138.8 147.1        156.8 127.0
+    3    u_feedback  hold9836    692.3  663.6        24.4  36.2         40.4  63.6
+    4    u_feedback  place2902   101.6   73.0       107.0 119.0         16.3  48.2
+    5    u_registers place5251  4596.4 4599.1        97.8 100.8        165.6  84.6
+
+A pair costs 14 to 44 ps of setup where it lengthens the path, and raises
+the worst slew by up to 32 ps, or lowers it where the x4 inverter drives a
+net that the old buffer drove weakly. The touched-net route took 1,204 s in
+three attempts over the whole die. In development, on release 1.0 with
+stand-in spares, cropping the scratch design to windows around the touched
+nets took 509 s against 604 s with a byte-identical DEF, since the router's
+first two passes still walk the whole die, and cutting the die to a window
+crashed the global router; the crop was not landed.
+
+The rehearsal's sign-off (``signoff run signoff/fde_rehearsal.toml``, which
+``make signoff-rehearsal`` runs)::
+
+    PASS  frozen       6 of 6 items passed, 246 s
+    PASS  goals        5 of 5 items passed, 0 s
+    FAIL  record
+    SIGNOFF FAIL fde_rehearsal (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Every check of the variant passed, the ``[frozen]`` table with base layers,
+placement, clock tree, ports, pins and outline included (0 changes each), and
+the goal of at most 20 rerouted nets (20). Setup keeps +15.2 ps at SS and
+hold +8.0 ps at FF. The one failure is ``record``: ``runs/signoff.csv`` had
+no row for ``fde_rehearsal``, which only a run with ``--record`` writes. That
+run was started next (``signoff/pending``).
+

@@ -61,7 +61,11 @@ record *Trial 17*.
 
 ## Open items
 
-- The metal-only rehearsal on release 1.2 (`make rehearsal`, `make signoff-rehearsal`): @@REHEARSAL@@
+- The metal-only rehearsal on release 1.2 passed every check of its sign-off but `record`, for which
+  `runs/signoff.csv` had no row of `fde_rehearsal` yet (`signoff/pending`). It replaced five buffers (two in the
+  solver, two in the filter, one at the register port) by pairs of spare inverters and routed the 20 touched nets
+  in 1,204 s with every other wire held and none released; the `[frozen]` table that keeps the base layers
+  passed with 0 changes. Each pair cost 14 to 44 ps of setup and up to 32 ps of slew (run record *Trial 17*).
 - No build ran as one make of one commit. Trial 17's clones started from d410600, and their ECO stage ran again at
   b58230c after the touched-net route stopped on markers between routed nets alone; every stage before it was
   current. The route now leaves such markers, when a route from scratch does not clear them, to sign-off's DRC,
@@ -69,9 +73,9 @@ record *Trial 17*.
   about 7 minutes for the rest of the stages and 15 minutes for the sign-off run, at eight threads with the other
   clone beside it.
 - The touched-net route still takes about ten minutes an attempt, since the router's pin access and first passes
-  cover the whole die. Cropping the scratch design to windows around the touched nets gained 16% in development
-  (509 s against 604 s, byte-identical DEF), and cutting the die to a window crashed the global router, so the crop
-  was not landed.
+  cover the whole die (2,470 s in the release's ECO, 1,204 s in the rehearsal). Cropping the scratch design to
+  windows around the touched nets gained 16% in development (509 s against 604 s, byte-identical DEF), and
+  cutting the die to a window crashed the global router, so the crop was not landed.
 - Repeatability: `4_1_cts.odb` differs between the two clones of trial 17 in the flip of two hold buffers at the
   east core edge (S against FS). The next stage's legalization makes them equal again, and every later stage is
   identical. The cause of the flip was not found.
