@@ -41,3 +41,24 @@ fde_eco1,setup_slack_ns,0.017367
 fde_eco1,synth_cells,68616
 fde_eco1,timed_endpoints,43528
 fde_eco1,wire_length_um,576021
+fde_rehearsal,bench_blocks_in,101
+fde_rehearsal,bench_blocks_out,101
+fde_rehearsal,bench_dec_ready_low_pct,15.4
+fde_rehearsal,bench_ff_latency_cycles,6
+fde_rehearsal,bench_line_rate_msps,2166.9
+fde_rehearsal,bench_solve_cycles,10453
+fde_rehearsal,bench_symbols_in,45248
+fde_rehearsal,bench_symbols_out,45248
+fde_rehearsal,cell_area_um2,10743
+fde_rehearsal,core_area_um2,26452.1
+fde_rehearsal,die_area_um2,28217.5
+fde_rehearsal,excepted_endpoints,170
+fde_rehearsal,exceptions,11
+fde_rehearsal,hold_slack_ns,0.007967
+fde_rehearsal,max_delays_ns,0.889
+fde_rehearsal,period_ns,0.889
+fde_rehearsal,power_mw,80.0729
+fde_rehearsal,setup_slack_ns,0.015193
+fde_rehearsal,synth_cells,68616
+fde_rehearsal,timed_endpoints,43930
+fde_rehearsal,wire_length_um,583041

@@ -61,8 +61,8 @@ record *Trial 17*.
 
 ## Open items
 
-- The metal-only rehearsal on release 1.2 passed every check of its sign-off but `record`, for which
-  `runs/signoff.csv` had no row of `fde_rehearsal` yet (`signoff/pending`). It replaced five buffers (two in the
+- The metal-only rehearsal on release 1.2 is signed off (`SIGNOFF PASS fde_rehearsal: 29 passed` on its run with
+  `--record`, after a first run that failed only `record` for want of a recorded row). It replaced five buffers (two in the
   solver, two in the filter, one at the register port) by pairs of spare inverters and routed the 20 touched nets
   in 1,204 s with every other wire held and none released; the `[frozen]` table that keeps the base layers
   passed with 0 changes. Each pair cost 14 to 44 ps of setup and up to 32 ps of slew (run record *Trial 17*).
