@@ -98,7 +98,7 @@ by their ``+test=`` plusarg.
      - Synthesis does not repeat across checkouts, so the base that a metal-only change is drawn on cannot be rebuilt, and metal drawn on another base does not fit the fabricated layers.
      - high
      - The synthesized netlist is made canonical before placement reads it, the GDS is written without time stamps, and the release notes record the digest of the hand-off DEF and GDS, which the metal-only stage checks first.
-     - two fresh clones in paths of different lengths compared stage by stage (``make stage-digests``), run record of release 1.2
+     - two fresh clones in paths of different lengths compared stage by stage (``make stage-digests``), run record of release 1.2; a third clone built in one make of a later commit with the same stage inputs, and seven runs of the tree stage, whose database alone differs in the orientation of a few hold buffers that the next stage sets back, run record *Trial 18*
    * - R13
      - A metal-only route may find a spare's pins unreachable with every other wire held, as release 1.1's ECO had to release untouched nets.
      - high

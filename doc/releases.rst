@@ -19,7 +19,10 @@ is written without time stamps, so that the database can be rebuilt exactly.
 The hand-off database of trial 17, built alike in two fresh clones in paths
 of different lengths, has these SHA-256 digests, which ``eco/release_1_2.sha256``
 holds for the metal-only stages. A metal-only stage refuses any base whose
-digests differ (``make rehearsal``).
+digests differ (``make rehearsal``). Trial 18 rebuilt the same files, with
+these digests, in one ``make signoff`` of commit 048d952 in a third fresh
+clone, and its release run and the rehearsal's sign-off passed on that build
+(run record *Trial 18*).
 
 .. list-table::
    :header-rows: 1

@@ -234,13 +234,24 @@ Overflow is the global route's; DRC is sign-off's deck on the GDS. The record of
    * - trial 17, release 1.2, two fresh clones (trial-17-release-1-2.rst)
      - d410600, ECO stage from b58230c
      - 1
-     - ECO on the routed database, running
-     - 68,616 / 73,204 at the spare stage
-     - +11.7 (detailed route, flow's own)
+     - whole sign-off run PASS, release run PASS
+     - 68,616 / 75,017
+     - +15.2 (sign-off, extracted)
      - 0.0
-     - -0.9 (detailed route, flow's own)
+     - +8.0 (FF)
      - 0
-     - not run
+     - drc passes
+     - 322.3 x 82.1
+   * - trial 18, release 1.2 in one make (trial-18-one-make.rst)
+     - 048d952
+     - 1
+     - whole sign-off run PASS in one make, release run PASS, rehearsal's sign-off PASS; files identical to trial 17's
+     - 68,616 / 75,017
+     - +15.2 (sign-off, extracted)
+     - 0.0
+     - +8.0 (FF)
+     - 0
+     - drc passes
      - 322.3 x 82.1
 
 Records of runs that are not flow runs: the ECO's touched-net route on trial 14

@@ -11,6 +11,9 @@ of commit d410600 with empty build folders, at eight threads each on the
 - clone A in a path of 31 characters (``/var/cache/jeromite/r12/ca/fde``),
   started 40 minutes later, for the comparison of every stage.
 
+(The shell counts these paths as 103 and 30 characters; run record *Trial
+18*.)
+
 Neither build ran as one make of one commit from start to end. Clone B's
 first make stopped in the ECO stage (below). Commit cc68bd7 then changed the
 touched-net route, both clones were moved to it, and a second make in each

@@ -22,7 +22,7 @@ outlined in magenta and spare flops are magenta dots.
 |---|---|---|---|---|
 | 1.0 | 03abcc1 (`make final views`) | first hand-off | `SIGNOFF PASS fde: 28 passed` from a clean checkout, release run 29 passed | *Trials 13 and 14*, *Trial 16* |
 | 1.1 | 03abcc1 (`make eco`) | `STATUS[7:4]` reads `solve_order`, made as a functional ECO on release 1.0's database | `SIGNOFF PASS fde_eco1: 29 passed` with a `[frozen]` table on release 1.0, release run 30 passed | *Trial 15*, *Trial 16* |
-| 1.2 | b58230c (`make signoff`) | release 1.1's function rebuilt from synthesis as a new base, with 1,111 spare gates and 200 spare scan flops, and a build that repeats in any checkout | `SIGNOFF PASS fde: 27 passed` and every own check, release run `SIGNOFF PASS fde: 29 passed`, from a fresh clone (*Open items* for the makes) | *Trial 17* |
+| 1.2 | b58230c (`make signoff`); 048d952 builds the same files | release 1.1's function rebuilt from synthesis as a new base, with 1,111 spare gates and 201 spare scan flops, and a build that repeats in any checkout | one `make signoff` of 048d952 in a fresh clone, start to end: `SIGNOFF PASS fde: 28 passed` with the lock compared and every own check; release run `SIGNOFF PASS fde: 29 passed`; rehearsal's metal-only sign-off passed on the same build | *Trial 17*, *Trial 18* |
 
 Releases 1.0 and 1.1 were built by a synthesis that did not repeat across checkouts, so their commit rebuilds one
 of several netlists of the same function and not their exact databases. From release 1.2 the synthesized netlist is
@@ -32,32 +32,33 @@ the chapter *Releases* in `doc/`.
 
 ## Release 1.2: targets and results
 
-Figures of the whole sign-off run of trial 17 (clone B, commit b58230c, `make signoff`) and its own checks, run
-record *Trial 17*.
+Figures of the sign-off run and own checks of trial 18: one `make signoff` of commit 048d952, from start to end in
+a fresh clone with no build folder (run record *Trial 18*). Every figure equals trial 17's, whose hand-off files
+have the same digests.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock at SS, 0.63 V, 100 C | 889 ps, setup uncertainty 27 ps, 5% OCV | WNS +15.2 ps at SS (`u_feedback.partial_tap_2[25]` to `u_feedback.lag_3_select_b_inverted_q[0]`); +190.7 ps at TT, +255.1 ps at FF | trial 17 sign-off |
-| hold | 8 ps uncertainty, at SS, TT and FF | +12.6 ps at SS, +9.9 at TT, +8.0 at FF, in both modes | trial 17 sign-off |
-| modes | `func`, and `shift` at 100 MHz | both timed at SS, TT and FF; sdc, constrained and exceptions pass; `shift` setup +844.3 ps at SS | trial 17 sign-off |
-| port registers | within 44 ps of the mean clock arrival | sign-off's port skew 9.9 ps; own check worst -8.5 ps at FF, +9.9 at SS, -8.2 at TT | trial 17 sign-off and checks |
-| clock tree | clock slew within sign-off's limit; `clk` registers within 35 ps at SS | 43.5 ps of slew at TT against 60, `clock_skew` 31.6 ps; own check 23.9 ps at SS | trial 17 sign-off and checks |
-| slew, capacitance | Liberty and SDC limits, at every corner | worst slew 298.2 ps at SS, 245.6 at TT, 250.6 at FF against 320 | trial 17 sign-off |
-| feedforward latency | at most 7 cycles | 6 cycles | trial 17 sign-off (bench) |
-| line rate, `dec_ready` low on 15% of cycles | at least 1,760 Msymbol/s, no lost or repeated symbol | 2,166.9 (seed 1, 15.4% low) and 2,183.0 Msymbol/s (seed 2), 45,248 symbols in and out, on the RTL; gatesim passes on both netlists | trial 17 sign-off |
-| solve time | at most 18,000 cycles | 10,453 cycles at one lane | trial 17 sign-off (bench) |
-| size | about 68,000 placed cells, ceiling 140,000 | 68,616 synthesized; 75,017 placed, of them 1,350 spare gates, tie cells and flops | trial 17 sign-off |
-| spare gates | about 1 to 2% of the placed cells, within about 20 um of every point | 1,111 (1.52%) in 35 groups; every logic cell within 19.1 um of a group, but 29.3 um in the pin channels | trial 17 spare stage |
-| spare flops | in the chains, on `clk`, behind the stall gates and on `clk_reg` | 201: 157 on `clk`, 12 behind each of the three stall gates, 8 on `clk_reg`; 16 chains of 673 to 676 flops | trial 17 spare stage and stitcher |
-| outline, starting utilization | die at most 28,218 um2, 52% | 28,218 um2; 52.1% at the floorplan, 54.5% routed without spares and 55.2% with them | trial 17 sign-off and checks |
-| SLVT share | at most 35% of cells | 8.9% (6,666 of 75,017) | trial 17 checks |
-| static IR drop | 3% per rail | 2.85% (19.9 mV) on VDD, 1.99% (13.9 mV) on VSS at 80.1 mW | trial 17 sign-off |
-| routing, DRC, LVS | no overflow, no marker beyond a stock block's | routing, drc and lvs pass; 582,905 um of wire, 782,453 vias | trial 17 sign-off |
-| equivalence, bench on netlists | pass | equiv, rtl and gatesim pass | trial 17 sign-off |
-| scan | 16 chains, shift at 100 MHz | 16 chains of 675 flops, all 10,800 (201 spares) flush on the final netlist | trial 17 checks |
-| stall net | fanout, depth and slack from the routed database | `dec_ready_q`: fanout 2, depth 0, 49 endpoints, +228.5 ps setup at SS, +14.1 ps hold at FF; `prod_ready_q`: 5, 0, 29, +351.7 ps, +21.1 ps | trial 17 checks |
-| coverage, mutants | 90%; 26 of 30, and 14 of 20 in control logic | lines 98.5%, branches 97.1%; 45 of 50 (28 of 30, 17 of 20) | trial 17 sign-off |
-| repeatable build | the same databases in any checkout path | identical digests in two clones at every stage to the hand-off, but the tree stage's `4_1_cts.odb` | trial 17 |
+| compute clock at SS, 0.63 V, 100 C | 889 ps, setup uncertainty 27 ps, 5% OCV | WNS +15.2 ps at SS (`u_feedback.partial_tap_2[25]` to `u_feedback.lag_3_select_b_inverted_q[0]`); +190.7 ps at TT, +255.1 ps at FF | trial 18 sign-off |
+| hold | 8 ps uncertainty, at SS, TT and FF | +12.6 ps at SS, +9.9 at TT, +8.0 at FF, in both modes | trial 18 sign-off |
+| modes | `func`, and `shift` at 100 MHz | both timed at SS, TT and FF; sdc, constrained and exceptions pass; `shift` setup +844.3 ps at SS | trial 18 sign-off |
+| port registers | within 44 ps of the mean clock arrival | sign-off's port skew 9.9 ps; own check worst -8.5 ps at FF, +9.9 at SS, -8.2 at TT | trial 18 sign-off and checks |
+| clock tree | clock slew within sign-off's limit; `clk` registers within 35 ps at SS | 43.5 ps of slew at TT against 60, `clock_skew` 31.6 ps; own check 23.9 ps at SS | trial 18 sign-off and checks |
+| slew, capacitance | Liberty and SDC limits, at every corner | worst slew 298.2 ps at SS, 245.6 at TT, 250.6 at FF against 320 | trial 18 sign-off |
+| feedforward latency | at most 7 cycles | 6 cycles | trial 18 sign-off (bench) |
+| line rate, `dec_ready` low on 15% of cycles | at least 1,760 Msymbol/s, no lost or repeated symbol | 2,166.9 (seed 1, 15.4% low) and 2,183.0 Msymbol/s (seed 2), 45,248 symbols in and out, on the RTL; gatesim passes on both netlists | trial 18 sign-off |
+| solve time | at most 18,000 cycles | 10,453 cycles at one lane | trial 18 sign-off (bench) |
+| size | about 68,000 placed cells, ceiling 140,000 | 68,616 synthesized; 75,017 placed, of them 1,350 spare gates, tie cells and flops | trial 18 sign-off |
+| spare gates | about 1 to 2% of the placed cells, within about 20 um of every point | 1,111 (1.52%) in 35 groups; every logic cell within 19.1 um of a group, but 29.3 um in the pin channels | trial 17 and 18 spare stage |
+| spare flops | in the chains, on `clk`, behind the stall gates and on `clk_reg` | 201: 157 on `clk`, 12 behind each of the three stall gates, 8 on `clk_reg`; 16 chains of 675 flops | trial 17 and 18 spare stage and stitcher |
+| outline, starting utilization | die at most 28,218 um2, 52% | 28,218 um2; 52.1% at the floorplan, 54.5% routed without spares and 55.2% with them | trial 18 sign-off and checks |
+| SLVT share | at most 35% of cells | 8.9% (6,666 of 75,017) | trial 18 checks |
+| static IR drop | 3% per rail | 2.85% (19.9 mV) on VDD, 1.99% (13.9 mV) on VSS at 80.1 mW | trial 18 sign-off |
+| routing, DRC, LVS | no overflow, no marker beyond a stock block's | routing, drc and lvs pass; 582,905 um of wire, 782,453 vias | trial 18 sign-off |
+| equivalence, bench on netlists | pass | equiv, rtl and gatesim pass | trial 18 sign-off |
+| scan | 16 chains, shift at 100 MHz | 16 chains of 675 flops, all 10,800 (201 spares) flush on the final netlist | trial 18 checks |
+| stall net | fanout, depth and slack from the routed database | `dec_ready_q`: fanout 2, depth 0, 49 endpoints, +228.5 ps setup at SS, +14.1 ps hold at FF; `prod_ready_q`: 5, 0, 29, +351.7 ps, +21.1 ps | trial 18 checks |
+| coverage, mutants | 90%; 26 of 30, and 14 of 20 in control logic | lines 98.5%, branches 97.1%; 45 of 50 (28 of 30, 17 of 20) | trial 18 sign-off |
+| repeatable build | the same databases in any checkout path | identical digests in three clones at every stage to the hand-off, but the tree stage's `4_1_cts.odb` (the orientation of two to four hold buffers, set back by the next stage) | trials 17 and 18 |
 
 ## Open items
 
@@ -66,19 +67,25 @@ record *Trial 17*.
   solver, two in the filter, one at the register port) by pairs of spare inverters and routed the 20 touched nets
   in 1,204 s with every other wire held and none released; the `[frozen]` table that keeps the base layers
   passed with 0 changes. Each pair cost 14 to 44 ps of setup and up to 32 ps of slew (run record *Trial 17*).
-- No build ran as one make of one commit. Trial 17's clones started from d410600, and their ECO stage ran again at
-  b58230c after the touched-net route stopped on markers between routed nets alone; every stage before it was
-  current. The route now leaves such markers, when a route from scratch does not clear them, to sign-off's DRC,
-  which passes. `make signoff` took 4,506 s of stages to the detailed route's extraction, 2,612 s for the ECO stage,
-  about 7 minutes for the rest of the stages and 15 minutes for the sign-off run, at eight threads with the other
-  clone beside it.
+- `make signoff` of one commit ran from start to end once (trial 18, commit 048d952, fresh clone, 15 cores, eight
+  threads): 2 h 55 min of wall time at a peak of 26.4 GB, of which detailed route 2,575 s, the ECO stage 3,233 s
+  (its touched-net route 3,044 s in four attempts), the sign-off run 1,054 s and the own checks about 12 minutes.
+  Four probe runs of the tree stage shared the machine during the detailed route and the ECO stage, so these two
+  times are longer than alone (2,344 s and 2,612 s in trial 17).
 - The touched-net route still takes about ten minutes an attempt, since the router's pin access and first passes
   cover the whole die (2,470 s in the release's ECO, 1,204 s in the rehearsal). Cropping the scratch design to
   windows around the touched nets gained 16% in development (509 s against 604 s, byte-identical DEF), and
   cutting the die to a window crashed the global router, so the crop was not landed.
-- Repeatability: `4_1_cts.odb` differs between the two clones of trial 17 in the flip of two hold buffers at the
-  east core edge (S against FS). The next stage's legalization makes them equal again, and every later stage is
-  identical. The cause of the flip was not found.
+- Repeatability: `4_1_cts.odb` is not the same in every checkout. Seven runs of the tree stage from the same
+  placed database gave three databases, each repeated in its own folder, and differ only in the orientation of two
+  to four hold buffers. Three orientations of the pair `hold7458`/`hold8536` give the same wire length, and the
+  mirroring pass's choice among them follows the state that it starts from; what in a folder changes that state was
+  not found (neither the path's length nor the environment's size). The next stage legalizes every cell and sets
+  them equal again, and every later stage is identical (run record *Trial 18*).
+- The legalization of the shift-mode hold stage sets every cell to its row's orientation, so the 1.3% of wire
+  length that the mirroring passes of placement and the tree stage gain is lost, and the routed block has no
+  mirrored cell (probe counts in *Trial 18*). A mirroring pass after the last legalization changes the base, so it
+  waits for the next one.
 - Logic cells in the pin channels between macro pairs are up to 29.3 um from a spare group, since no group stands in
   a channel.
 - Releases 1.0 and 1.1 cannot be rebuilt exactly, since their synthesis did not repeat.
@@ -98,10 +105,11 @@ that each drives before placement reads the netlist. Syntheses in checkouts of f
 netlist. The GDS writer's time stamps are set to zero (`flow/gds_canonical.py`), and the SPEF's date line is the
 only line left out when builds are compared (`make stage-digests`).
 
-Trial 17 built two fresh clones in paths of 31 and 94 characters at eight threads. Every stage's output, from
-the synthesized netlist to the hand-off database, DEF, netlist, GDS and SPEF, has the same digest in both, except
-the clock tree stage's `4_1_cts.odb`, where two hold buffers by the east core edge are flipped differently; the
-next stage makes them equal again (run record *Trial 17*). The hand-off DEF and GDS digests are in the release
+Trial 17 built two fresh clones in paths of 30 and 103 characters at eight threads, and trial 18 a third, in
+31 characters, from one make of a later commit with the same stage inputs. Every stage's output, from the
+synthesized netlist to the hand-off database, DEF, netlist, GDS and SPEF, has the same digest in all three, except
+the clock tree stage's `4_1_cts.odb`, where hold buffers are flipped differently (trial 18 equals one clone of
+trial 17); the next stage makes them equal again (run records *Trial 17* and *Trial 18*, and *Open items*). The hand-off DEF and GDS digests are in the release
 notes and in `eco/release_1_2.sha256`, which the metal-only stages check first.
 
 ## Hand-off views
