@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: rehearsal signoff-rehearsal check-chains-bad stage-digests levinson-unit levinson-unit-bad all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-xprop check-xprop-bad check-xprop-netlist check-xprop-netlist-bad check-release check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
+.PHONY: eco2 eco2-src eco2-model check-eco2 rehearsal signoff-rehearsal check-chains-bad stage-digests levinson-unit levinson-unit-bad all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-xprop check-xprop-bad check-xprop-netlist check-xprop-netlist-bad check-release check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
 all: final
 
 # synthesis
@@ -177,10 +177,12 @@ $(BUILD)/6_final_units.png: $(BUILD)/6_final.odb FORCE
 	  openroad -no_init -exit -python flow/unit_boxes.py $< $(BUILD)/6_final_units.json > /dev/null && \
 	  $(PYTHON_EXE) flow/unit_picture.py $(BUILD)/6_final_units.json $@ > /dev/null)
 
-# the hand-off list of spare cells
+# the hand-off list of spare cells; release 1.3's marks the spares in use instead
+ifneq ($(BUILD),build/fde_eco2)
 $(BUILD)/6_final_spares.csv: $(BUILD)/6_final.odb FORCE
 	$(call stage,$@,flow/spare_list.py $<,\
 	  openroad -no_init -exit -python flow/spare_list.py $< $@ > $(BUILD)/6_final_spares.log)
+endif
 
 views: $(BUILD)/6_final_spares.csv $(BUILD)/6_final_SS.lib $(BUILD)/6_final_FF.lib $(BUILD)/6_final_func.sdc $(BUILD)/6_final_shift.sdc \
   $(BUILD)/6_final_units.png
@@ -232,17 +234,21 @@ check-chains-bad: $(BUILD)/3_2_stitched.odb
 
 # the bench, coverage and mutants run beside the flow, which is mostly global placement; the checks on the placed
 # design then run side by side. The test fails if any part does.
-test:
+test: eco2-src
 	@mkdir -p $(BUILD)
 	@signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench -j 6 \
 	  > $(BUILD)/signoff_bench.log 2>&1 & bench=$$!; \
+	signoff run signoff/fde_eco2.toml --only lock,design,bench --out $(ECO2_BUILD)/signoff_bench -j 2 \
+	  > $(ECO2_BUILD)/signoff_bench.log 2>&1 & eco2_bench=$$!; \
 	status=0; \
+	$(MAKE) --no-print-directory eco2-model || status=1; \
 	$(MAKE) $(BUILD)/3_2_stitched.odb || status=1; \
 	[ $$status = 1 ] || $(MAKE) -j5 -k --output-sync=target early-check check-floorplan check-floorplan-bad check-chains-bad || status=1; \
 	$(MAKE) --no-print-directory levinson-unit levinson-unit-bad || status=1; \
 	$(MAKE) --no-print-directory check-xprop check-xprop-bad || status=1; \
 	wait $$bench || status=1; \
-	cat $(BUILD)/signoff_bench.log; \
+	wait $$eco2_bench || status=1; \
+	cat $(BUILD)/signoff_bench.log $(ECO2_BUILD)/signoff_bench.log; \
 	exit $$status
 
 # own checks on the hand-off database ('checks/README.rst'); each runs even when an earlier one fails, and the
@@ -367,17 +373,23 @@ check-release:
 	$(MAKE) --no-print-directory check-xprop-netlist || failed=1; \
 	exit $$failed
 
-# every stage from the committed files to the GDS, then the sign-off command, recorded, and the own checks
-signoff: final views
+# every stage from the committed files to release 1.2's GDS and release 1.3's stage on it, then the sign-off command on
+# both, recorded, and the own checks of both
+signoff: final views eco2
 	@failed=0; \
 	signoff run signoff/fde.toml --record -j $(NUM_CORES) || failed=1; \
+	signoff run signoff/fde_eco2.toml --record -j $(NUM_CORES) || failed=1; \
 	$(MAKE) --no-print-directory check-release || failed=1; \
+	$(MAKE) --no-print-directory check-eco2 || failed=1; \
 	exit $$failed
 
-# the release run, with every bar and nothing open, on the build that make signoff left; its own folder keeps the
-# whole sign-off run's report beside it
+# the release runs of both releases, with every bar and nothing open, on the build that make signoff left; their own
+# folders keep the whole sign-off runs' reports beside them
 release:
-	signoff run signoff/fde.toml --release --out build/signoff/fde_release -j $(NUM_CORES)
+	@failed=0; \
+	signoff run signoff/fde.toml --release --out build/signoff/fde_release -j $(NUM_CORES) || failed=1; \
+	signoff run signoff/fde_eco2.toml --release --out build/signoff/fde_eco2_release -j $(NUM_CORES) || failed=1; \
+	exit $$failed
 
 # the order that the recursion reaches, at unit level, for every order and both stops; the port-level bench sees
 # only orders 0 and 8 (Verification in the specification)
@@ -420,6 +432,93 @@ rehearsal: $(REHEARSAL_BUILD)/6_final.odb
 
 signoff-rehearsal: rehearsal
 	signoff run signoff/fde_rehearsal.toml -j $(NUM_CORES)
+
+# release 1.3: the decoder stall flag, made in metal alone on release 1.2's hand-off database (Release 1.3 in the
+# documents). The patches in eco/eco2 are applied to copies of the released sources in the ECO's own build folder;
+# rtl/, tb/, model/ and tests/ stay as released.
+ECO2_BUILD = build/fde_eco2
+ECO2_SRC = $(ECO2_BUILD)/src
+ECO2_BASE ?= build/fde
+ECO2_SOURCES = $(sort $(shell find rtl tb model tests -type f -not -name '*.pyc') $(wildcard eco/eco2/*.patch))
+ECO2_RTL = $(addprefix $(ECO2_SRC)/,$(RTL))
+
+eco2-src: $(ECO2_SRC)/patched
+$(ECO2_SRC)/patched: FORCE
+	$(call stage,$@,$(ECO2_SOURCES),\
+	  rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC) && cp -r rtl tb model tests $(ECO2_SRC)/ && \
+	  for p in $(sort $(wildcard eco/eco2/*.patch)); do \
+	    patch -s -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $$p || exit 1; done && \
+	  echo $(sort $(wildcard eco/eco2/*.patch)) > $@)
+
+# the stall flag's rule in the patched model, against its cycle tables
+eco2-model: eco2-src
+	python3 $(ECO2_SRC)/model/test_stall.py
+
+ifneq ($(BUILD),$(ECO2_BUILD))
+# the patched RTL, synthesized with release 1.2's settings and rule: the reference of equivalence
+$(ECO2_BUILD)/1_synth.v: $(ECO2_SRC)/patched FORCE
+	$(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) RTL="$(ECO2_RTL)" $@
+
+# the new and changed registers' cones in that synthesis, which the allocation below maps to spares
+$(ECO2_BUILD)/6_0_cones.txt: $(ECO2_BUILD)/1_synth.v FORCE
+	$(call stage,$@,eco/eco2/cones.py $<,python3 eco/eco2/cones.py $< $@)
+
+# the spares reconnected on the base's hand-off database, after its DEF and GDS digests are checked; the allocation
+# is printed before routing
+ECO2_SESSION = BUILD_DIR=$(ECO2_BUILD) ECO2_BASE=$(ECO2_BASE) $(OPENROAD)
+
+$(ECO2_BUILD)/6_1_rewired.odb: $(ECO2_BASE)/6_final.gds $(ECO2_BASE)/6_final.spef $(ECO2_BASE)/6_final_spares.csv \
+  $(ECO2_BUILD)/6_0_cones.txt FORCE
+	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/route_touched.tcl eco/base_digest.py eco/eco2/metal.tcl \
+	  eco/eco2/signals.tcl $(BASE_DIGESTS) $(SDC_FILES) $(ECO2_BASE)/6_final.odb $(ECO2_BASE)/6_final.spef \
+	  $(ECO2_BASE)/6_final_spares.csv,\
+	  $(ECO2_SESSION) -log $(ECO2_BUILD)/6_1_rewired.log eco/eco2/metal.tcl > /dev/null && \
+	  cat $(ECO2_BUILD)/6_0_cones.txt $(ECO2_BUILD)/6_1_allocation.txt)
+
+# the touched nets routed with every other wire held, then the new paths' margins
+$(ECO2_BUILD)/6_final.odb: $(ECO2_BUILD)/6_1_rewired.odb FORCE
+	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/route_touched.tcl flow/route_scratch.tcl \
+	  flow/route_check.tcl eco/eco2/route.tcl $(SDC_FILES) $< $(ECO2_BUILD)/6_1_rewired_nets.txt,\
+	  $(ECO2_SESSION) -log $(ECO2_BUILD)/6_2_route.log eco/eco2/route.tcl > /dev/null && \
+	  cat $(ECO2_BUILD)/6_2_margins.txt)
+endif
+
+# GDS, SPEF and views by release 1.2's rules; the hand-off database is the route stage's, not flow/final.tcl's
+ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) RTL="$(ECO2_RTL)" -o $(ECO2_BUILD)/6_final.odb
+
+# the hand-off spare list with the spares now in use marked, the mask layers whose shapes differ from the base's,
+# and the picture with the change's cells and wires marked
+$(ECO2_BUILD)/6_final_spares.csv: $(ECO2_BUILD)/6_final.odb FORCE
+	$(call stage,$@,eco/eco2/spares_used.py $(ECO2_BASE)/6_final_spares.csv $(ECO2_BUILD)/6_1_allocation.txt,\
+	  python3 eco/eco2/spares_used.py $(ECO2_BASE)/6_final_spares.csv $(ECO2_BUILD)/6_1_allocation.txt $@)
+
+$(ECO2_BUILD)/6_final_masks.txt: $(ECO2_BUILD)/6_final.gds FORCE
+	$(call stage,$@,eco/eco2/mask_layers.py $(ECO2_BASE)/6_final.gds $<,\
+	  $(PYTHON_EXE) eco/eco2/mask_layers.py $(ECO2_BASE)/6_final.gds $< $@)
+
+$(ECO2_BUILD)/6_final_eco.png: $(ECO2_BUILD)/6_final.gds FORCE
+	$(call stage,$@,eco/eco2/picture.py $(ECO2_BUILD)/6_final.def $(ECO2_BUILD)/6_1_rewired_nets.txt \
+	  $(ECO2_BUILD)/6_1_rewired_cells.txt,\
+	  $(PYTHON_EXE) eco/eco2/picture.py $(ECO2_BUILD)/6_final.def $(ECO2_BUILD)/6_1_rewired_nets.txt \
+	    $(ECO2_BUILD)/6_1_rewired_cells.txt $@)
+
+ECO2_VIEWS = $(addprefix $(ECO2_BUILD)/6_final,.gds .spef _SS.lib _FF.lib _func.sdc _shift.sdc _spares.csv _masks.txt \
+  _eco.png)
+
+eco2: $(ECO2_BUILD)/6_final.odb
+	$(ECO2_MAKE) $(ECO2_VIEWS)
+
+# the own checks of release 1.3 on its database: the new paths' margins from the route stage, scan flush with the
+# spares in use, the four-state check on the patched RTL and on its netlist, the stall nets, the clock tree and port
+# registers, SLVT and utilization
+check-eco2:
+	@failed=0; \
+	grep '^CHECK eco2_margins' $(ECO2_BUILD)/6_2_margins.txt; \
+	grep -q '^CHECK eco2_margins PASS' $(ECO2_BUILD)/6_2_margins.txt || failed=1; \
+	$(ECO2_MAKE) check-routed FLOORPLAN_ODB=$(ECO2_BASE)/2_2_floorplan.odb || failed=1; \
+	$(ECO2_MAKE) check-xprop XPROP_RTL=$(ECO2_SRC)/rtl || failed=1; \
+	$(ECO2_MAKE) check-xprop-netlist || failed=1; \
+	exit $$failed
 
 # digests of every stage's output up to the hand-off database, to compare two builds; the SPEF's date line is left
 # out, since it is the only line that changes from one extraction of a database to the next

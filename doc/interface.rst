@@ -371,7 +371,7 @@ The register port is a four-phase request/acknowledge port, synchronous to
      - ``CONTROL``
      - rw
      - 0x0000_0002
-     - modulation and feedback enable
+     - modulation, feedback enable and the clear of the stall flag
    * - 0x1
      - ``NOISE_VARIANCE``
      - rw
@@ -381,7 +381,7 @@ The register port is a four-phase request/acknowledge port, synchronous to
      - ``STATUS``
      - ro
      - 0x0000_0000
-     - coefficient sets and solves
+     - coefficient sets, solves and the decoder stall flag
    * - 0x3 to 0xF
      -
      - ro
@@ -390,56 +390,78 @@ The register port is a four-phase request/acknowledge port, synchronous to
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 22 44
+   :widths: 20 10 20 40 10
 
    * - register
      - bits
      - field
      - meaning
+     - from
    * - ``CONTROL``
      - [0]
      - ``modulation``
      - 0 for pi/2-BPSK, 1 for pi/2-QPSK
+     - 1.0
    * - ``CONTROL``
      - [1]
      - ``feedback_enable``
      - 1 for decision feedback, 0 for zero taps and share
+     - 1.0
    * - ``CONTROL``
-     - [31:2]
+     - [2]
+     - ``stall_clear``
+     - 1 clears ``decoder_stalled`` (section *Decoder stall flag*), 0 has no effect, reads 0
+     - 1.3
+   * - ``CONTROL``
+     - [31:3]
      -
      - read 0, writes ignored
+     -
    * - ``NOISE_VARIANCE``
      - [31:0]
      - ``noise_variance``
      - unsigned, Q2.30, the scale of \|H\|^2
+     - 1.0
    * - ``STATUS``
      - [0]
      - ``active_set``
      - set used by blocks now starting
+     - 1.0
    * - ``STATUS``
      - [1]
      - ``solve_running``
      - a solve is in progress
+     - 1.0
    * - ``STATUS``
      - [2]
      - ``swap_pending``
      - a new set waits for the next block
+     - 1.0
    * - ``STATUS``
      - [3]
-     -
-     - read 0
+     - ``decoder_stalled``
+     - the decoder has held back an offered pair since the last clear or compute reset
+     - 1.3
    * - ``STATUS``
      - [7:4]
      - ``solve_order``
      - the order that the last solve's Levinson recursion reached, 0 to 8
+     - 1.1
    * - ``STATUS``
      - [15:8]
      -
      - read 0
+     -
    * - ``STATUS``
      - [31:16]
      - ``solve_count``
      - solves completed since the compute reset, wraps at 2^16
+     - 1.0
+
+The column *from* gives the release that adds each field. Release 1.2 adds
+none. In the releases before it, a field's bits read 0 and writes to them are
+ignored, so ``CONTROL[2]`` and ``STATUS[3]`` read 0 in releases 1.0 to 1.2,
+and ``STATUS[7:4]`` in release 1.0.
 
 ``CONTROL`` and ``NOISE_VARIANCE`` reach the solver as the settings. The
 modulation takes effect with the coefficient set that the next solve
@@ -480,6 +502,50 @@ settings since its reset. A write whose ``reg_ack`` rises at least 16
 ``reg_ack`` rises more than one ``clk_reg`` cycle after it is not, and applies
 to the next solve. A write in between may go either way.
 
+Decoder stall flag
+------------------
+
+A decoder stall is a ``clk`` cycle in which ``dec_valid`` is high and
+``dec_ready`` is low at the pins, that is a cycle in which the decoder holds
+back an offered pair. A ``dec_ready`` that waits for ``dec_valid`` therefore
+stalls in the cycle in which the valid rises, and one that equals
+``dec_valid`` in every cycle never stalls. The flag ``decoder_stalled`` is
+kept on the compute side and changes only at rising edges of ``clk``. At the
+edge that ends cycle n it becomes
+
+#. 0 if the compute domain is in reset in cycle n,
+#. else 1 if cycle n is a stall,
+#. else 0 if the compute side takes a settings transfer that carries a clear in
+   cycle n,
+#. else it keeps its value.
+
+A stall in cycle n thus sets the flag from cycle n+1 on. A clear taken in
+cycle n clears the stalls of cycle n-1 and earlier, and a stall in cycle n or
+later sets the flag again, because it counts after the clear. The reference
+model's ``fde_model.stall.stall_flag`` gives the flag in every cycle from
+these inputs.
+
+A write to ``CONTROL`` with bit 2 set raises a clear request on the register
+side. The write also sets bits 1 and 0 as any write does, so a clear that keeps
+the settings writes their current values with it. The request is taken by the
+next settings transfer that starts, which carries it to the compute side, and
+it stays raised until then. A clear is therefore never lost when writes are
+merged: a transfer that carries the latest contents of the registers also
+carries a clear if any write since the previous transfer started raised one,
+a later write with bit 2 at 0 does not withdraw it, and a clear written while
+a transfer is in progress goes with the further transfer. Two clears merged
+into one transfer clear the flag once.
+
+``STATUS[3]`` shows the flag under the bounds of *Settings and status
+crossing*, counted from the ``clk`` edge at which the flag changes. The flag
+holds a stall, however short, until a clear is taken after it, so a read first
+seen 16 ``clk_reg`` cycles or more after the flag was set returns 1 unless such
+a clear was taken in between. A clear is taken at most 16 ``clk_reg`` cycles after
+the ``reg_ack`` of its write rises, and the status that shows it returns within
+16 more. A read whose request is first seen 32 ``clk_reg`` cycles or more after
+that ``reg_ack`` rose therefore returns ``STATUS[3]`` at 0 if no stall has
+occurred since that ``reg_ack`` rose.
+
 Resets
 ------
 
@@ -508,8 +574,8 @@ unspecified while their valid is 0. The other domain goes on working.
      - unaffected
      - an access in progress ends
    * - ``CONTROL``, ``NOISE_VARIANCE``
-     - keep their values
-     - reset values
+     - keep their values, and a clear request of the stall flag stays raised
+     - reset values, and a clear request of the stall flag is raised
    * - settings used by the next solve
      - the registers' contents, fetched after the reset
      - the reset values, once they have crossed
@@ -519,15 +585,24 @@ unspecified while their valid is 0. The other domain goes on working.
    * - coefficient sets
      - default set, set 0 active, no swap pending
      - unaffected
+   * - ``decoder_stalled`` on the compute side
+     - 0, until a stall after the reset
+     - kept until the reset values cross, then cleared by the request that they carry
    * - ``STATUS``
      - old value until zero status arrives
      - 0 until the current status arrives
+   * - ``STATUS[3]``
+     - reads 0 from 16 ``clk_reg`` cycles after the reset ends until a stall after the reset
+     - reads 0 from 32 ``clk_reg`` cycles after the reset ends if no stall has occurred since the reset ended; until then 0 or the flag from before the reset
 
 Both bounds on the crossing apply after each reset. After ``rst_n`` ends,
 the register side receives the zero status within 16 ``clk_reg`` cycles, and
 the compute side then fetches the settings, so no solve starts with stale or
 missing settings. After ``rst_reg_n`` ends, the register side sends its reset
-values, and the current status returns within 16 ``clk_reg`` cycles.
+values, and the current status returns within 16 ``clk_reg`` cycles. A clear
+request raised by a write or by ``rst_reg_n`` goes with the next settings
+transfer that starts, whichever domain is reset in between, so ``rst_n`` never
+loses a clear and the register reset clears the flag as a clear write would.
 
 In the first cycle after each reset the ports behave as in the table below.
 
@@ -564,7 +639,9 @@ Requests that meet
    * - register write during a solve
      - The solve uses the settings captured at its start. The write applies to the next solve.
    * - write while a settings transfer is in progress
-     - The writes are merged. One further transfer carries the latest contents of both registers, and intermediate values may never reach the compute side.
+     - The writes are merged. One further transfer carries the latest contents of both registers, and intermediate values may never reach the compute side. A clear of the stall flag is not an intermediate value: if any merged write sets ``CONTROL[2]``, that transfer carries the clear.
+   * - clear of the stall flag meets a stall
+     - A stall in the cycle in which the compute side takes the clear, or later, is kept, and ``STATUS[3]`` reads 1 again. Earlier stalls are cleared. A stall between the clear's ``reg_ack`` and the 16th ``clk_reg`` cycle after it may go either way.
    * - estimate offered during a solve
      - The offered word waits, because ``est_ready`` stays low until the solve ends.
    * - solve's write waits while ``dec_ready`` is held low
@@ -584,7 +661,7 @@ Requests that meet
    * - time block with the tag queue empty
      - Accepted and dropped, with no LLRs. The next time block with a tag is processed normally.
    * - ``dec_ready`` or ``eng_prod_ready`` waits for valid
-     - Allowed. The valid rises without ready.
+     - Allowed. The valid rises without ready. The cycle in which ``dec_valid`` rises with ``dec_ready`` low is a stall and sets ``decoder_stalled``.
    * - transfers on different ports in one cycle
      - Independent, the order is free.
    * - register access and ``clk`` traffic

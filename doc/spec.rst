@@ -231,8 +231,10 @@ Register port
 
 The register port holds ``CONTROL``, ``NOISE_VARIANCE`` and the register
 side's copy of ``STATUS``, and contains both crossings with their
-synchronizers. Its protocol and map are given in the chapter
-*Jeromite-FDE interface*.
+synchronizers. From release 1.3 it also holds the clear request of the
+decoder stall flag on the register side and the flag ``decoder_stalled`` on
+the compute side. Its protocol and map, and the cycle rule of the flag, are
+given in the chapter *Jeromite-FDE interface*.
 
 Number formats and rounding
 ---------------------------
@@ -456,6 +458,16 @@ readies (``eng_bin_ready``, ``eng_time_ready``, ``est_ready``) are registers.
 ``eng_time_ready`` follows the slots of the sample buffer and does not follow
 ``dec_ready`` directly.
 
+The decoder stall flag of release 1.3 (``STATUS[3]``) is the one use of the
+ready pin outside the skid buffer. It must see the stall in the cycle in which
+it happens, because a registered ready is a cycle late and would count the
+first transfer of a decoder whose ready follows valid as a stall. The stall
+term is therefore formed beside the decoder port from the output valid
+register and the ready pin, the skid buffer's own hold term, and is carried
+along the north edge to the flag in the register port. That path lies within
+the 360 ps input budget of the decoder port and is timed like every other
+input path.
+
 Clocks, resets and modes
 ------------------------
 
@@ -523,20 +535,24 @@ While the compute reset is asserted, every unit on ``clk`` is cleared to
 empty. That covers both pipelines, both skid buffers, the slots of the sample
 buffer, the tag queue, the reservations and in-flight counts, a solve in
 progress and a partly received estimate. The set control returns to set 0
-active, with neither set written and no swap pending, and the status to zero.
+active, with neither set written and no swap pending, and the status and
+the decoder stall flag to zero.
 The compute side of both crossings is reset and the copy of the settings is
 marked as not received. Every stall-controlled clock gate is forced open
 (enable is advance or reset), so every stage is cleared even while the engine
 or decoder holds its ready low. Every valid and ready output on ``clk`` is
 low. The macros keep their contents, which are unused until rewritten. The
 register domain carries on, and ``CONTROL`` and ``NOISE_VARIANCE`` keep their
-values.
+values. A clear request of the stall flag stays raised and goes with the
+settings that the compute side fetches after the reset.
 
 While the register reset is asserted, ``CONTROL``, ``NOISE_VARIANCE`` and the
 register side's ``STATUS`` take their reset values, ``reg_ack`` is low and
-requests are ignored. The register side of both crossings is reset. The
-compute domain carries on with the settings it holds, and a solve in progress
-keeps the settings it captured.
+requests are ignored. The register side of both crossings is reset, and the
+clear request of the stall flag is raised, so the reset values cross with a
+clear. The compute domain carries on with the settings it holds, and a solve
+in progress keeps the settings it captured. The stall flag is kept until that
+clear is taken.
 
 Settings and status crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -547,8 +563,18 @@ request and acknowledge each pass a two-stage synchronizer. The status
 (active set, solve running, swap pending and the 16-bit solve count, 19 bits,
 with one refresh flag) crosses back the same way. It also carries the 4-bit
 order of the last solve, which changes in the same cycle as
-the solve count, so 23 bits cross. No other signal crosses between the
-domains.
+the solve count, so 23 bits cross. From release 1.3 the settings carry the
+clear request of the decoder stall flag as a 35th bit and the status carries
+the flag as a 24th, and a change of the flag raises a status transfer like a
+change of any other field. No other signal crosses between the domains.
+
+The clear request is not register contents but a request: a write of
+``CONTROL`` with bit 2 set raises it, the register reset raises it, and only
+the start of a settings transfer takes it into the held data and drops it. A
+request raised in the cycle in which a transfer starts stays raised for the
+next transfer. The compute side clears the flag in the cycle in which it takes
+a transfer whose clear bit is set, unless a stall reaches the flag in that
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -858,7 +884,10 @@ for logic and a route along the strip. Every engine and decoder input is
 therefore registered at its pin, and every output leaves a register at its
 pin with no logic after it. The one exception is the ready of each output
 interface, which also drives its skid buffer's pop and load logic (see
-*Stall and back-pressure*). The port registers must lie within 44 ps (5% of
+*Stall and back-pressure*). From release 1.3 the decoder's ready also reaches
+the stall flag by the register port, about 300 um away, through a chain of
+buffers with no logic between the skid buffer's hold term and the flag's
+register, so that the 529 ps hold the buffers and the wire. The port registers must lie within 44 ps (5% of
 the period) of the mean clock arrival, at every corner. They sit at pins from
 the estimator at the west edge to the decoder at the east end, so the clock
 tree balances them around its entry at the north midpoint.
