@@ -5,6 +5,53 @@ Each release is rebuilt by ``make`` from the commit that the README names. A
 release's RTL is locked once it is handed off, and a later change is either an
 ECO on its database or a new base built from synthesis.
 
+Release 1.3
+-----------
+
+Release 1.3 adds a sticky flag that shows whether the decoder has held the
+equalizer back. ``STATUS[3]`` ``decoder_stalled`` is set by a ``clk`` cycle in
+which ``dec_valid`` is high and ``dec_ready`` is low at the pins, and a
+``CONTROL`` write with bit 2 at 1 (``stall_clear``) clears it (*Jeromite-FDE
+interface*, *Decoder stall flag*). Nothing else changes at the ports.
+
+Release 1.2's base layers are taken as fabricated. Release 1.3 is made in the
+metal layers alone on release 1.2's hand-off database: spare gates and spare
+scan flops that the base holds are joined by new wires and vias, and no cell is
+added, moved or resized. ``rtl/``, ``tb/``, ``model/`` and ``tests/`` stay
+release 1.2's, and ``make`` still rebuilds release 1.2 from them.
+
+Sources
+~~~~~~~
+
+The changes are patches in ``eco/eco2``, which ``make eco2-src`` applies to
+copies in ``build/fde_eco2/src``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - ``fde``
+     - the set term ``decoder_stall``, ``dec_valid`` and not ``dec_ready`` at the pins, goes to the register port
+   * - ``fde_registers``
+     - new register ``stall_clear_request`` on ``clk_reg``, set by a ``CONTROL`` write with bit 2 at 1 and by the
+       register reset, and dropped by a settings launch. ``settings_hold`` grows to 35 bits, bit 34 carrying the
+       request. ``status`` grows to 24 bits, and the ``STATUS`` read returns bit 23 in bit 3
+   * - ``fde_register_crossing``
+     - new register ``decoder_stalled`` on the free ``clk`` tree, cleared by the compute reset and by a received
+       settings transfer with bit 34 set, and set by the set term. ``status_hold`` grows to 25 bits, bit 24
+       carrying the flag, and a change of the flag launches a status transfer
+   * - model
+     - ``fde_model.stall`` gives the flag in every cycle, with its own cycle tables (``make eco2-model``)
+   * - testbench
+     - tests of the flag, the clear, merged writes, each reset alone and the read path (*Verification*)
+
+The new registers are five, three on ``clk_reg`` and two on ``clk``. Two
+registers of release 1.2 change their next state: ``reg_rdata[3]``, which
+gains the ``STATUS`` term, and the status sender's ``status_request``, whose
+launch condition gains the flag. The launch condition also enables every
+``status_hold`` bit.
+
 Release 1.2
 -----------
 

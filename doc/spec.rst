@@ -1070,6 +1070,35 @@ the register port's acknowledge. A run is one ``+test=`` plusarg.
    * - ``registers``
      - reset values, address decoding, write return values, ``STATUS`` through solves and swaps, and first bins from five cycles before to one cycle after ``est_ready`` rises
 
+From release 1.3 every ``STATUS`` read is also checked against the stall flag
+under the bounds of *Decoder stall flag* in the interface chapter, and the
+runs below are added. Release 1.3's bench keeps twelve runs, which is as many
+as sign-off takes, so a run may chain tests by name, with both domains reset
+between them (``+test=product_stall,stall_clear,stall_clear_merge``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - test
+     - case
+   * - ``workload_ready_high``
+     - the workload with ``dec_ready`` high throughout, in which ``STATUS[3]`` never reads 1
+   * - ``ready_equals_valid``
+     - ``dec_ready`` equal to ``dec_valid`` in every cycle over about six blocks and a solve, with ``STATUS`` read back to back, in which ``STATUS[3]`` stays 0
+   * - ``stall_clear``
+     - stall, clear, stall and clear, with ``STATUS`` read back to back
+   * - ``stall_clear_merge``
+     - with the flag set and ``dec_ready`` high, ``CONTROL`` with bit 2 at 1, ``NOISE_VARIANCE``, then ``CONTROL`` with bit 2 at 0 and at 1, at four to seven ``clk_reg`` cycles an access, and a clear at each place of a train of six writes followed at once by ``CONTROL`` written back without it
+   * - ``stall_clear_register_reset``
+     - with the flag set, ``rst_reg_n`` pulsed with a ``CONTROL`` write (bit 2 at 0) held across it, or first seen at the fourth to seventh ``clk_reg`` edge after the pin rises
+   * - ``stall_resets``
+     - ``rst_n`` alone and ``rst_reg_n`` alone in traffic, each with an access in the first cycle after the reset ends
+   * - ``stall_status_bits``
+     - ``NOISE_VARIANCE`` read back with bits 2 and 3 set in every combination, and ``STATUS`` during a pending swap with the flag at 0 and at 1
+   * - ``control_stall_clear``
+     - ``CONTROL[2]`` reads 0 in the cycle after a write of it at 1, also while a clear is in flight
+
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -66,16 +66,16 @@
     "plusargs": [
       "+test=workload",
       "+test=workload +seed=2",
-      "+test=product_stall",
+      "+test=product_stall,stall_clear,stall_clear_merge",
       "+test=compute_reset",
-      "+test=register_reset",
+      "+test=register_reset,stall_clear_register_reset",
       "+test=swap_in_flight",
       "+test=limits",
       "+test=estimate_during_solve",
       "+test=solve_before_swap",
-      "+test=ready_after_valid",
-      "+test=reset_stalled",
-      "+test=registers"
+      "+test=ready_after_valid,ready_equals_valid,workload_ready_high",
+      "+test=reset_stalled,stall_resets",
+      "+test=registers,control_stall_clear,stall_status_bits"
     ]
   },
   "spec": "doc/spec.rst",
