@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: eco2 eco2-src eco2-model check-eco2 rehearsal signoff-rehearsal check-chains-bad stage-digests levinson-unit levinson-unit-bad all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-xprop check-xprop-bad check-xprop-netlist check-xprop-netlist-bad check-release check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
+.PHONY: eco2 eco2-src eco2-model check-eco2 check-eco2-margins-bad rehearsal signoff-rehearsal check-chains-bad stage-digests levinson-unit levinson-unit-bad all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-xprop check-xprop-bad check-xprop-netlist check-xprop-netlist-bad check-release check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
 all: final
 
 # synthesis
@@ -478,10 +478,24 @@ $(ECO2_BUILD)/6_1_rewired.odb: $(ECO2_BASE)/6_final.gds $(ECO2_BASE)/6_final.spe
 # the touched nets routed with every other wire held, then the new paths' margins
 $(ECO2_BUILD)/6_final.odb: $(ECO2_BUILD)/6_1_rewired.odb FORCE
 	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/route_touched.tcl flow/route_scratch.tcl \
-	  flow/route_check.tcl eco/eco2/route.tcl $(SDC_FILES) $< $(ECO2_BUILD)/6_1_rewired_nets.txt,\
+	  flow/route_check.tcl eco/eco2/route.tcl eco/eco2/margins.tcl $(SDC_FILES) $< $(ECO2_BUILD)/6_1_rewired_nets.txt,\
 	  $(ECO2_SESSION) -log $(ECO2_BUILD)/6_2_route.log eco/eco2/route.tcl > /dev/null && \
+	  $(ECO2_SESSION) -log $(ECO2_BUILD)/6_2_margins.log eco/eco2/margins.tcl > /dev/null && \
 	  cat $(ECO2_BUILD)/6_2_margins.txt)
 endif
+
+# the margin check must fail with 400 ps more setup uncertainty on clk, and name a setup miss
+check-eco2-margins-bad: $(ECO2_BUILD)/6_final.odb
+	@mkdir -p $(ECO2_BUILD)/checks
+	SDC_FILE=eco/eco2/margins_tight.sdc MARGINS_REPORT=$(ECO2_BUILD)/checks/margins_tight.txt BUILD_DIR=$(ECO2_BUILD) \
+	  openroad -no_init -exit -threads $(NUM_CORES) -log $(ECO2_BUILD)/checks/margins_tight.log eco/eco2/margins.tcl \
+	  > /dev/null
+	@grep '^CHECK' $(ECO2_BUILD)/checks/margins_tight.txt
+	@if grep -q '^CHECK eco2_margins PASS' $(ECO2_BUILD)/checks/margins_tight.txt; then \
+	  echo "the margin check passed with 400 ps more setup uncertainty"; exit 1; fi
+	@grep -q '^CHECK eco2_margins FAIL.*setup' $(ECO2_BUILD)/checks/margins_tight.txt || \
+	  { echo "the margin check failed, but named no setup miss"; exit 1; }
+	@echo "the margin check failed on the bad case, as it must"
 
 # GDS, SPEF and views by release 1.2's rules; the hand-off database is the route stage's, not flow/final.tcl's
 ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) RTL="$(ECO2_RTL)" -o $(ECO2_BUILD)/6_final.odb
@@ -515,6 +529,7 @@ check-eco2:
 	@failed=0; \
 	grep '^CHECK eco2_margins' $(ECO2_BUILD)/6_2_margins.txt; \
 	grep -q '^CHECK eco2_margins PASS' $(ECO2_BUILD)/6_2_margins.txt || failed=1; \
+	$(MAKE) --no-print-directory check-eco2-margins-bad || failed=1; \
 	$(ECO2_MAKE) check-routed FLOORPLAN_ODB=$(ECO2_BASE)/2_2_floorplan.odb || failed=1; \
 	$(ECO2_MAKE) check-xprop XPROP_RTL=$(ECO2_SRC)/rtl || failed=1; \
 	$(ECO2_MAKE) check-xprop-netlist || failed=1; \

@@ -7,8 +7,9 @@ and the specification carries every fix. Rows R1 to R9 are that review's
 findings. Rows S1 to S4 come from a second review of the plan, which found
 its cases by reading and ran nothing. Rows R10 to R14 come from the review of
 the plan for release 1.2, a new base with spare cells, which was also made by
-reading only. Tests are runs of the testbench, named
-by their ``+test=`` plusarg.
+reading only. Rows R15 to R19 come from the review of the plan for release 1.3,
+a metal-only change on release 1.2, made by reading alone as well. Tests are
+runs of the testbench, named by their ``+test=`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +110,28 @@ by their ``+test=`` plusarg.
      - medium
      - Two drive strengths in the mix, denser groups in the solver, filter and register port, and a capacity table per area from the rehearsal's measured cost.
      - the rehearsal's cost per spare, spare table of the integration notes
+   * - R15
+     - After a stall sets the flag, the master writes ``CONTROL`` (bit 2 at 1), ``NOISE_VARIANCE``, then ``CONTROL`` with bit 2 at 0 and at 1, one access every four ``clk_reg`` cycles. The 0 is merged away by the interface's rule, so a clear that crosses as a plain settings bit never reaches the compute side as a change and ``STATUS[3]`` keeps reading 1.
+     - high
+     - The clear is a sticky request on ``clk_reg``, set by a ``CONTROL`` write with bit 2 at 1 and taken by the next settings launch, and it crosses as settings bit 34. ``CONTROL[2]`` reads 0.
+     - ``+test=stall_clear_merge`` on the RTL and in sign-off's gatesim on the release 1.3 netlist; it failed on a copy with the clear as a plain settings bit and on one that clears on a change of bit 2
+   * - R16
+     - With the flag set, ``rst_reg_n`` is pulsed with a ``CONTROL`` write held across it. The first transfer after the reset already carries the write's bit 2 at 0, and the compute side, which was not reset, keeps the flag.
+     - medium
+     - The register reset also sets the clear request, so the first transfer after it clears the flag whatever it carries.
+     - ``+test=stall_clear_register_reset`` and ``+test=stall_resets``; both failed on a copy whose register reset leaves the request low
+   * - R17
+     - New flops for ``reg_rdata[2]`` and ``reg_rdata[3]`` fed by the ``CONTROL`` and ``STATUS`` decodes alone would drop ``NOISE_VARIANCE[3:2]`` and ``STATUS[2]`` (``swap_pending``) from the read data.
+     - medium
+     - ``reg_rdata[3]`` keeps its register and gains the ``STATUS`` term in its input cone, ``reg_rdata[2]`` is unchanged, and both are changed registers for equivalence.
+     - ``+test=stall_status_bits``, which failed on a copy that reads ``NOISE_VARIANCE[3]`` from the flag; ``fde_eco2``'s equivalence against the patched RTL's synthesis
+   * - R18
+     - The count of the register port's spares left out the set term's gate, the strip's buffers and the inverters that the QN-only ``SDFHx1`` needs, and named no group outside the area.
+     - medium
+     - The change needs three ``clk_reg`` flops and two ``clk`` flops, and the stage counts every spare that it takes by kind and group against the hand-off spare list, naming each one outside the register port's area with its distance, before routing.
+     - the allocation that ``eco/eco2/metal.tcl`` prints before routing, and the new paths' setup at SS and hold at FF from the route stage (*Release 1.3* in the release notes)
+   * - R19
+     - The ``dec_`` pins lie near x = 320 um and the register port's logic near x = 22 um, so the set term runs about 300 um. A set term from ``dec_ready_q`` is a cycle late and counts each block's first transfer as a stall for a decoder whose ready follows valid.
+     - low
+     - The set term is the output skid buffer's own hold term, formed beside the decoder port from the output valid register and the ``dec_ready`` pin, tapped by one spare buffer and carried west by spare buffers to the flag by the register port.
+     - ``+test=ready_equals_valid``, which failed on a copy with a registered ready; the route stage's timing of the set term at SS with the slew at each spare buffer's input

@@ -369,6 +369,20 @@ margin, and where each net that it loads reads at least 35 ps under the
 320 ps slew limit. A path that the change lengthens by more, or a register
 bit needed beyond an area's flops, needs new base layers.
 
+Release 1.3 takes 30 spares into use: five scan flops and 25 gates (the
+spare list of its hand-off marks each one with its role). The register port's
+area gives the three ``clk_reg`` flops and 12 gates. The two ``clk`` flops and
+five gates stand in the part of group 5 that counts with the solver, 24 to 30 um
+east of the register port's registers, beside the compute side of the
+crossing. The set term is formed by a NOR2 of group 27 beside the output skid
+buffer, from the valid register and the buffered ready pin, and carried west
+by seven INVx4 of groups 27, 24, 21, 18, 12, 10 and 7 to an AOI22 by the
+flag. A buffer chain tapped after the skid buffer's own hold gate missed the
+15 ps setup margin by 135 ps in development (run record *Trial 19*), since the
+hold gate's OR2 and inverter and six ``BUFx2`` hops took 450 ps of the 442 ps
+that the decoder port leaves. After release 1.3 the register port's area keeps
+46 spare gates and five ``clk_reg`` flops.
+
 Known misses and thin margins
 -----------------------------
 

@@ -29,7 +29,7 @@ max = 0
 # the stage's own count of the nets that it touches, printed with the allocation before routing
 [[goal]]
 figure = "nets_rerouted"
-max = 52
+max = 57
 
 [[macro]]
 name = "fakeram_256x64"

@@ -259,37 +259,50 @@ set unchanged [gate status_unchanged ao22 [list A1 $unchanged_old A2 $flag_sent]
 foreach load $unchanged_loads { hook {*}$load $unchanged }
 
 # the set term along the strip
-# The skid buffer's hold term is tapped by one spare buffer beside the decoder port, then carried west from group
-# to group by spare buffers to the flag; each hop ends at the free buffer nearest the flag among those within the
-# hop length.
+# The set term is formed beside the skid buffer by a spare NOR2 of the output valid register's QN and the ready
+# pin's buffered net, the same inputs as the skid buffer's hold term. Tapping the hold term itself would put its
+# OR2 and inverter, 123 ps at SS, ahead of the strip, and the path would miss its margin (run record *Trial 19*).
+# An INVx4 beside the NOR2 takes the strip's load off it. The term is then carried west by spare INVx4 from group to
+# group to the flag, each hop ending at the free inverter nearest the flag among those within the hop length.
 set hop 45.0
-set stall_source [base_net skid_hold]
 set flag_place [location [dict get $flops u_registers.u_crossing.decoder_stalled]]
-set stall [gate stall_tap buf_x2 [list A $stall_source] decoder_stall]
+set term_place [location [find_inst [lindex [dict get $base_signals ready_pin] 0]]]
+set stall [gate stall_term nor2 [list A [base_net valid_register_n] B [base_net ready_pin]] decoder_stall {} $term_place]
 set chain [list $last_inst]
 set here [location [find_inst $last_inst]]
-set stage 1
+set stall [gate stall_inverter_1 inv_x4 [list A $stall] decoder_stall_1 {} $here]
+lappend chain $last_inst
+set here [location [find_inst $last_inst]]
+set stage 2
 while {[distance $here $flag_place] > $hop} {
   set best ""
-  foreach kind {buf_x2 buf_x4} {
-    foreach entry [dict get $free $kind] {
-      set spot [lindex $entry 3]
-      if {[distance $spot $here] > $hop} continue
-      set left [distance $spot $flag_place]
-      if {$best eq "" || $left < [lindex $best 0]} { set best [list $left $kind $spot] }
-    }
+  foreach entry [dict get $free inv_x4] {
+    set spot [lindex $entry 3]
+    if {[distance $spot $here] > $hop} continue
+    set left [distance $spot $flag_place]
+    if {$best eq "" || $left < [lindex $best 0]} { set best [list $left $spot] }
   }
   if {$best eq "" || [lindex $best 0] >= [distance $here $flag_place]} {
-    error "no free spare buffer within $hop um of ([format %.1f [lindex $here 0]], [format %.1f [lindex $here 1]]) on the way west"
+    error "no free spare inverter within $hop um of ([format %.1f [lindex $here 0]], [format %.1f [lindex $here 1]]) on the way west"
   }
-  set stall [gate stall_buffer_$stage [lindex $best 1] [list A $stall] decoder_stall_$stage {} [lindex $best 2]]
+  set stall [gate stall_inverter_$stage inv_x4 [list A $stall] decoder_stall_$stage {} [lindex $best 1]]
   lappend chain $last_inst
-  set here [lindex $best 2]
+  set here [lindex $best 1]
   incr stage
 }
-flop_d u_registers.u_crossing.decoder_stalled [gate flag_next ao22 [list A1 $flag_kept A2 [base_net compute_reset_n] \
-  B1 $stall B2 [base_net compute_reset_n]] u_registers.u_crossing.decoder_stalled_next \
-  {} [at u_registers.u_crossing.decoder_stalled]]
+# An odd chain ends in the term's complement, so the flag's next state takes the AOI22 form, with the kept flag
+# inverted off the strip's path. An even one ends in the term and takes the AO22 form.
+if {$stage % 2 == 0} {
+  set kept_n [gate flag_kept_n inv_x1 [list A $flag_kept] u_registers.u_crossing.decoder_stalled_kept_n \
+    {} [at u_registers.u_crossing.decoder_stalled]]
+  flop_d u_registers.u_crossing.decoder_stalled [gate flag_next aoi22 [list A1 $kept_n A2 $stall \
+    B1 [base_net compute_reset] B2 [base_net compute_reset]] u_registers.u_crossing.decoder_stalled_next \
+    {} [at u_registers.u_crossing.decoder_stalled]]
+} else {
+  flop_d u_registers.u_crossing.decoder_stalled [gate flag_next ao22 [list A1 $flag_kept A2 [base_net compute_reset_n] \
+    B1 $stall B2 [base_net compute_reset_n]] u_registers.u_crossing.decoder_stalled_next \
+    {} [at u_registers.u_crossing.decoder_stalled]]
+}
 
 # hold at FF on the new and changed D pins, from placement estimates
 # A D pin short of the flow's 8 ps hold margin gets a spare buffer in front of it, nearest its register, and at most
@@ -313,6 +326,13 @@ foreach entry $d_pins {
   }
   lappend estimates [format "%s hold %.1f ps at the worse corner, %d spare buffers added" $register $slack $added]
 }
+
+# the set term's setup at SS from the same estimates
+set path [lindex [find_timing_paths -through [sta::find_pin [lindex $chain 0]/Y] -path_delay max -scenes slow \
+  -group_path_count 1] 0]
+if {$path eq ""} { error "no timed path through the set term" }
+lappend estimates [format "set term setup %.1f ps at SS from %s through %d spare cells" [get_property $path slack] \
+  [get_full_name [get_property $path startpoint]] [llength $chain]]
 
 # allocation by kind and group, before routing
 set lines [list "role kind spare group area x_um y_um distance_um"]

@@ -13,7 +13,9 @@ set base_signals {
   status_launch {_081670_ Y}
   status_launch_n {_081667_ Y}
   status_unchanged {_081666_ Y}
-  skid_hold {_116234_ Y}
+  valid_register_n {u_feedback.u_skid.out_valid$_SDFFE_PP0N_ QN}
+  ready_pin {_116233_ B}
+  compute_reset {_116119_ B}
   compute_reset_n {_115490_ B}
   read_data_3 {}
 }
