@@ -52,6 +52,30 @@ gains the ``STATUS`` term, and the status sender's ``status_request``, whose
 launch condition gains the flag. The launch condition also enables every
 ``status_hold`` bit.
 
+Stage
+~~~~~
+
+``eco/eco2/metal.tcl`` works on release 1.2's ``6_final.odb`` in
+``build/fde_eco2``. It checks the base's DEF and GDS against
+``eco/release_1_2.sha256`` first. It takes each new register's spare flop of
+the right clock nearest the registers that it joins, and each gate's spare of
+its kind nearest the register that it feeds, joins them to the base's nets,
+which ``eco/eco2/signals.tcl`` names by a pin on each, and names the new nets
+after the RTL's signals. It prints the new and changed registers' cones in the
+patched RTL's synthesis, then the allocation by kind and group, each spare
+outside the register port's area with its distance, the hold and set-term
+estimates and the count of touched nets, before routing. ``eco/eco2/route.tcl``
+routes the touched nets alone with every other wire held, and
+``eco/eco2/margins.tcl`` reads the new paths' setup at SS, hold at FF and the
+touched nets' slew and capacitance from the hand-off database's extraction.
+
+Status
+~~~~~~
+
+Release 1.3 is not yet built on a hand-off database of release 1.2, so it has
+no digests and no list of changed mask layers yet. Its development runs are
+in run record *Trial 19*.
+
 Release 1.2
 -----------
 

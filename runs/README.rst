@@ -253,6 +253,28 @@ Overflow is the global route's; DRC is sign-off's deck on the GDS. The record of
      - 0
      - drc passes
      - 322.3 x 82.1
+   * - trial 19, release 1.3 in metal alone, mapping on trial 19's tree-stage database (trial-19-release-1-3.rst)
+     - 9e76a86
+     - 1
+     - spares rewired; equiv, frozen, crossings and structure pass against the patched RTL's synthesis
+     - 68,616 / 75,017
+     - not timed
+     - not timed
+     - +19.3 (FF, placement estimate, new D pins)
+     - none
+     - not run
+     - 322.3 x 82.1
+   * - trial 19, release 1.3, first chain routed on trial 19's routed database (trial-19-release-1-3.rst)
+     - working tree between ef44d6a and fc0cd51
+     - 1
+     - 52 touched nets routed, one clock leaf released; margins FAIL on the set term
+     - 68,616 / 75,017
+     - -120.3 (set term, SS, extracted)
+     - not read
+     - +19.8 (FF, new D pins)
+     - 0
+     - 0 violations, 0 check markers on routed nets
+     - 322.3 x 82.1
 
 Records of runs that are not flow runs: the ECO's touched-net route on trial 14
 (eco-route-touched.rst), and the four-state check on the hand-off netlists of

@@ -23,6 +23,7 @@ outlined in magenta and spare flops are magenta dots.
 | 1.0 | 03abcc1 (`make final views`) | first hand-off | `SIGNOFF PASS fde: 28 passed` from a clean checkout, release run 29 passed | *Trials 13 and 14*, *Trial 16* |
 | 1.1 | 03abcc1 (`make eco`) | `STATUS[7:4]` reads `solve_order`, made as a functional ECO on release 1.0's database | `SIGNOFF PASS fde_eco1: 29 passed` with a `[frozen]` table on release 1.0, release run 30 passed | *Trial 15*, *Trial 16* |
 | 1.2 | b58230c (`make signoff`); 048d952 builds the same files | release 1.1's function rebuilt from synthesis as a new base, with 1,111 spare gates and 201 spare scan flops, and a build that repeats in any checkout | one `make signoff` of 048d952 in a fresh clone, start to end: `SIGNOFF PASS fde: 28 passed` with the lock compared and every own check; release run `SIGNOFF PASS fde: 29 passed`; rehearsal's metal-only sign-off passed on the same build | *Trial 17*, *Trial 18* |
+| 1.3 | not released | `STATUS[3]` `decoder_stalled` and `CONTROL[2]` `stall_clear`, made in metal alone on release 1.2's spare cells (`make eco2`) | not yet signed off: the stage has run only on copies of trial 19's earlier databases, where its mapping passed equiv, frozen, crossings and structure (*Release 1.3* below) | *Trial 19* |
 
 Releases 1.0 and 1.1 were built by a synthesis that did not repeat across checkouts, so their commit rebuilds one
 of several netlists of the same function and not their exact databases. From release 1.2 the synthesized netlist is
@@ -60,8 +61,32 @@ have the same digests.
 | coverage, mutants | 90%; 26 of 30, and 14 of 20 in control logic | lines 98.5%, branches 97.1%; 45 of 50 (28 of 30, 17 of 20) | trial 18 sign-off |
 | repeatable build | the same databases in any checkout path | identical digests in three clones at every stage to the hand-off, but the tree stage's `4_1_cts.odb` (the orientation of two to four hold buffers, set back by the next stage) | trials 17 and 18 |
 
+## Release 1.3: status
+
+Release 1.3 adds a sticky flag of decoder stalls to release 1.2 in the metal layers alone: `STATUS[3]`
+`decoder_stalled` is set by a `clk` cycle with `dec_valid` high and `dec_ready` low at the pins, and a `CONTROL` write
+with bit 2 at 1 clears it (*Decoder stall flag* in the interface chapter). `rtl/`, `tb/`, `model/` and `tests/` stay
+release 1.2's; the RTL, model and testbench changes are patches in `eco/eco2/`, and `make eco2` runs the metal-only
+stage on release 1.2's hand-off database, after checking its digests. Release 1.3 is not signed off: its stage has
+not yet run on the hand-off database of a build, because trial 19's rebuild of release 1.2 was still in its ECO stage
+when this was written. What has run:
+
+| item | result | run |
+|---|---|---|
+| bench, coverage, mutants on the patched RTL | `fde_eco2` lock, design, bench, coverage and mutants pass: 12 runs with the eight new tests, lines 98.5%, branches 97.1%, mutants 28 of 30 and 17 of 20 (the same five survivors as release 1.2) | `signoff run signoff/fde_eco2.toml --only lock,design,bench,coverage,mutants` |
+| tests of the design review's release 1.3 findings | each new test failed on a bad copy of the RTL that it targets (registered ready, clear as a plain settings bit, no register-reset request, `STATUS[3]` tied 0, flag change without a status transfer, `NOISE_VARIANCE[3]` read from the flag) | bench runs on bad copies, *Design review* R15 to R19 |
+| the flag's rule in the model | 14 cycle tables and 400 random cases against a second statement of the rule pass, and a copy in which a clear beats a stall in the same cycle fails 149 of them | `make eco2-model` |
+| mapping of the patch onto spares | 5 spare flops and 25 spare gates; equiv, frozen, crossings and structure pass against the patched RTL's synthesis | trial 19, on copies of its tree-stage and routed databases |
+| set term's setup at SS, 15 ps margin | first chain, tapped after the hold gate: -120.3 ps routed; the chain now built from a NOR2 ahead of it: +56.0 ps by placement estimates, not yet routed | trial 19 |
+| new register paths | setup at least +157 ps at SS, hold at least +19.8 ps at FF, slew and capacitance under 81% and 44% of the limits, on the first chain's route | trial 19 |
+
 ## Open items
 
+- Release 1.3 is not signed off. Its stage, its sign-off run (`fde_eco2`), its own checks (`make check-eco2`) and
+  its views have not run on a hand-off database of release 1.2, and one `make signoff` of one commit in a fresh
+  clone that builds both releases has not run. The touched-net route took 57 minutes at four threads in
+  development and released one clock leaf net, so `nets_rerouted` may exceed the stage's own count of 57.
+- Trial 19's stages took about twice trial 18's time on this machine (detailed route 5,769 s against 2,575 s).
 - The metal-only rehearsal on release 1.2 is signed off (`SIGNOFF PASS fde_rehearsal: 29 passed` on its run with
   `--record`, after a first run that failed only `record` for want of a recorded row). It replaced five buffers (two in the
   solver, two in the filter, one at the register port) by pairs of spare inverters and routed the 20 touched nets
@@ -137,7 +162,8 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python
 module and the `signoff` command, which is the project's sign-off. None of them
 is installed by the project.
 
-    make test       # the CI test: bench, coverage and mutants beside the flow through global placement,
+    make test       # the CI test: bench, coverage and mutants beside the flow through global placement, release
+                    # 1.3's lock, design and bench and its model's cycle tables,
                     # signoff --early on the placed database, the floorplan check and its bad cases, the
                     # recursion's unit bench of every order, and the four-state check on the RTL and its bad cases
     make place      # synthesis through detailed placement, spares included, in build/fde
@@ -146,11 +172,16 @@ is installed by the project.
     make final      # ECO on the routed database, a flavor round on its own extraction, fill, the hand-off
                     # database, SPEF and GDS (ECO=0 skips both)
     make views      # Liberty models at SS and FF, the abstract LEF, the SDC of both modes and the spare list
-    make signoff    # all of the above, the whole sign-off run (recorded), then the own checks (make check-release)
-    make release    # the release run on that build: every bar, nothing open
+    make signoff    # all of the above and release 1.3's stage, both sign-off runs (recorded), then the own checks of
+                    # both releases (make check-release, make check-eco2)
+    make release    # the release runs of both releases on that build: every bar, nothing open
     make stage-digests         # digests of every stage's output, to compare two builds
     make rehearsal             # the metal-only rehearsal on the hand-off database, in build/fde_rehearsal
     make signoff-rehearsal     # the rehearsal's own sign-off, with its [frozen] table on the release
+    make eco2-src              # release 1.3's patches applied to copies of the sources, in build/fde_eco2/src
+    make eco2-model            # the stall flag's rule in the patched model, against its cycle tables
+    make eco2                  # release 1.3's metal-only stage on the hand-off database, its route and views
+    make check-eco2            # release 1.3's own checks, the new paths' margins and that check's bad case
     make levinson-unit         # the recursion's unit bench, every order 0 to 8
     make levinson-unit-bad     # that bench must fail on two bad copies of the recursion
     make check-xprop           # the four-state check on the RTL
