@@ -140,9 +140,12 @@ GDS_CELLS = $(foreach f,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f)_220121a.g
 ECO ?= 1
 FINAL_IN = $(if $(filter 0,$(ECO)),5_3_route,5_5_trim)
 
+# release 1.3's hand-off database is its route stage's, and a make in its folder must never build one from synthesis
+ifneq ($(BUILD),build/fde_eco2)
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_IN).odb FORCE
 	$(call stage,$@,flow/setup.tcl flow/final.tcl $<,\
 	  FINAL_IN=$(FINAL_IN) $(OPENROAD) -log $(BUILD)/6_final.log flow/final.tcl > /dev/null)
+endif
 
 # the fakeram macros have no layout in the kit, so their cells stay empty in the GDS
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb FORCE

@@ -381,7 +381,8 @@ flag. A buffer chain tapped after the skid buffer's own hold gate missed the
 15 ps setup margin by 135 ps in development (run record *Trial 19*), since the
 hold gate's OR2 and inverter and six ``BUFx2`` hops took 450 ps of the 442 ps
 that the decoder port leaves. After release 1.3 the register port's area keeps
-46 spare gates and five ``clk_reg`` flops.
+46 spare gates (one AO22, and three to six of each other kind) and five ``clk_reg``
+flops.
 
 Known misses and thin margins
 -----------------------------

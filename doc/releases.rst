@@ -72,9 +72,27 @@ touched nets' slew and capacitance from the hand-off database's extraction.
 Status
 ~~~~~~
 
-Release 1.3 is not yet built on a hand-off database of release 1.2, so it has
-no digests and no list of changed mask layers yet. Its development runs are
-in run record *Trial 19*.
+Trial 19 ran the stage on a rebuild of release 1.2 with the released digests
+(run record *Trial 19*). Release 1.3 is not signed off: its sign-off run
+passed every check but ``goals``, where ``nets_rerouted`` read 62 against the
+stage's count of 57, since the five spare flops' QN nets, renamed after their
+registers, count again under their old names. Its hand-off DEF and GDS of
+trial 19 have these SHA-256 digests, which are not yet a release's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``6_final.def``
+     - ``91984775ed3d935ce6f611411fa4615a5ab8c679195e5d19dc12c25965b864c4``
+   * - ``6_final.gds``
+     - ``32b7d62f5a83f12f1e8179b4cd46056e7fc3c046c5296c37f3b2bd8610c97bd2``
+
+Compared with release 1.2's GDS layer by layer (``6_final_masks.txt``), the
+shapes of M1 to M7 and V1 to V6 differ, M1 only through the M1 pads of the
+VIA12 cells of the rerouted nets. GATE, V0, M8, M9 and every layer below M1
+are unchanged, so the mask set of the change is M1 to M7 and V1 to V6.
 
 Release 1.2
 -----------

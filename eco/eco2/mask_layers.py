@@ -1,5 +1,7 @@
-# mask_layers.py BASE.gds ECO.gds REPORT: the layers whose shapes differ between two GDS files of the block, compared
-# layer by layer on the flattened top cell with hierarchical XOR. Text layers are compared like any other.
+# mask_layers.py BASE.gds ECO.gds REPORT: the layers whose shapes differ between two GDS files of the block. The top
+# cell's own shapes are compared layer by layer, its instances (cells and via cells) by cell, place and orientation,
+# and every cell below it by its shapes, so that a layer differs when any shape on it would differ after flattening.
+import collections
 import sys
 
 import klayout.db as db
@@ -27,48 +29,87 @@ def load(path):
     return layout, tops[0]
 
 
+def shapes_by_layer(layout, cell):
+    result = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        items = collections.Counter(str(shape) for shape in cell.shapes(index).each())
+        if items:
+            result[(info.layer, info.datatype)] = items
+    return result
+
+
+def instances(layout, cell):
+    return collections.Counter(f"{layout.cell(inst.cell_index).name} {inst.cell_inst}" for inst in cell.each_inst())
+
+
+def layers_of(layout, cell_index, cache):
+    if cell_index not in cache:
+        cell = layout.cell(cell_index)
+        found = set(shapes_by_layer(layout, cell))
+        for child in cell.each_child_cell():
+            found |= layers_of(layout, child, cache)
+        cache[cell_index] = found
+    return cache[cell_index]
+
+
 base, base_top = load(base_path)
 eco, eco_top = load(eco_path)
 if abs(base.dbu - eco.dbu) > 1e-12:
     sys.exit(f"mask_layers: database units differ ({base.dbu} and {eco.dbu})")
 
-layers = {}
-for layout, which in ((base, 0), (eco, 1)):
+differ = collections.defaultdict(list)
+
+# the top cell's own shapes
+base_shapes = shapes_by_layer(base, base_top)
+eco_shapes = shapes_by_layer(eco, eco_top)
+for key in set(base_shapes) | set(eco_shapes):
+    before = base_shapes.get(key, collections.Counter())
+    after = eco_shapes.get(key, collections.Counter())
+    if before != after:
+        removed = sum((before - after).values())
+        added = sum((after - before).values())
+        differ[key].append(f"top cell: {removed} shapes removed, {added} added")
+
+# the cells below the top, by name
+base_cells = {cell.name: cell for cell in base.each_cell() if cell.cell_index() != base_top.cell_index()}
+eco_cells = {cell.name: cell for cell in eco.each_cell() if cell.cell_index() != eco_top.cell_index()}
+for name in set(base_cells) & set(eco_cells):
+    before = shapes_by_layer(base, base_cells[name])
+    after = shapes_by_layer(eco, eco_cells[name])
+    for key in set(before) | set(after):
+        if before.get(key) != after.get(key):
+            differ[key].append(f"cell {name} drawn differently")
+
+# the top cell's instances: an instance that is new or gone changes every layer its cell reaches
+base_insts = instances(base, base_top)
+eco_insts = instances(eco, eco_top)
+caches = ({}, {})
+changed = collections.Counter()
+for which, (layout, cells, extra) in enumerate(((base, base_cells, base_insts - eco_insts),
+                                                (eco, eco_cells, eco_insts - base_insts))):
+    for text, count in extra.items():
+        name = text.split(" ", 1)[0]
+        for key in layers_of(layout, cells[name].cell_index(), caches[which]):
+            changed[(key, name)] += count
+for (key, name), count in sorted(changed.items()):
+    differ[key].append(f"{count} instances of {name} placed or removed")
+
+all_layers = set()
+for layout in (base, eco):
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        layers.setdefault((info.layer, info.datatype), [None, None])[which] = index
+        all_layers.add((info.layer, info.datatype))
 
-store = db.DeepShapeStore()
-lines = [f"base {base_path}", f"change {eco_path}", "layer name shapes_base shapes_change xor_area_um2 verdict"]
-differ = []
-for key in sorted(layers):
-    base_index, eco_index = layers[key]
-    base_region = db.Region(base_top.begin_shapes_rec(base_index), store) if base_index is not None else db.Region()
-    eco_region = db.Region(eco_top.begin_shapes_rec(eco_index), store) if eco_index is not None else db.Region()
-    base_count = base_region.count() if base_index is not None else 0
-    eco_count = eco_region.count() if eco_index is not None else 0
-    xor = base_region ^ eco_region
-    area = xor.area() * base.dbu * base.dbu
-    # text shapes carry no area, so labels are compared as sets of strings and places
-    texts = []
-    for layout, top, index in ((base, base_top, base_index), (eco, eco_top, eco_index)):
-        found = set()
-        if index is not None:
-            shapes = top.begin_shapes_rec(index)
-            while not shapes.at_end():
-                shape = shapes.shape()
-                if shape.is_text():
-                    text = shape.text.transformed(shapes.trans())
-                    found.add((text.string, text.x, text.y))
-                shapes.next()
-        texts.append(found)
-    same = xor.is_empty() and texts[0] == texts[1]
-    name = NAMES.get(key, "")
-    lines.append(f"{key[0]}/{key[1]} {name or '-'} {base_count} {eco_count} {area:.4f} {'same' if same else 'differs'}")
-    if not same:
-        differ.append(name or f"{key[0]}/{key[1]}")
-
-lines.append(f"layers that differ: {len(differ)} ({', '.join(differ) if differ else 'none'})")
+lines = [f"base {base_path}", f"change {eco_path}", "layer name verdict detail"]
+for key in sorted(all_layers):
+    name = NAMES.get(key, "-")
+    if key in differ:
+        lines.append(f"{key[0]}/{key[1]} {name} differs {'; '.join(differ[key][:6])}")
+    else:
+        lines.append(f"{key[0]}/{key[1]} {name} same")
+names = [NAMES.get(key, f"{key[0]}/{key[1]}") for key in sorted(differ)]
+lines.append(f"layers that differ: {len(names)} ({', '.join(names) if names else 'none'})")
 with open(report_path, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print("\n".join(lines))

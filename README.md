@@ -23,7 +23,7 @@ outlined in magenta and spare flops are magenta dots.
 | 1.0 | 03abcc1 (`make final views`) | first hand-off | `SIGNOFF PASS fde: 28 passed` from a clean checkout, release run 29 passed | *Trials 13 and 14*, *Trial 16* |
 | 1.1 | 03abcc1 (`make eco`) | `STATUS[7:4]` reads `solve_order`, made as a functional ECO on release 1.0's database | `SIGNOFF PASS fde_eco1: 29 passed` with a `[frozen]` table on release 1.0, release run 30 passed | *Trial 15*, *Trial 16* |
 | 1.2 | b58230c (`make signoff`); 048d952 builds the same files | release 1.1's function rebuilt from synthesis as a new base, with 1,111 spare gates and 201 spare scan flops, and a build that repeats in any checkout | one `make signoff` of 048d952 in a fresh clone, start to end: `SIGNOFF PASS fde: 28 passed` with the lock compared and every own check; release run `SIGNOFF PASS fde: 29 passed`; rehearsal's metal-only sign-off passed on the same build | *Trial 17*, *Trial 18* |
-| 1.3 | not released | `STATUS[3]` `decoder_stalled` and `CONTROL[2]` `stall_clear`, made in metal alone on release 1.2's spare cells (`make eco2`) | not yet signed off: the stage has run only on copies of trial 19's earlier databases, where its mapping passed equiv, frozen, crossings and structure (*Release 1.3* below) | *Trial 19* |
+| 1.3 | not released | `STATUS[3]` `decoder_stalled` and `CONTROL[2]` `stall_clear`, made in metal alone on release 1.2's spare cells (`make eco2`) | not signed off: on trial 19's release 1.2, `SIGNOFF FAIL fde_eco2` with 28 checks passed and only the `nets_rerouted` goal missed (62 against the stage's count of 57), listed in `signoff/pending`; every own check of its database passed | *Trial 19* |
 
 Releases 1.0 and 1.1 were built by a synthesis that did not repeat across checkouts, so their commit rebuilds one
 of several netlists of the same function and not their exact databases. From release 1.2 the synthesized netlist is
@@ -67,25 +67,29 @@ Release 1.3 adds a sticky flag of decoder stalls to release 1.2 in the metal lay
 `decoder_stalled` is set by a `clk` cycle with `dec_valid` high and `dec_ready` low at the pins, and a `CONTROL` write
 with bit 2 at 1 clears it (*Decoder stall flag* in the interface chapter). `rtl/`, `tb/`, `model/` and `tests/` stay
 release 1.2's; the RTL, model and testbench changes are patches in `eco/eco2/`, and `make eco2` runs the metal-only
-stage on release 1.2's hand-off database, after checking its digests. Release 1.3 is not signed off: its stage has
-not yet run on the hand-off database of a build, because trial 19's rebuild of release 1.2 was still in its ECO stage
-when this was written. What has run:
+stage on release 1.2's hand-off database after checking its digests. Trial 19 rebuilt release 1.2 in a fresh clone
+(same digests, `SIGNOFF PASS fde: 28 passed`) and ran `make eco2`, the sign-off run of `fde_eco2` and `make
+check-eco2` of commit 258d8a3 on it. Release 1.3 is not signed off: its sign-off run failed one goal, below. The
+figures are trial 19's.
 
-| item | result | run |
-|---|---|---|
-| bench, coverage, mutants on the patched RTL | `fde_eco2` lock, design, bench, coverage and mutants pass: 12 runs with the eight new tests, lines 98.5%, branches 97.1%, mutants 28 of 30 and 17 of 20 (the same five survivors as release 1.2) | `signoff run signoff/fde_eco2.toml --only lock,design,bench,coverage,mutants` |
-| tests of the design review's release 1.3 findings | each new test failed on a bad copy of the RTL that it targets (registered ready, clear as a plain settings bit, no register-reset request, `STATUS[3]` tied 0, flag change without a status transfer, `NOISE_VARIANCE[3]` read from the flag) | bench runs on bad copies, *Design review* R15 to R19 |
-| the flag's rule in the model | 14 cycle tables and 400 random cases against a second statement of the rule pass, and a copy in which a clear beats a stall in the same cycle fails 149 of them | `make eco2-model` |
-| mapping of the patch onto spares | 5 spare flops and 25 spare gates; equiv, frozen, crossings and structure pass against the patched RTL's synthesis | trial 19, on copies of its tree-stage and routed databases |
-| set term's setup at SS, 15 ps margin | first chain, tapped after the hold gate: -120.3 ps routed; the chain now built from a NOR2 ahead of it: +56.0 ps by placement estimates, not yet routed | trial 19 |
-| new register paths | setup at least +157 ps at SS, hold at least +19.8 ps at FF, slew and capacitance under 81% and 44% of the limits, on the first chain's route | trial 19 |
+| target | specification | measured | run |
+|---|---|---|---|
+| metal alone | no cell added, moved or resized; base layers, placement, clock tree, ports, pins, pin order and outline kept | `frozen` 7 of 7; cells added, moved, resized 0; mask layers that differ M1 to M7 and V1 to V6 (M1 by via cells alone), none below | trial 19 sign-off, `6_final_masks.txt` |
+| spares | allocation by kind and group before routing | 5 spare flops (3 `clk_reg`, 2 `clk`) and 25 spare gates; 15 outside the register port's area, named with their distance | trial 19 stage |
+| nets rerouted | the stage's count before routing | **62 against 57: missed.** The 57 counted nets were routed (3 attempts, 4,037 s, none released, 74,206 held nets unchanged); the five spare flops' renamed QN nets count again under their old names | trial 19 sign-off |
+| equivalence | final netlist against the patched RTL's synthesis | equiv, rtl, structure and crossings pass | trial 19 sign-off |
+| new paths | 15 ps setup at SS, hold at FF, slew and capacitance 5% under the limits | set term +46.4 ps at SS, register paths +156.2 ps and more; hold +20.8 ps and more at FF; worst slew 257.7 of 320 ps, capacitance 21.0 of 46.1 fF | trial 19 `make check-eco2` |
+| whole block | as release 1.2 | setup +15.2 / +158.3 / +224.0 ps at SS / TT / FF, hold +12.6 / +10.1 / +8.0 ps; IR drop 2.85% at 80.1 mW; drc, lvs, routing pass | trial 19 sign-off |
+| bench, coverage, mutants | as release 1.2, with the eight new tests | bench and gatesim pass; lines 98.5%, branches 97.1%; mutants 28 of 30 and 17 of 20 | trial 19 sign-off |
+| own checks | scan flush, four-state check, stall nets, clock tree, SLVT, utilization | all pass: 16 chains of 675 with the five spares in use, clock tree 23.8 ps at SS, SLVT 8.9%, utilization 54.5% | trial 19 `make check-eco2` |
 
 ## Open items
 
-- Release 1.3 is not signed off. Its stage, its sign-off run (`fde_eco2`), its own checks (`make check-eco2`) and
-  its views have not run on a hand-off database of release 1.2, and one `make signoff` of one commit in a fresh
-  clone that builds both releases has not run. The touched-net route took 57 minutes at four threads in
-  development and released one clock leaf net, so `nets_rerouted` may exceed the stage's own count of 57.
+- Release 1.3 is not signed off. Its sign-off run missed the `nets_rerouted` goal, 62 against the stage's count of 57,
+  because renaming the five spare flops' QN nets makes the comparison count them again under their old names. The
+  stage's count must include those names, and the stage and sign-off must then run again; the row stands in
+  `signoff/pending`. One `make signoff` of one commit in a fresh clone that builds both releases has not run, and
+  neither has `make release` of release 1.3.
 - Trial 19's stages took about twice trial 18's time on this machine (detailed route 5,769 s against 2,575 s).
 - The metal-only rehearsal on release 1.2 is signed off (`SIGNOFF PASS fde_rehearsal: 29 passed` on its run with
   `--record`, after a first run that failed only `record` for want of a recorded row). It replaced five buffers (two in the
