@@ -26,10 +26,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the stage's own count of the nets that it touches, printed with the allocation before routing
+# the stage's own count, printed with the allocation before routing: the 57 nets that it touches, and the old names
+# of the 5 spare flops' QN nets that it renames after their registers, since the comparison matches nets by name
 [[goal]]
 figure = "nets_rerouted"
-max = 57
+max = 62
 
 [[macro]]
 name = "fakeram_256x64"

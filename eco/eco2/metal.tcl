@@ -183,6 +183,7 @@ proc gate {role kind inputs output {extra {}} {place {}}} {
 # register flops
 # a spare flop keeps its clock, scan enable and chain; its D leaves the tie, and its QN net takes the register's name
 set flops [dict create]
+set renamed [dict create]
 foreach {register clock pattern} {
   u_registers.stall_clear_request clk_reg {^u_registers\.(control|settings_dirty|settings_request)}
   u_registers.settings_hold\[34\] clk_reg {^u_registers\.settings_hold}
@@ -193,6 +194,7 @@ foreach {register clock pattern} {
   set flop [take $register "flop $clock free" [register_centre $pattern]]
   set output [[$flop findITerm QN] getNet]
   if {$output eq "NULL"} { error "spare flop [$flop getName] has no QN net" }
+  dict set renamed [$output getName] [escaped ${register}_n]
   $output rename [escaped ${register}_n]
   dict set touched [escaped ${register}_n] 1
   dict set flops $register $flop
@@ -369,8 +371,17 @@ foreach name [dict keys $touched] {
 }
 lappend lines {*}$estimates
 lappend lines "nets to route: [dict size $touched]"
+# The frozen comparison matches nets by name, so a renamed spare QN net differs once under its new name, which is
+# a touched net, and once more under its old name, which is gone from the result.
+foreach {old new} $renamed {
+  if {[$block findNet $old] ne "NULL"} { error "renamed net $old is still in the block" }
+  if {![dict exists $touched $new]} { error "renamed net $new is not a touched net" }
+}
+lappend lines "names whose wiring differs from the base (nets_rerouted): [expr {[dict size $touched] + [dict size $renamed]}],\
+ the touched nets and the old names of [dict size $renamed] renamed spare nets"
 write_lines $build/6_1_allocation.txt $lines
 write_lines $build/6_1_rewired_nets.txt [lsort [dict keys $touched]]
+write_lines $build/6_1_renamed_nets.txt [lmap {old new} $renamed { string cat $old " " $new }]
 write_lines $build/6_1_rewired_cells.txt [lmap row $allocation { lindex $row 2 }]
 write_lines $build/6_1_read_register.txt [list [$read_flop getName]]
 write_lines $build/6_1_stall_tap.txt [list [lindex $chain 0]]
