@@ -1,5 +1,6 @@
-# picture.py DEF NETS CELLS PNG: the routed block with the change's wires in red and its cells in yellow over the
-# other wires in grey
+# picture.py DEF NETS CELLS PNG: the routed block on white, its other wires in light grey and its macros framed, with
+# the change's wires in red and each of its cells as a yellow square framed in black, 3 um wider than the cell on each
+# side so that a single spare shows at the picture's scale
 import glob
 import os
 import sys
@@ -25,11 +26,40 @@ options.lefdef_config.net_property_name = 1
 options.lefdef_config.produce_inst_names = True
 options.lefdef_config.inst_property_name = 1
 
+# cell sizes from the LEFs: the DEF reader leaves the cells as ghosts without shapes, so their boxes are drawn from
+# each instance's place and orientation
+sizes = {}
+for path in options.lefdef_config.lef_files[1:]:
+    with open(path) as handle:
+        name = None
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                sizes[name] = (float(words[1]), float(words[3].rstrip(";")))
+                name = None
+
+
+def footprint(instance):
+    if instance.cell.name not in sizes:
+        sys.exit(f"picture: no LEF size for cell {instance.cell.name}")
+    width, height = sizes[instance.cell.name]
+    return db.Box(0, 0, int(round(width / layout.dbu)), int(round(height / layout.dbu))).transformed(instance.trans)
+
+
 layout = db.Layout()
 layout.read(definition, options)
 top = layout.top_cell()
 marked_wires = layout.layer(db.LayerInfo(1000, 0, "ECO_WIRES"))
 marked_cells = layout.layer(db.LayerInfo(1001, 0, "ECO_CELLS"))
+outline = layout.layer(db.LayerInfo(1002, 0, "DIE"))
+macros = layout.layer(db.LayerInfo(1003, 0, "MACROS"))
+die = top.bbox()
+edge = int(0.6 / layout.dbu)
+for frame in (db.Box(die.left, die.bottom, die.right, die.bottom + edge), db.Box(die.left, die.top - edge, die.right, die.top),
+              db.Box(die.left, die.bottom, die.left + edge, die.top), db.Box(die.right - edge, die.bottom, die.right, die.top)):
+    top.shapes(outline).insert(frame)
 
 # DEF names escape brackets, the database's list does not
 def plain(name):
@@ -37,8 +67,13 @@ def plain(name):
 
 wanted = {plain(name) for name in nets}
 found_nets = set()
-wire_layers = [index for index in layout.layer_indexes()
-               if layout.get_info(index).name in ("M1", "M2", "M3", "M4", "M5", "M6", "M7")]
+# the DEF reader joins a layer's purposes in one name, such as "M2.SPECIAL;M2;M2"; pins and labels stay apart
+def metal(index):
+    names = layout.get_info(index).name.split(";")
+    return any(name in ("M1", "M2", "M3", "M4", "M5", "M6", "M7") for name in names)
+
+
+wire_layers = [index for index in layout.layer_indexes() if metal(index)]
 for index in wire_layers:
     shapes = top.begin_shapes_rec(index)
     while not shapes.at_end():
@@ -51,10 +86,14 @@ for index in wire_layers:
 
 wanted_cells = {plain(name) for name in cells}
 found_cells = set()
+macro_count = 0
 for instance in top.each_inst():
     name = instance.property(1)
+    if instance.cell.name.startswith("fakeram"):
+        top.shapes(macros).insert(footprint(instance))
+        macro_count += 1
     if name is not None and plain(str(name)) in wanted_cells:
-        box = instance.bbox().enlarged(int(0.3 / layout.dbu))
+        box = footprint(instance).enlarged(int(3.0 / layout.dbu))
         top.shapes(marked_cells).insert(box)
         found_cells.add(plain(str(name)))
 
@@ -62,31 +101,38 @@ if not found_cells or len(found_cells) != len(wanted_cells):
     sys.exit(f"picture: found {len(found_cells)} of {len(wanted_cells)} cells of the change in {definition}")
 if not found_nets:
     sys.exit(f"picture: found no wire of the change's nets in {definition}")
+if macro_count != 8:
+    sys.exit(f"picture: found {macro_count} macros in {definition}, not 8")
 
 view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("ghost-cells-visible", "false")
+view.set_config("text-visible", "false")
 view.show_layout(layout, False)
 view.max_hier()
-shown = ("M2", "M3", "M4", "M5", "M6", "M7", "OUTLINE")
-layer = view.begin_layers()
-while not layer.at_end():
-    properties = layer.current()
-    source = properties.source_name
-    if source == "ECO_WIRES":
-        properties.fill_color = properties.frame_color = 0xff2020
-        properties.width = 3
-        properties.dither_pattern = 0
-    elif source == "ECO_CELLS":
-        properties.fill_color = properties.frame_color = 0xffd000
-        properties.width = 2
-        properties.dither_pattern = 0
-    else:
-        properties.visible = source in shown
-        properties.fill_color = properties.frame_color = 0x9a9a9a
-        properties.dither_pattern = 1
-    view.set_layer_properties(layer, properties)
-    layer.next()
-view.set_config("text-visible", "false")
-view.set_config("background-color", "#ffffff")
+view.clear_layers()
+
+
+def show(index, frame, fill, width, dither):
+    properties = lay.LayerPropertiesNode()
+    info = layout.get_info(index)
+    # the DEF reader's layers have names and no numbers; the marks have both
+    properties.source = f"{info.layer}/{info.datatype}@1" if info.layer >= 0 else f"{info.name}@1"
+    properties.frame_color, properties.fill_color = frame, fill
+    properties.width = width
+    properties.dither_pattern = dither
+    view.insert_layer(view.end_layers(), properties)
+
+
+# the layer list's later entries are drawn over the earlier ones: the other wires first, the marks last
+for index in wire_layers:
+    if "M1" not in layout.get_info(index).name.split(";"):
+        show(index, 0xdadada, 0xdadada, 0, 0)
+show(macros, 0x3050c0, 0xdde4f6, 2, 0)
+show(marked_wires, 0xe00000, 0xe00000, 2, 0)
+show(marked_cells, 0x000000, 0xffd000, 2, 0)
+show(outline, 0x000000, 0x000000, 0, 0)
 view.zoom_fit()
 view.save_image(picture, 2400, 700)
 print(f"wrote {picture}: {len(found_cells)} cells and {len(found_nets)} of {len(wanted)} nets of the change marked")
