@@ -133,5 +133,5 @@ runs of the testbench, named by their ``+test=`` plusarg.
    * - R19
      - The ``dec_`` pins lie near x = 320 um and the register port's logic near x = 22 um, so the set term runs about 300 um. A set term from ``dec_ready_q`` is a cycle late and counts each block's first transfer as a stall for a decoder whose ready follows valid.
      - low
-     - The set term is the output skid buffer's own hold term, formed beside the decoder port from the output valid register and the ``dec_ready`` pin, tapped by one spare buffer and carried west by spare buffers to the flag by the register port.
+     - The set term is formed beside the decoder port from the same inputs as the output skid buffer's hold term: a spare NOR2 of the output valid register and the buffered ``dec_ready`` pin, tapped by one spare INVx4 beside it that takes the strip's load, and carried west by spare INVx4, seven in all, to the flag's gate by the register port. Tapping the hold term itself put its OR2 and inverter ahead of the strip and missed the margin (run record *Trial 19*).
      - ``+test=ready_equals_valid``, which failed on a copy with a registered ready; the route stage's timing of the set term at SS with the slew at each spare buffer's input

@@ -286,6 +286,17 @@ Overflow is the global route's; DRC is sign-off's deck on the GDS. The record of
      - 0
      - drc passes
      - 322.3 x 82.1
+   * - trial 20, release 1.3 on trial 19's rebuilt release 1.2, cut off by the machine's shutdown (trial-20-release-1-3.rst)
+     - 4cc0f9c
+     - 1
+     - metal-only stage, 57 nets routed, none released; sign-off PASS without the lock compared; the run with the lock, the own checks and the fresh clone's make cut off
+     - 68,616 / 75,017
+     - +15.2 (sign-off, extracted); set term +46.4
+     - 0.0
+     - +8.0 (FF)
+     - 0
+     - drc passes
+     - 322.3 x 82.1
 
 Records of runs that are not flow runs: the ECO's touched-net route on trial 14
 (eco-route-touched.rst), and the four-state check on the hand-off netlists of
