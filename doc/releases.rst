@@ -72,12 +72,18 @@ touched nets' slew and capacitance from the hand-off database's extraction.
 Status
 ~~~~~~
 
-Trial 19 ran the stage on a rebuild of release 1.2 with the released digests
-(run record *Trial 19*). Release 1.3 is not signed off: its sign-off run
-passed every check but ``goals``, where ``nets_rerouted`` read 62 against the
-stage's count of 57, since the five spare flops' QN nets, renamed after their
-registers, count again under their old names. Its hand-off DEF and GDS of
-trial 19 have these SHA-256 digests, which are not yet a release's.
+Release 1.3 is signed off by one ``make signoff`` of commit d16f9ed in a
+fresh clone with no build folder (run record *Trial 21*): it rebuilt release
+1.2 with the digests below, ran the stage on it, and its sign-off run gave
+``SIGNOFF PASS fde_eco2: 29 passed`` with the lock compared, the ``[frozen]``
+table on release 1.2's hand-off database, ``cells_added``, ``cells_moved``
+and ``cells_resized`` 0 and ``nets_rerouted`` 62; every own check of its
+database passed. Its release run, ``make release`` on the same build, gave ``SIGNOFF PASS
+fde_eco2: 30 passed`` with ``record`` compared, and release 1.2's gave
+``SIGNOFF PASS fde: 29 passed``. Commit d16f9ed rebuilds it with
+``make signoff``; the stage is that of commit 4cc0f9c, and d16f9ed changes the
+picture alone. Its hand-off DEF and GDS have these SHA-256 digests, the same
+in trials 19, 20 and 21.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +117,9 @@ holds for the metal-only stages. A metal-only stage refuses any base whose
 digests differ (``make rehearsal``). Trial 18 rebuilt the same files, with
 these digests, in one ``make signoff`` of commit 048d952 in a third fresh
 clone, and its release run and the rehearsal's sign-off passed on that build
-(run record *Trial 18*).
+(run record *Trial 18*). Trial 21 rebuilt them again, on another machine, in
+one ``make signoff`` of commit d16f9ed, and release 1.2's release run passed
+on that build too (run record *Trial 21*).
 
 .. list-table::
    :header-rows: 1

@@ -297,6 +297,17 @@ Overflow is the global route's; DRC is sign-off's deck on the GDS. The record of
      - 0
      - drc passes
      - 322.3 x 82.1
+   * - trial 21, releases 1.2 and 1.3 in one make of one commit in a fresh clone (trial-21-one-make.rst)
+     - d16f9ed
+     - 1
+     - release 1.2 rebuilt with its digests, release 1.3's stage on it (57 nets, none released); SIGNOFF PASS fde and fde_eco2 with the lock compared, both release runs pass, own checks pass
+     - 68,616 / 75,017
+     - +15.2 (sign-off, extracted); set term +46.4
+     - 0.0
+     - +8.0 (FF)
+     - 0
+     - drc passes
+     - 322.3 x 82.1
 
 Records of runs that are not flow runs: the ECO's touched-net route on trial 14
 (eco-route-touched.rst), and the four-state check on the hand-off netlists of

@@ -23,7 +23,7 @@ outlined in magenta and spare flops are magenta dots.
 | 1.0 | 03abcc1 (`make final views`) | first hand-off | `SIGNOFF PASS fde: 28 passed` from a clean checkout, release run 29 passed | *Trials 13 and 14*, *Trial 16* |
 | 1.1 | 03abcc1 (`make eco`) | `STATUS[7:4]` reads `solve_order`, made as a functional ECO on release 1.0's database | `SIGNOFF PASS fde_eco1: 29 passed` with a `[frozen]` table on release 1.0, release run 30 passed | *Trial 15*, *Trial 16* |
 | 1.2 | b58230c (`make signoff`); 048d952 builds the same files | release 1.1's function rebuilt from synthesis as a new base, with 1,111 spare gates and 201 spare scan flops, and a build that repeats in any checkout | one `make signoff` of 048d952 in a fresh clone, start to end: `SIGNOFF PASS fde: 28 passed` with the lock compared and every own check; release run `SIGNOFF PASS fde: 29 passed`; rehearsal's metal-only sign-off passed on the same build | *Trial 17*, *Trial 18* |
-| 1.3 | not released | `STATUS[3]` `decoder_stalled` and `CONTROL[2]` `stall_clear`, made in metal alone on release 1.2's spare cells (`make eco2`) | not signed off: on trial 19's release 1.2, `SIGNOFF FAIL fde_eco2` with 28 checks passed and only the `nets_rerouted` goal missed (62 against the stage's count of 57), listed in `signoff/pending`; every own check of its database passed | *Trial 19* |
+| 1.3 | d16f9ed (`make signoff`, which builds release 1.2 and then release 1.3's metal-only stage on it) | `STATUS[3]` `decoder_stalled` and `CONTROL[2]` `stall_clear`, made in metal alone on release 1.2's spare cells (`make eco2`) | one `make signoff` of d16f9ed in a fresh clone, start to end: `SIGNOFF PASS fde_eco2: 29 passed` with the lock compared, a `[frozen]` table on release 1.2's hand-off database and every own check; release run `SIGNOFF PASS fde_eco2: 30 passed`, and release 1.2's `SIGNOFF PASS fde: 29 passed`, on the same build | *Trial 21* |
 
 Releases 1.0 and 1.1 were built by a synthesis that did not repeat across checkouts, so their commit rebuilds one
 of several netlists of the same function and not their exact databases. From release 1.2 the synthesized netlist is
@@ -67,40 +67,47 @@ Release 1.3 adds a sticky flag of decoder stalls to release 1.2 in the metal lay
 `decoder_stalled` is set by a `clk` cycle with `dec_valid` high and `dec_ready` low at the pins, and a `CONTROL` write
 with bit 2 at 1 clears it (*Decoder stall flag* in the interface chapter). `rtl/`, `tb/`, `model/` and `tests/` stay
 release 1.2's; the RTL, model and testbench changes are patches in `eco/eco2/`, and `make eco2` runs the metal-only
-stage on release 1.2's hand-off database after checking its digests. Trial 19 rebuilt release 1.2 in a fresh clone
-(same digests, `SIGNOFF PASS fde: 28 passed`) and ran `make eco2`, the sign-off run of `fde_eco2` and `make
-check-eco2` of commit 258d8a3 on it. Release 1.3 is not signed off: its sign-off run failed one goal, below. The
-figures are trial 19's.
+stage on release 1.2's hand-off database after checking its digests. Trial 21 ran `make signoff` of commit d16f9ed
+from start to end in a fresh clone with no build folder: it rebuilt release 1.2 with its released digests, ran release
+1.3's stage on it, both sign-off runs with the lock compared and the own checks of both releases, and then `make
+release`. The figures are trial 21's (run record *Trial 21*).
+
+![release 1.3, the change's wires red and its 30 spare cells yellow](runs/trial-20-eco.png)
+
+Release 1.3's hand-off block from `build/fde_eco2/6_final_eco.png` (trial 21's file is byte-identical to trial 20's,
+committed): other wires light grey, the eight SRAMs framed in blue, the change's wires red and its 30 spare cells as
+yellow squares. The set term starts beside the decoder port at the east and runs west through seven spare inverters
+to the flag by the register port.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| metal alone | no cell added, moved or resized; base layers, placement, clock tree, ports, pins, pin order and outline kept | `frozen` 7 of 7; cells added, moved, resized 0; mask layers that differ M1 to M7 and V1 to V6 (M1 by via cells alone), none below | trial 19 sign-off, `6_final_masks.txt` |
-| spares | allocation by kind and group before routing | 5 spare flops (3 `clk_reg`, 2 `clk`) and 25 spare gates; 15 outside the register port's area, named with their distance | trial 19 stage |
-| nets rerouted | the stage's count before routing | **62 against 57: missed.** The 57 counted nets were routed (3 attempts, 4,037 s, none released, 74,206 held nets unchanged); the five spare flops' renamed QN nets count again under their old names | trial 19 sign-off |
-| equivalence | final netlist against the patched RTL's synthesis | equiv, rtl, structure and crossings pass | trial 19 sign-off |
-| new paths | 15 ps setup at SS, hold at FF, slew and capacitance 5% under the limits | set term +46.4 ps at SS, register paths +156.2 ps and more; hold +20.8 ps and more at FF; worst slew 257.7 of 320 ps, capacitance 21.0 of 46.1 fF | trial 19 `make check-eco2` |
-| whole block | as release 1.2 | setup +15.2 / +158.3 / +224.0 ps at SS / TT / FF, hold +12.6 / +10.1 / +8.0 ps; IR drop 2.85% at 80.1 mW; drc, lvs, routing pass | trial 19 sign-off |
-| bench, coverage, mutants | as release 1.2, with the eight new tests | bench and gatesim pass; lines 98.5%, branches 97.1%; mutants 28 of 30 and 17 of 20 | trial 19 sign-off |
-| own checks | scan flush, four-state check, stall nets, clock tree, SLVT, utilization | all pass: 16 chains of 675 with the five spares in use, clock tree 23.8 ps at SS, SLVT 8.9%, utilization 54.5% | trial 19 `make check-eco2` |
+| metal alone | no cell added, moved or resized; base layers, placement, clock tree, ports, pins, pin order and outline kept | `frozen` 7 of 7; cells added, moved, removed, resized 0; mask layers that differ M1 to M7 and V1 to V6 (M1 by via cells alone), none below | trial 21 sign-off, `6_final_masks.txt` |
+| spares | allocation by kind and group before routing | 5 spare flops (3 `clk_reg`, 2 `clk`) and 25 spare gates; 15 outside the register port's area, named with their distance | trial 21 stage |
+| nets rerouted | the stage's count before routing | 62 (57 touched nets and the old names of 5 renamed spare nets), `nets_rerouted` 62 of 62; the 57 nets routed in 3 attempts, 1,761 s, none released, 74,206 held nets unchanged | trial 21 stage and sign-off |
+| equivalence | final netlist against the patched RTL's synthesis | equiv, rtl, structure and crossings pass | trial 21 sign-off |
+| new paths | 15 ps setup at SS, hold at FF, slew and capacitance 5% under the limits | set term +46.4 ps at SS, register paths +156.2 ps and more; hold +20.8 ps and more at FF; worst slew 257.7 of 320 ps, capacitance 21.0 of 46.1 fF | trial 21 stage, `6_2_margins.txt` |
+| whole block | as release 1.2 | setup +15.2 / +158.3 / +224.0 ps at SS / TT / FF, hold +12.6 / +10.1 / +8.0 ps; IR drop 2.85% at 80.1 mW; drc, lvs, routing pass | trial 21 sign-off |
+| bench, coverage, mutants | as release 1.2, with the eight new tests | bench and gatesim pass; lines 98.5%, branches 97.1%; mutants 28 of 30 and 17 of 20 | trial 21 sign-off |
+| own checks | scan flush, four-state check, stall nets, clock tree, SLVT, utilization | all pass: margins, and their bad case fails; 16 chains of 675 flush with the five spares in use; clock tree 23.8 ps at SS; stall nets +227.3 ps at SS, +14.3 ps hold at FF; SLVT 8.9%; utilization 54.5%; Liberty arcs at SS and FF; four-state check on the patched RTL and on the netlist, 318 unknown samples proved | trial 21 `make check-eco2` |
 
 ## Open items
 
-- Release 1.3 is not signed off. Its sign-off run missed the `nets_rerouted` goal, 62 against the stage's count of 57,
-  because renaming the five spare flops' QN nets makes the comparison count them again under their old names. The
-  stage's count must include those names, and the stage and sign-off must then run again; the row stands in
-  `signoff/pending`. One `make signoff` of one commit in a fresh clone that builds both releases has not run, and
-  neither has `make release` of release 1.3.
-- Trial 19's stages took about twice trial 18's time on this machine (detailed route 5,769 s against 2,575 s).
+- Trial 20's runs on the earlier machine (release 1.3's sign-off with the lock compared, its own checks and a fresh
+  clone's make) were cut off when that machine was shut down, and their folders went with it; trial 21 ran the whole
+  make again on a new machine (run records *Trial 20* and *Trial 21*).
+- Stage times follow the machine: trial 19's machine took about twice trial 18's time (detailed route 5,769 s against
+  2,575 s), and trial 21's took 2,469 s.
 - The metal-only rehearsal on release 1.2 is signed off (`SIGNOFF PASS fde_rehearsal: 29 passed` on its run with
   `--record`, after a first run that failed only `record` for want of a recorded row). It replaced five buffers (two in the
   solver, two in the filter, one at the register port) by pairs of spare inverters and routed the 20 touched nets
   in 1,204 s with every other wire held and none released; the `[frozen]` table that keeps the base layers
   passed with 0 changes. Each pair cost 14 to 44 ps of setup and up to 32 ps of slew (run record *Trial 17*).
-- `make signoff` of one commit ran from start to end once (trial 18, commit 048d952, fresh clone, 15 cores, eight
-  threads): 2 h 55 min of wall time at a peak of 26.4 GB, of which detailed route 2,575 s, the ECO stage 3,233 s
-  (its touched-net route 3,044 s in four attempts), the sign-off run 1,054 s and the own checks about 12 minutes.
-  Four probe runs of the tree stage shared the machine during the detailed route and the ECO stage, so these two
-  times are longer than alone (2,344 s and 2,612 s in trial 17).
+- `make signoff` of one commit ran from start to end in a fresh clone three times. Trial 18 (commit 048d952, release
+  1.2 alone): 2 h 55 min at a peak of 26.4 GB, with four probe runs of the tree stage beside its detailed route and
+  ECO stage. Trial 19 (commit fb6fcd4, release 1.2 alone): 5 h 52 min on a slower machine. Trial 21 (commit d16f9ed, both releases, 15 cores, eight threads): 3 h 42 min at a peak of 26.0 GB, of
+  which detailed route 2,469 s, release 1.2's ECO stage 2,736 s, release 1.3's stage 1,861 s, the two sign-off runs
+  about 15 minutes each and the own checks of both releases 26 minutes. CI's command took 669 s on the same
+  machine, beside the make's first stages.
 - The touched-net route still takes about ten minutes an attempt, since the router's pin access and first passes
   cover the whole die (2,470 s in the release's ECO, 1,204 s in the rehearsal). Cropping the scratch design to
   windows around the touched nets gained 16% in development (509 s against 604 s, byte-identical DEF), and
