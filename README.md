@@ -22,7 +22,7 @@ outlined in magenta and spare flops are magenta dots.
 |---|---|---|---|---|
 | 1.0 | 03abcc1 (`make final views`) | first hand-off | `SIGNOFF PASS fde: 28 passed` from a clean checkout, release run 29 passed | *Trials 13 and 14*, *Trial 16* |
 | 1.1 | 03abcc1 (`make eco`) | `STATUS[7:4]` reads `solve_order`, made as a functional ECO on release 1.0's database | `SIGNOFF PASS fde_eco1: 29 passed` with a `[frozen]` table on release 1.0, release run 30 passed | *Trial 15*, *Trial 16* |
-| 1.2 | b58230c (`make signoff`); 048d952 builds the same files | release 1.1's function rebuilt from synthesis as a new base, with 1,111 spare gates and 201 spare scan flops, and a build that repeats in any checkout | one `make signoff` of 048d952 in a fresh clone, start to end: `SIGNOFF PASS fde: 28 passed` with the lock compared and every own check; release run `SIGNOFF PASS fde: 29 passed`; rehearsal's metal-only sign-off passed on the same build | *Trial 17*, *Trial 18* |
+| 1.2 | b58230c (`make signoff`); 048d952 and d16f9ed build the same files (trials 18 and 21) | release 1.1's function rebuilt from synthesis as a new base, with 1,111 spare gates and 201 spare scan flops, and a build that repeats in any checkout | one `make signoff` of 048d952 in a fresh clone, start to end: `SIGNOFF PASS fde: 28 passed` with the lock compared and every own check; release run `SIGNOFF PASS fde: 29 passed`; rehearsal's metal-only sign-off passed on the same build | *Trial 17*, *Trial 18* |
 | 1.3 | d16f9ed (`make signoff`, which builds release 1.2 and then release 1.3's metal-only stage on it) | `STATUS[3]` `decoder_stalled` and `CONTROL[2]` `stall_clear`, made in metal alone on release 1.2's spare cells (`make eco2`) | one `make signoff` of d16f9ed in a fresh clone, start to end: `SIGNOFF PASS fde_eco2: 29 passed` with the lock compared, a `[frozen]` table on release 1.2's hand-off database and every own check; release run `SIGNOFF PASS fde_eco2: 30 passed`, and release 1.2's `SIGNOFF PASS fde: 29 passed`, on the same build | *Trial 21* |
 
 Releases 1.0 and 1.1 were built by a synthesis that did not repeat across checkouts, so their commit rebuilds one
