@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: eco2 eco2-src eco2-model check-eco2 check-eco2-margins-bad rehearsal signoff-rehearsal check-chains-bad stage-digests levinson-unit levinson-unit-bad all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-xprop check-xprop-bad check-xprop-netlist check-xprop-netlist-bad check-release check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
+.PHONY: signoff-earlier eco3 eco3-bench-bad eco3-src check-eco3 check-eco3-margins-bad eco2 eco2-src eco2-model check-eco2 check-eco2-margins-bad rehearsal signoff-rehearsal check-chains-bad stage-digests levinson-unit levinson-unit-bad all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-xprop check-xprop-bad check-xprop-netlist check-xprop-netlist-bad check-release check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
 all: final
 
 # synthesis
@@ -140,8 +140,9 @@ GDS_CELLS = $(foreach f,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f)_220121a.g
 ECO ?= 1
 FINAL_IN = $(if $(filter 0,$(ECO)),5_3_route,5_5_trim)
 
-# release 1.3's hand-off database is its route stage's, and a make in its folder must never build one from synthesis
-ifneq ($(BUILD),build/fde_eco2)
+# the hand-off databases of releases 1.3 and 1.4 are their route stages', and a make in their folders must never build
+# one from synthesis
+ifeq ($(filter build/fde_eco2 build/fde_eco3,$(BUILD)),)
 $(BUILD)/6_final.odb: $(BUILD)/$(FINAL_IN).odb FORCE
 	$(call stage,$@,flow/setup.tcl flow/final.tcl $<,\
 	  FINAL_IN=$(FINAL_IN) $(OPENROAD) -log $(BUILD)/6_final.log flow/final.tcl > /dev/null)
@@ -180,8 +181,8 @@ $(BUILD)/6_final_units.png: $(BUILD)/6_final.odb FORCE
 	  openroad -no_init -exit -python flow/unit_boxes.py $< $(BUILD)/6_final_units.json > /dev/null && \
 	  $(PYTHON_EXE) flow/unit_picture.py $(BUILD)/6_final_units.json $@ > /dev/null)
 
-# the hand-off list of spare cells; release 1.3's marks the spares in use instead
-ifneq ($(BUILD),build/fde_eco2)
+# the hand-off list of spare cells; those of releases 1.3 and 1.4 mark the spares in use instead
+ifeq ($(filter build/fde_eco2 build/fde_eco3,$(BUILD)),)
 $(BUILD)/6_final_spares.csv: $(BUILD)/6_final.odb FORCE
 	$(call stage,$@,flow/spare_list.py $<,\
 	  openroad -no_init -exit -python flow/spare_list.py $< $@ > $(BUILD)/6_final_spares.log)
@@ -237,21 +238,23 @@ check-chains-bad: $(BUILD)/3_2_stitched.odb
 
 # the bench, coverage and mutants run beside the flow, which is mostly global placement; the checks on the placed
 # design then run side by side. The test fails if any part does.
-test: eco2-src
+test: eco3-src
 	@mkdir -p $(BUILD)
 	@signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench -j 6 \
 	  > $(BUILD)/signoff_bench.log 2>&1 & bench=$$!; \
-	signoff run signoff/fde_eco2.toml --only lock,design,bench --out $(ECO2_BUILD)/signoff_bench -j 2 \
-	  > $(ECO2_BUILD)/signoff_bench.log 2>&1 & eco2_bench=$$!; \
+	signoff run signoff/fde_eco3.toml --only lock,design,bench --out $(ECO3_BUILD)/signoff_bench -j 2 \
+	  > $(ECO3_BUILD)/signoff_bench.log 2>&1 & eco3_bench=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory eco2-model || status=1; \
 	$(MAKE) $(BUILD)/3_2_stitched.odb || status=1; \
 	[ $$status = 1 ] || $(MAKE) -j5 -k --output-sync=target early-check check-floorplan check-floorplan-bad check-chains-bad || status=1; \
 	$(MAKE) --no-print-directory levinson-unit levinson-unit-bad || status=1; \
 	$(MAKE) --no-print-directory check-xprop check-xprop-bad || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(ECO3_BUILD) check-xprop XPROP_RTL=$(ECO3_SRC)/rtl || status=1; \
+	$(MAKE) --no-print-directory eco3-bench-bad || status=1; \
 	wait $$bench || status=1; \
-	wait $$eco2_bench || status=1; \
-	cat $(BUILD)/signoff_bench.log $(ECO2_BUILD)/signoff_bench.log; \
+	wait $$eco3_bench || status=1; \
+	cat $(BUILD)/signoff_bench.log $(ECO3_BUILD)/signoff_bench.log; \
 	exit $$status
 
 # own checks on the hand-off database ('checks/README.rst'); each runs even when an earlier one fails, and the
@@ -376,23 +379,29 @@ check-release:
 	$(MAKE) --no-print-directory check-xprop-netlist || failed=1; \
 	exit $$failed
 
-# every stage from the committed files to release 1.2's GDS and release 1.3's stage on it, then the sign-off command on
-# both, recorded, and the own checks of both
-signoff: final views eco2
+# every stage from the committed files to release 1.2's GDS, release 1.3's stage on it and release 1.4's on that,
+# then the sign-off command on release 1.4, recorded, and its own checks. Each metal-only stage first checks its
+# base's DEF and GDS against the released digests.
+signoff: final views eco3
 	@failed=0; \
-	signoff run signoff/fde.toml --record -j $(NUM_CORES) || failed=1; \
-	signoff run signoff/fde_eco2.toml --record -j $(NUM_CORES) || failed=1; \
+	$(MAKE) --no-print-directory $(ECO3_BUILD)/1_synth.v || failed=1; \
+	signoff run signoff/fde_eco3.toml --record -j $(NUM_CORES) || failed=1; \
+	$(MAKE) --no-print-directory check-eco3 || failed=1; \
+	exit $$failed
+
+# the sign-off runs and own checks of releases 1.2 and 1.3 on the same build
+signoff-earlier: eco2
+	@failed=0; \
+	signoff run signoff/fde.toml -j $(NUM_CORES) || failed=1; \
+	signoff run signoff/fde_eco2.toml -j $(NUM_CORES) || failed=1; \
 	$(MAKE) --no-print-directory check-release || failed=1; \
 	$(MAKE) --no-print-directory check-eco2 || failed=1; \
 	exit $$failed
 
-# the release runs of both releases, with every bar and nothing open, on the build that make signoff left; their own
-# folders keep the whole sign-off runs' reports beside them
+# the release run of release 1.4, with every bar and nothing open, on the build that make signoff left; its own
+# folder keeps the whole sign-off run's reports beside it
 release:
-	@failed=0; \
-	signoff run signoff/fde.toml --release --out build/signoff/fde_release -j $(NUM_CORES) || failed=1; \
-	signoff run signoff/fde_eco2.toml --release --out build/signoff/fde_eco2_release -j $(NUM_CORES) || failed=1; \
-	exit $$failed
+	signoff run signoff/fde_eco3.toml --release --out build/signoff/fde_eco3_release -j $(NUM_CORES)
 
 # the order that the recursion reaches, at unit level, for every order and both stops; the port-level bench sees
 # only orders 0 and 8 (Verification in the specification)
@@ -536,6 +545,112 @@ check-eco2:
 	$(ECO2_MAKE) check-routed FLOORPLAN_ODB=$(ECO2_BASE)/2_2_floorplan.odb || failed=1; \
 	$(ECO2_MAKE) check-xprop XPROP_RTL=$(ECO2_SRC)/rtl || failed=1; \
 	$(ECO2_MAKE) check-xprop-netlist || failed=1; \
+	exit $$failed
+
+# release 1.4: the status acknowledge raised by the register reset, made in metal alone on release 1.3's hand-off
+# database (Release 1.4 in the documents). The patches of eco/eco2 and then those of eco/eco3 are applied to copies
+# of the released sources in the ECO's own build folder; rtl/, tb/, model/ and tests/ stay as released.
+ECO3_BUILD = build/fde_eco3
+ECO3_SRC = $(ECO3_BUILD)/src
+ECO3_BASE ?= $(ECO2_BUILD)
+ECO3_PATCHES = $(sort $(wildcard eco/eco2/*.patch)) $(sort $(wildcard eco/eco3/*.patch))
+ECO3_RTL = $(addprefix $(ECO3_SRC)/,$(RTL))
+
+eco3-src: $(ECO3_SRC)/patched
+$(ECO3_SRC)/patched: FORCE
+	$(call stage,$@,$(ECO2_SOURCES) $(wildcard eco/eco3/*.patch),\
+	  rm -rf $(ECO3_SRC) && mkdir -p $(ECO3_SRC) && cp -r rtl tb model tests $(ECO3_SRC)/ && \
+	  for p in $(ECO3_PATCHES); do \
+	    patch -s -d $(ECO3_SRC) -p1 --no-backup-if-mismatch < $$p || exit 1; done && \
+	  echo $(ECO3_PATCHES) > $@)
+
+ifneq ($(BUILD),$(ECO3_BUILD))
+# the patched RTL, synthesized with release 1.2's settings and rule: the reference of equivalence
+$(ECO3_BUILD)/1_synth.v: $(ECO3_SRC)/patched FORCE
+	$(MAKE) --no-print-directory BUILD=$(ECO3_BUILD) RTL="$(ECO3_RTL)" $@
+
+# the base gate and the spare rewired on release 1.3's hand-off database, after its DEF and GDS digests are checked
+ECO3_SESSION = BUILD_DIR=$(ECO3_BUILD) ECO3_BASE=$(ECO3_BASE) BASE_DIGESTS=eco/release_1_3.sha256 $(OPENROAD)
+
+$(ECO3_BUILD)/6_1_rewired.odb: FORCE
+	@test -f $(ECO3_BASE)/6_final.gds -a -f $(ECO3_BASE)/6_final_spares.csv || \
+	  { echo "release 1.3's hand-off files are missing in $(ECO3_BASE): make eco2 first"; exit 1; }
+	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/route_touched.tcl eco/base_digest.py eco/eco3/metal.tcl \
+	  eco/release_1_3.sha256 $(SDC_FILES) $(ECO3_BASE)/6_final.odb $(ECO3_BASE)/6_final_spares.csv,\
+	  $(ECO3_SESSION) -log $(ECO3_BUILD)/6_1_rewired.log eco/eco3/metal.tcl > /dev/null && \
+	  cat $(ECO3_BUILD)/6_1_allocation.txt)
+
+# the touched nets routed with every other wire held, by release 1.3's route script, then the changed path's margins
+$(ECO3_BUILD)/6_final.odb: $(ECO3_BUILD)/6_1_rewired.odb FORCE
+	$(call stage,$@,flow/setup.tcl flow/timing_session.tcl flow/route_touched.tcl flow/route_scratch.tcl \
+	  flow/route_check.tcl eco/eco2/route.tcl eco/eco3/margins.tcl $(SDC_FILES) $< $(ECO3_BUILD)/6_1_rewired_nets.txt,\
+	  $(ECO3_SESSION) -log $(ECO3_BUILD)/6_2_route.log eco/eco2/route.tcl > /dev/null && \
+	  $(ECO3_SESSION) -log $(ECO3_BUILD)/6_2_margins.log eco/eco3/margins.tcl > /dev/null && \
+	  cat $(ECO3_BUILD)/6_2_margins.txt)
+endif
+
+# release 1.4's reset tests must fail on release 1.3's RTL, with release 1.4's bench, naming a stale STATUS read
+ECO3_BAD = $(ECO3_BUILD)/bench_release_1_3
+eco3-bench-bad: eco3-src
+	@rm -rf $(ECO3_BAD) && mkdir -p $(ECO3_BAD) && cp -r $(ECO3_SRC)/rtl $(ECO3_SRC)/tb $(ECO3_SRC)/tests $(ECO3_BAD)/
+	@patch -s -R -d $(ECO3_BAD) -p1 --no-backup-if-mismatch < eco/eco3/rtl.patch
+	@if sh $(ECO3_BAD)/tb/run.sh register_reset_status register_reset_status_random > $(ECO3_BAD)/run.txt 2>&1; then \
+	  cat $(ECO3_BAD)/run.txt; echo "release 1.4's reset tests passed on release 1.3's RTL"; exit 1; fi
+	@cat $(ECO3_BAD)/run.txt
+	@test $$(grep -c '^register_reset_status.*BENCH FAIL' $(ECO3_BAD)/run.txt) = 2 || \
+	  { echo "not both of release 1.4's reset tests failed on release 1.3's RTL"; exit 1; }
+	@grep -h -m 1 'BENCH FAIL.*STATUS read .* after rst_reg_n rose' $(ECO3_BAD)/build/bench/register_reset_status*.log || \
+	  { echo "the reset tests failed on release 1.3's RTL, but on no STATUS read"; exit 1; }
+	@echo "release 1.4's reset tests failed on release 1.3's RTL, as they must"
+
+# the margin check must fail with 500 ps more hold uncertainty on clk_reg, and name a hold miss
+check-eco3-margins-bad: $(ECO3_BUILD)/6_final.odb
+	@mkdir -p $(ECO3_BUILD)/checks
+	SDC_FILE=eco/eco3/margins_tight.sdc MARGINS_REPORT=$(ECO3_BUILD)/checks/margins_tight.txt BUILD_DIR=$(ECO3_BUILD) \
+	  openroad -no_init -exit -threads $(NUM_CORES) -log $(ECO3_BUILD)/checks/margins_tight.log eco/eco3/margins.tcl \
+	  > /dev/null
+	@grep '^CHECK' $(ECO3_BUILD)/checks/margins_tight.txt
+	@if grep -q '^CHECK eco3_margins PASS' $(ECO3_BUILD)/checks/margins_tight.txt; then \
+	  echo "the margin check passed with 500 ps more hold uncertainty"; exit 1; fi
+	@grep -q '^CHECK eco3_margins FAIL.*hold' $(ECO3_BUILD)/checks/margins_tight.txt || \
+	  { echo "the margin check failed, but named no hold miss"; exit 1; }
+	@echo "the margin check failed on the bad case, as it must"
+
+# GDS, SPEF and views by release 1.2's rules, the spare list with release 1.4's spares marked as well, the mask
+# layers that differ from release 1.3's and the picture, by release 1.3's scripts
+ECO3_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO3_BUILD) RTL="$(ECO3_RTL)" -o $(ECO3_BUILD)/6_final.odb
+
+$(ECO3_BUILD)/6_final_spares.csv: $(ECO3_BUILD)/6_final.odb FORCE
+	$(call stage,$@,eco/eco3/spares_used.py $(ECO3_BASE)/6_final_spares.csv $(ECO3_BUILD)/6_1_allocation.txt,\
+	  python3 eco/eco3/spares_used.py $(ECO3_BASE)/6_final_spares.csv $(ECO3_BUILD)/6_1_allocation.txt $@)
+
+$(ECO3_BUILD)/6_final_masks.txt: $(ECO3_BUILD)/6_final.gds FORCE
+	$(call stage,$@,eco/eco2/mask_layers.py $(ECO3_BASE)/6_final.gds $<,\
+	  $(PYTHON_EXE) eco/eco2/mask_layers.py $(ECO3_BASE)/6_final.gds $< $@)
+
+$(ECO3_BUILD)/6_final_eco.png: $(ECO3_BUILD)/6_final.gds FORCE
+	$(call stage,$@,eco/eco2/picture.py $(ECO3_BUILD)/6_final.def $(ECO3_BUILD)/6_1_rewired_nets.txt \
+	  $(ECO3_BUILD)/6_1_rewired_cells.txt,\
+	  $(PYTHON_EXE) eco/eco2/picture.py $(ECO3_BUILD)/6_final.def $(ECO3_BUILD)/6_1_rewired_nets.txt \
+	    $(ECO3_BUILD)/6_1_rewired_cells.txt $@)
+
+ECO3_VIEWS = $(addprefix $(ECO3_BUILD)/6_final,.gds .spef _SS.lib _FF.lib _func.sdc _shift.sdc _spares.csv _masks.txt \
+  _eco.png)
+
+eco3: eco2
+	$(MAKE) --no-print-directory $(ECO3_BUILD)/1_synth.v $(ECO3_BUILD)/6_final.odb
+	$(ECO3_MAKE) $(ECO3_VIEWS)
+
+# the own checks of release 1.4 on its database: the changed path's margins from the route stage and their bad
+# case, and release 1.2's checks of the hand-off database and the four-state check on the patched RTL and netlist
+check-eco3:
+	@failed=0; \
+	grep '^CHECK eco3_margins' $(ECO3_BUILD)/6_2_margins.txt; \
+	grep -q '^CHECK eco3_margins PASS' $(ECO3_BUILD)/6_2_margins.txt || failed=1; \
+	$(MAKE) --no-print-directory check-eco3-margins-bad || failed=1; \
+	$(ECO3_MAKE) check-routed FLOORPLAN_ODB=$(ECO2_BASE)/2_2_floorplan.odb || failed=1; \
+	$(ECO3_MAKE) check-xprop XPROP_RTL=$(ECO3_SRC)/rtl || failed=1; \
+	$(ECO3_MAKE) check-xprop-netlist || failed=1; \
 	exit $$failed
 
 # digests of every stage's output up to the hand-off database, to compare two builds; the SPEF's date line is left

@@ -8,8 +8,9 @@ findings. Rows S1 to S4 come from a second review of the plan, which found
 its cases by reading and ran nothing. Rows R10 to R14 come from the review of
 the plan for release 1.2, a new base with spare cells, which was also made by
 reading only. Rows R15 to R19 come from the review of the plan for release 1.3,
-a metal-only change on release 1.2, made by reading alone as well. Tests are
-runs of the testbench, named by their ``+test=`` plusarg.
+a metal-only change on release 1.2, made by reading alone as well. Row R20 is
+a fault of release 1.3 found after its hand-off, whose failing case was run on
+its RTL. Tests are runs of the testbench, named by their ``+test=`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +136,8 @@ runs of the testbench, named by their ``+test=`` plusarg.
      - low
      - The set term is formed beside the decoder port from the same inputs as the output skid buffer's hold term: a spare NOR2 of the output valid register and the buffered ``dec_ready`` pin, tapped by one spare INVx4 beside it that takes the strip's load, and carried west by spare INVx4, seven in all, to the flag's gate by the register port. Tapping the hold term itself put its OR2 and inverter ahead of the strip and missed the margin (run record *Trial 19*).
      - ``+test=ready_equals_valid``, which failed on a copy with a registered ready; the route stage's timing of the set term at SS with the slew at each spare buffer's input
+   * - R20
+     - A ``CONTROL`` write starts a settings transfer about 12 ``clk_reg`` cycles before a solve ends, and the compute side answers with a status transfer (count 1, solve running). ``rst_reg_n`` falls one cycle after the write's ``reg_ack``, before that transfer is acknowledged, for 30 cycles, and the solve ends during the reset. The compute side keeps the transfer open, the register side takes it once the reset ends, and ``STATUS`` reads count 1 with the solve running some 26 cycles after it ended.
+     - high
+     - The register reset raises the status acknowledge, so the compute side drops the open transfer, and the next transfer starts only once the acknowledge has fallen after the reset. In the netlist, release 1.3's AND2 before the acknowledge takes the request synchronizer's QN and drives a spare inverter (release 1.4).
+     - ``+test=register_reset_status`` and ``+test=register_reset_status_random``, which both fail on release 1.3's RTL (``make eco3-bench-bad``); ``fde_eco3``'s equivalence against the patched RTL's synthesis

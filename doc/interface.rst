@@ -599,7 +599,10 @@ Both bounds on the crossing apply after each reset. After ``rst_n`` ends,
 the register side receives the zero status within 16 ``clk_reg`` cycles, and
 the compute side then fetches the settings, so no solve starts with stale or
 missing settings. After ``rst_reg_n`` ends, the register side sends its reset
-values, and the current status returns within 16 ``clk_reg`` cycles. A clear
+values, and the current status returns within 16 ``clk_reg`` cycles. A status
+transfer in progress when the register domain enters reset is dropped, and
+every status that ``STATUS`` shows after the reset was taken by the compute
+side after the reset ended. A clear
 request raised by a write or by ``rst_reg_n`` goes with the next settings
 transfer that starts, whichever domain is reset in between, so ``rst_n`` never
 loses a clear and the register reset clears the flag as a clear write would.
@@ -640,6 +643,8 @@ Requests that meet
      - The solve uses the settings captured at its start. The write applies to the next solve.
    * - write while a settings transfer is in progress
      - The writes are merged. One further transfer carries the latest contents of both registers, and intermediate values may never reach the compute side. A clear of the stall flag is not an intermediate value: if any merged write sets ``CONTROL[2]``, that transfer carries the clear.
+   * - ``rst_reg_n`` during a status transfer
+     - The transfer is dropped, also when the register side had already taken it. ``STATUS`` reads 0 until the compute side's current status has crossed, within 16 ``clk_reg`` cycles after the reset ends, and never the status from before the reset.
    * - clear of the stall flag meets a stall
      - A stall in the cycle in which the compute side takes the clear, or later, is kept, and ``STATUS[3]`` reads 1 again. Earlier stalls are cleared. A stall between the clear's ``reg_ack`` and the 16th ``clk_reg`` cycle after it may go either way.
    * - estimate offered during a solve

@@ -5,6 +5,43 @@ Each release is rebuilt by ``make`` from the commit that the README names. A
 release's RTL is locked once it is handed off, and a later change is either an
 ECO on its database or a new base built from synthesis.
 
+Release 1.4
+-----------
+
+Release 1.4 corrects the status read back after a register reset. In
+releases 1.0 to 1.3, a status transfer that was in progress when the register
+domain entered reset stayed open on the compute side, and once the reset ended
+the register side took it, so that ``STATUS`` returned the status from before
+the reset, such as a solve still running or an old count, until the next
+transfer. A register reset now raises the status acknowledge, which drops that
+transfer, and ``STATUS`` reads 0 until the current status arrives (*Jeromite-FDE
+interface*, *Resets*). Nothing else changes at the ports.
+
+Release 1.3's base layers are taken as fabricated, and release 1.4 is made in
+the metal layers alone on release 1.3's hand-off database. ``rtl/``, ``tb/``,
+``model/`` and ``tests/`` stay release 1.2's, and the patches of ``eco/eco2``
+and then those of ``eco/eco3`` are applied to copies in ``build/fde_eco3/src``
+(``make eco3-src``).
+
+Change
+~~~~~~
+
+The status acknowledge ``status_ack`` of ``fde_registers`` is 1 in reset, and
+its next state is otherwise the synchronized request, as before. In release
+1.3's netlist its D pin is driven by an AND2 of the register reset's
+complement and the synchronized request, the output of an inverter on the
+request synchronizer's QN. ``eco/eco3/metal.tcl`` moves that AND2's request
+input to the synchronizer's QN, so that it gives the complement of the reset
+or the request, and a spare INVx1 nearest the acknowledge drives its D from
+the AND2. One base gate is rewired, one spare is taken, and no register is
+added. The stage checks release 1.3's DEF and GDS against
+``eco/release_1_3.sha256`` and the shape of the cone before it changes
+anything, and prints the allocation and the touched nets before routing.
+Release 1.3's ``eco/eco2/route.tcl`` routes the touched nets alone with every
+other wire held, and ``eco/eco3/margins.tcl`` reads setup at SS and hold at FF
+at every register that a touched net feeds, and the slew on the touched nets,
+from the hand-off database's extraction.
+
 Release 1.3
 -----------
 

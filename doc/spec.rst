@@ -1099,6 +1099,23 @@ between them (``+test=product_stall,stall_clear,stall_clear_merge``).
    * - ``control_stall_clear``
      - ``CONTROL[2]`` reads 0 in the cycle after a write of it at 1, also while a clear is in flight
 
+From release 1.4 the runs below are added, chained to ``register_reset`` and
+``reset_stalled``. A read after a register reset must return 0 until a status
+has arrived, and afterwards a status that the bench expected at some moment
+since the domain entered reset and within the 16 ``clk_reg`` cycles before the
+read was first seen. Each chained test restarts the watchdog.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - test
+     - case
+   * - ``register_reset_status``
+     - a ``CONTROL`` write of the current value 12 ``clk_reg`` cycles before a solve ends, and ``rst_reg_n`` held low for 30 cycles from 0 to 4 cycles after the write's ``reg_ack``, so that a status transfer is open as the domain enters reset and the solve ends during it, in 11 episodes with ``STATUS`` read back to back after each, the first read held across the reset or first seen at the first edge after it
+   * - ``register_reset_status_random``
+     - register resets of 4 to 40 cycles at random moments around solve ends in sustained traffic, most after a ``CONTROL`` write, with the same checks, 13 to 20 resets a seed
+
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
