@@ -25,13 +25,18 @@ set limit_share 0.95
 set lines {}
 set misses {}
 
-# the acknowledge's D, and every pin that a touched net drives
+# the acknowledge's D, and every register pin that a touched net drives, but for the tie cells' constants
 set ack u_registers.status_ack\$_SDFFE_PP0P_
 set ends [list [sta::find_pin $ack/D]]
 set touched [read_lines $build/6_1_rewired_nets.txt]
 foreach name $touched {
   set net [$block findNet $name]
   if {$net eq "NULL"} { error "touched net $name is not in the database" }
+  set tie 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { set tie 1 }
+  }
+  if {$tie} continue
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
@@ -41,15 +46,18 @@ foreach name $touched {
   }
 }
 
+# a path end lives only until the next search, so each is read before the next
 foreach end [lsort -unique $ends] {
   set name [get_full_name $end]
-  set late [lindex [find_timing_paths -to $end -path_delay max -scenes slow -group_path_count 1] 0]
-  set early [lindex [find_timing_paths -to $end -path_delay min -scenes fast -group_path_count 1] 0]
-  if {$late eq "" || $early eq ""} { error "no timed path to $name at one of the corners" }
-  set late_slack [get_property $late slack]
-  set early_slack [get_property $early slack]
-  lappend lines [format "%s: setup %.1f ps at SS from %s, hold %.1f ps at FF from %s" $name $late_slack \
-    [get_full_name [get_property $late startpoint]] $early_slack [get_full_name [get_property $early startpoint]]]
+  set figures {}
+  foreach {delay scene} {max slow min fast} {
+    set path [lindex [find_timing_paths -to $end -path_delay $delay -scenes $scene -group_path_count 1] 0]
+    if {$path eq ""} { error "no $delay path to $name at the $scene corner" }
+    lappend figures [get_property $path slack] [get_full_name [get_property $path startpoint]]
+  }
+  lassign $figures late_slack late_start early_slack early_start
+  lappend lines [format "%s: setup %.1f ps at SS from %s, hold %.1f ps at FF from %s" $name $late_slack $late_start \
+    $early_slack $early_start]
   if {$late_slack < $setup_margin} { lappend misses "setup at $name" }
   if {$early_slack < $hold_margin} { lappend misses "hold at $name" }
 }
