@@ -26,15 +26,16 @@ and then those of ``eco/eco3`` are applied to copies in ``build/fde_eco3/src``
 Change
 ~~~~~~
 
-The status acknowledge ``status_ack`` of ``fde_registers`` is 1 in reset, and
-its next state is otherwise the synchronized request, as before. In release
-1.3's netlist its D pin is driven by an AND2 of the register reset's
-complement and the synchronized request, the output of an inverter on the
-request synchronizer's QN. ``eco/eco3/metal.tcl`` moves that AND2's request
-input to the synchronizer's QN, so that it gives the complement of the reset
-or the request, and a spare INVx1 nearest the acknowledge drives its D from
-the AND2. One base gate is rewired, one spare is taken, and no register is
-added. The stage checks release 1.3's DEF and GDS against
+The status acknowledge ``status_ack`` of ``fde_registers`` is 1 in reset and
+until the register side's ``settled[1]`` is set, that is until the restarted
+request synchronizer has sampled the compute side twice, and otherwise follows
+the synchronized request, as before. In release 1.3's netlist its D pin is
+driven by an AND2 of the register reset's complement and the synchronized
+request. ``eco/eco3/metal.tcl`` moves that AND2's request input to
+``settled[1]``, which a spare INVx1 takes from the register's QN, and a spare
+NAND2 of the AND2's output and the request synchronizer's QN drives the
+acknowledge. One base gate is rewired, two spares are taken, and no register
+is added. The stage checks release 1.3's DEF and GDS against
 ``eco/release_1_3.sha256`` and the shape of the cone before it changes
 anything, and prints the allocation and the touched nets before routing.
 Release 1.3's ``eco/eco2/route.tcl`` routes the touched nets alone with every

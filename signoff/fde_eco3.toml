@@ -29,7 +29,7 @@ max = 0
 # the stage's own count, printed with the allocation before routing: the nets that it touches, with no net renamed
 [[goal]]
 figure = "nets_rerouted"
-max = 5
+max = 7
 
 [[macro]]
 name = "fakeram_256x64"

@@ -134,17 +134,26 @@ proc fresh_net {name} {
   odb::dbNet_create $::block $name
 }
 
-# acknowledge raised by the reset
-# The base's AND2 of the reset's complement and the synchronized request takes the synchronizer's QN in place of
-# the request, and a spare inverter after it gives the acknowledge's next state, the reset or the request.
-join_pin $and_gate $request_pin $sync_n
-set inverter [take status_ack_next INVx1 [centre $ack]]
-set raised [fresh_net u_registers.status_ack_next]
-join_pin $inverter A $ack_next
-join_pin $inverter Y $raised
+# acknowledge held through the reset and until the synchronizer has settled
+# The base's AND2 of the reset's complement and the synchronized request takes settled[1], from a spare inverter on
+# that register's QN, in place of the request. A spare NAND2 of the AND2 and the synchronizer's QN then drives the
+# acknowledge: 1 in reset and until settled[1] is set, and the synchronized request after.
+set settled_n [pin_net {u_registers.settled\[1\]$_SDFF_PP0_} QN]
+set inverter [take settled_true INVx1 [centre $and_gate]]
+set settled [fresh_net u_registers.status_ack_settled]
+join_pin $inverter A $settled_n
+join_pin $inverter Y $settled
 $inverter setDoNotTouch 1
+join_pin $and_gate $request_pin $settled
+
+set nand [take status_ack_next NAND2x1 [centre $ack]]
+set raised [fresh_net u_registers.status_ack_next]
+join_pin $nand A $ack_next
+join_pin $nand B $sync_n
+join_pin $nand Y $raised
+$nand setDoNotTouch 1
 join_pin $ack D $raised
-set cells [list [$inverter getName]]
+set cells [list [$inverter getName] [$nand getName]]
 
 # hold at FF on the acknowledge's D, from placement estimates
 # Short of the flow's 8 ps margin, a spare buffer nearest the register goes in front of D, at most two.
@@ -173,7 +182,7 @@ foreach row $allocation {
     $area $x $y $away]
 }
 lappend lines [format "reused base gate %s (%s), pin %s moved from %s to %s" [$and_gate getName] \
-  [[$and_gate getMaster] getName] $request_pin [$sync getName] [$sync_n getName]]
+  [[$and_gate getMaster] getName] $request_pin [$sync getName] [$settled getName]]
 lappend lines [format "acknowledge D: hold %.1f ps at the worse corner with %d spare buffers, setup %.1f ps" $slack \
   $added $setup]
 
