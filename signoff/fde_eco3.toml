@@ -12,7 +12,8 @@ gds = "build/fde_eco3/6_final.gds"
 [frozen]
 start = "build/fde_eco2/6_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = """a metal-only change: one base gate is rewired and one spare inverter that release 1.3's base layers already hold is joined by new wires and vias, so no cell is added, moved or resized and the clock tree is untouched"""
+reason = """a metal-only change: one base gate is rewired and two spare gates that release 1.3's base layers already \
+hold are joined by new wires and vias, so no cell is added, moved or resized and the clock tree is untouched"""
 
 [[goal]]
 figure = "cells_added"
