@@ -554,7 +554,10 @@ reset from the third or fourth rising edge of its clock after its reset pin
 falls until the third or fourth rising edge after the pin rises. The compute
 reset must be held for at least 16 ``clk`` cycles and the register reset for
 at least four ``clk_reg`` cycles. Transfers in the cycles before the domain is
-in reset are lost with the rest of its state.
+in reset are lost with the rest of its state. Both clocks run while either
+domain is in reset. The stall flag's clear in the table below relies on it,
+since a settings transfer started before a register reset is then taken
+before that domain enters reset.
 
 While a domain is in reset, every valid, ready, first and ``reg_ack`` output
 of that domain is 0, and no transfer or access is accepted. Data outputs are
@@ -595,17 +598,19 @@ unspecified while their valid is 0. The other domain goes on working.
      - reads 0 from 16 ``clk_reg`` cycles after the reset ends until a stall after the reset
      - reads 0 from 32 ``clk_reg`` cycles after the reset ends if no stall has occurred since the reset ended; until then 0 or the flag from before the reset
 
-Both bounds on the crossing apply after each reset. After ``rst_n`` ends,
-the register side receives the zero status within 16 ``clk_reg`` cycles, and
-the compute side then fetches the settings, so no solve starts with stale or
-missing settings. After ``rst_reg_n`` ends, the register side sends its reset
-values, and the current status returns within 16 ``clk_reg`` cycles. A status
-transfer in progress when the register domain enters reset is dropped, and
-every status that ``STATUS`` shows after the reset was taken by the compute
-side after the reset ended. A clear
-request raised by a write or by ``rst_reg_n`` goes with the next settings
-transfer that starts, whichever domain is reset in between, so ``rst_n`` never
-loses a clear and the register reset clears the flag as a clear write would.
+Both bounds on the crossing apply after each reset, counted from the end of
+the reset, or from the later end where a compute reset and a register reset
+overlap. ``STATUS`` reads 0 after a register reset until the current status
+has arrived. After ``rst_n`` ends, the register side receives the zero status
+within 16 ``clk_reg`` cycles, and the compute side then fetches the settings,
+so no solve starts with stale or missing settings. After ``rst_reg_n`` ends,
+the register side sends its reset values, and the current status returns
+within 16 ``clk_reg`` cycles. A status transfer in progress when the register
+domain enters reset is dropped, and every status that ``STATUS`` shows after
+the reset was taken by the compute side after the reset ended. A clear request
+raised by a write or by ``rst_reg_n`` goes with the next settings transfer that
+starts, whichever domain is reset in between, so ``rst_n`` never loses a clear
+and the register reset clears the flag as a clear write would.
 
 In the first cycle after each reset the ports behave as in the table below.
 
