@@ -27,7 +27,7 @@ define stage
 	fi
 endef
 
-.PHONY: signoff-earlier eco3 eco3-bench-bad eco3-src check-eco3 check-eco3-margins-bad eco2 eco2-src eco2-model check-eco2 check-eco2-margins-bad rehearsal signoff-rehearsal check-chains-bad stage-digests levinson-unit levinson-unit-bad all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-xprop check-xprop-bad check-xprop-netlist check-xprop-netlist-bad check-release check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
+.PHONY: signoff-earlier eco3 eco3-bench-bad crossing-unit crossing-unit-bad eco3-src check-eco3 check-eco3-margins-bad eco2 eco2-src eco2-model check-eco2 check-eco2-margins-bad rehearsal signoff-rehearsal check-chains-bad stage-digests levinson-unit levinson-unit-bad all synth place cts route final views unit-sizes stall-report test signoff release check-routed check-clock-tree-bad check-liberty-arcs check-liberty-arcs-bad check-xprop check-xprop-bad check-xprop-netlist check-xprop-netlist-bad check-release check-floorplan check-floorplan-bad early-check early-check-func early-check-shift early-signoff clean FORCE
 all: final
 
 # synthesis
@@ -252,6 +252,7 @@ test: eco3-src
 	$(MAKE) --no-print-directory check-xprop check-xprop-bad || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(ECO3_BUILD) check-xprop XPROP_RTL=$(ECO3_SRC)/rtl || status=1; \
 	$(MAKE) --no-print-directory eco3-bench-bad || status=1; \
+	$(MAKE) --no-print-directory crossing-unit crossing-unit-bad || status=1; \
 	wait $$bench || status=1; \
 	wait $$eco3_bench || status=1; \
 	cat $(BUILD)/signoff_bench.log $(ECO3_BUILD)/signoff_bench.log; \
@@ -588,6 +589,20 @@ $(ECO3_BUILD)/6_final.odb: $(ECO3_BUILD)/6_1_rewired.odb FORCE
 	  $(ECO3_SESSION) -log $(ECO3_BUILD)/6_2_margins.log eco/eco3/margins.tcl > /dev/null && \
 	  cat $(ECO3_BUILD)/6_2_margins.txt)
 endif
+
+# the crossing's unit bench on release 1.4's RTL, with random resets of both domains, also with clk stopped across the
+# register reset; it must fail on release 1.3's status receiver, and on one without the wait for the synchronizer
+crossing-unit: eco3-src
+	BUILD=$(abspath $(ECO3_BUILD))/crossing sh $(ECO3_SRC)/tests/unit/crossing/run.sh
+
+crossing-unit-bad: eco3-src
+	@for bad in release_1_3 no_settle; do \
+	  if BUILD=$(abspath $(ECO3_BUILD))/crossing sh $(ECO3_SRC)/tests/unit/crossing/run.sh --bad $$bad \
+	    > $(ECO3_BUILD)/crossing_bad_$$bad.log 2>&1; then \
+	    cat $(ECO3_BUILD)/crossing_bad_$$bad.log; echo "the crossing unit bench passed the bad copy $$bad"; exit 1; fi; \
+	  grep -m 1 '^    FAIL' $(ECO3_BUILD)/crossing_bad_$$bad.log; tail -1 $(ECO3_BUILD)/crossing_bad_$$bad.log; \
+	done
+	@echo "the crossing unit bench failed on both bad copies, as it must"
 
 # release 1.4's reset tests must fail on release 1.3's RTL, with release 1.4's bench, naming a stale STATUS read
 ECO3_BAD = $(ECO3_BUILD)/bench_release_1_3

@@ -554,10 +554,11 @@ reset from the third or fourth rising edge of its clock after its reset pin
 falls until the third or fourth rising edge after the pin rises. The compute
 reset must be held for at least 16 ``clk`` cycles and the register reset for
 at least four ``clk_reg`` cycles. Transfers in the cycles before the domain is
-in reset are lost with the rest of its state. Both clocks run while either
-domain is in reset. The stall flag's clear in the table below relies on it,
-since a settings transfer started before a register reset is then taken
-before that domain enters reset.
+in reset are lost with the rest of its state. The stall flag's clear by a
+register reset, in the table below, assumes that ``clk`` runs through that
+reset, since a settings transfer started before the reset is then taken before
+the register domain enters it. The status read back after a register reset
+holds with ``clk`` stopped as well.
 
 While a domain is in reset, every valid, ready, first and ``reg_ack`` output
 of that domain is 0, and no transfer or access is accepted. Data outputs are

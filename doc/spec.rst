@@ -1116,6 +1116,19 @@ read was first seen. Each chained test restarts the watchdog.
    * - ``register_reset_status_random``
      - register resets of 4 to 40 cycles at random moments around solve ends in sustained traffic, most after a ``CONTROL`` write, with the same checks, 13 to 20 resets a seed
 
+The crossing alone is also run at unit level on release 1.4's RTL (``make
+crossing-unit``). ``fde_registers`` with both reset synchronizers takes random
+register accesses, compute-side status changes and stalls, and register and
+compute resets alone, overlapping in either order and back to back, with
+``clk`` stopped across the register reset in two of the six seeds. About
+10,000 register resets are run. Every status that the register side takes
+must have been captured after the last register reset ended, every ``STATUS``
+read must be 0 or a status of the last 16 ``clk_reg`` cycles, the settings must
+be a pair that the registers held at one moment, and ``STATUS[3]`` must follow
+*Decoder stall flag*. The bench fails on release 1.3's status receiver and on
+one that does not wait for the synchronizer, the latter only with ``clk``
+stopped (``make crossing-unit-bad``).
+
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
