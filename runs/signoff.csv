@@ -62,6 +62,27 @@ fde_eco2,setup_slack_ns,0.01519
 fde_eco2,synth_cells,68793
 fde_eco2,timed_endpoints,43940
 fde_eco2,wire_length_um,583482
+fde_eco3,bench_blocks_in,101
+fde_eco3,bench_blocks_out,101
+fde_eco3,bench_dec_ready_low_pct,15.4
+fde_eco3,bench_ff_latency_cycles,6
+fde_eco3,bench_line_rate_msps,2166.9
+fde_eco3,bench_solve_cycles,10453
+fde_eco3,bench_symbols_in,45248
+fde_eco3,bench_symbols_out,45248
+fde_eco3,cell_area_um2,10743
+fde_eco3,core_area_um2,26452.1
+fde_eco3,die_area_um2,28217.5
+fde_eco3,excepted_endpoints,175
+fde_eco3,exceptions,11
+fde_eco3,hold_slack_ns,0.007993
+fde_eco3,max_delays_ns,0.889
+fde_eco3,period_ns,0.889
+fde_eco3,power_mw,80.0636
+fde_eco3,setup_slack_ns,0.01519
+fde_eco3,synth_cells,68669
+fde_eco3,timed_endpoints,43940
+fde_eco3,wire_length_um,583501
 fde_rehearsal,bench_blocks_in,101
 fde_rehearsal,bench_blocks_out,101
 fde_rehearsal,bench_dec_ready_low_pct,15.4

@@ -174,18 +174,21 @@ module and the `signoff` command, which is the project's sign-off. None of them
 is installed by the project.
 
     make test       # the CI test: bench, coverage and mutants beside the flow through global placement, release
-                    # 1.3's lock, design and bench and its model's cycle tables,
+                    # 1.4's lock, design and bench, release 1.3's model cycle tables,
                     # signoff --early on the placed database, the floorplan check and its bad cases, the
-                    # recursion's unit bench of every order, and the four-state check on the RTL and its bad cases
+                    # recursion's unit bench of every order, the four-state check on the RTL and its bad cases and
+                    # on release 1.4's RTL, release 1.4's reset tests on release 1.3's RTL (they must fail), and
+                    # the crossing's unit bench with its bad cases
     make place      # synthesis through detailed placement, spares included, in build/fde
     make cts        # the clock tree, with hold repaired in both modes
     make route      # global and detailed routing
     make final      # ECO on the routed database, a flavor round on its own extraction, fill, the hand-off
                     # database, SPEF and GDS (ECO=0 skips both)
     make views      # Liberty models at SS and FF, the abstract LEF, the SDC of both modes and the spare list
-    make signoff    # all of the above and release 1.3's stage, both sign-off runs (recorded), then the own checks of
-                    # both releases (make check-release, make check-eco2)
-    make release    # the release runs of both releases on that build: every bar, nothing open
+    make signoff    # all of the above, release 1.3's stage and release 1.4's on it, release 1.4's sign-off run
+                    # (recorded), then its own checks (make check-eco3)
+    make release    # release 1.4's release run on that build: every bar, nothing open
+    make signoff-earlier       # the sign-off runs and own checks of releases 1.2 and 1.3 on the same build
     make stage-digests         # digests of every stage's output, to compare two builds
     make rehearsal             # the metal-only rehearsal on the hand-off database, in build/fde_rehearsal
     make signoff-rehearsal     # the rehearsal's own sign-off, with its [frozen] table on the release
@@ -193,6 +196,12 @@ is installed by the project.
     make eco2-model            # the stall flag's rule in the patched model, against its cycle tables
     make eco2                  # release 1.3's metal-only stage on the hand-off database, its route and views
     make check-eco2            # release 1.3's own checks, the new paths' margins and that check's bad case
+    make eco3-src              # release 1.3's and then release 1.4's patches applied to copies, in build/fde_eco3/src
+    make eco3                  # release 1.4's metal-only stage on release 1.3's hand-off database, its route and views
+    make check-eco3            # release 1.4's own checks, the changed path's margins and that check's bad case
+    make eco3-bench-bad        # release 1.4's reset tests must fail on release 1.3's RTL
+    make crossing-unit         # the crossing's unit bench on release 1.4's RTL, random resets of both domains
+    make crossing-unit-bad     # that bench must fail on release 1.3's receiver and on one without the settle wait
     make levinson-unit         # the recursion's unit bench, every order 0 to 8
     make levinson-unit-bad     # that bench must fail on two bad copies of the recursion
     make check-xprop           # the four-state check on the RTL
