@@ -382,7 +382,9 @@ flag. A buffer chain tapped after the skid buffer's own hold gate missed the
 hold gate's OR2 and inverter and six ``BUFx2`` hops took 450 ps of the 442 ps
 that the decoder port leaves. After release 1.3 the register port's area keeps
 46 spare gates (one AO22, and three to six of each other kind) and five ``clk_reg``
-flops.
+flops. Release 1.4 takes one INVx1 and one NAND2 of group 5 there, 1.1 um from
+the status acknowledge, and rewires one base AND2, so 44 spare gates are left
+in that area (spare list of its hand-off).
 
 Known misses and thin margins
 -----------------------------

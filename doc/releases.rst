@@ -8,9 +8,10 @@ ECO on its database or a new base built from synthesis.
 Release 1.4
 -----------
 
-Release 1.4 corrects the status read back after a register reset. In
-releases 1.0 to 1.3, a status transfer that was in progress when the register
-domain entered reset stayed open on the compute side, and once the reset ended
+Release 1.4 corrects the status read back after a register reset. The status
+receiver is the same in releases 1.0 to 1.3, and in release 1.3 a status
+transfer that was in progress when the register domain entered reset stayed
+open on the compute side, and once the reset ended
 the register side took it, so that ``STATUS`` returned the status from before
 the reset, such as a solve still running or an old count, until the next
 transfer. A register reset now raises the status acknowledge, which drops that
@@ -42,6 +43,37 @@ Release 1.3's ``eco/eco2/route.tcl`` routes the touched nets alone with every
 other wire held, and ``eco/eco3/margins.tcl`` reads setup at SS and hold at FF
 at every register that a touched net feeds, and the slew on the touched nets,
 from the hand-off database's extraction.
+
+Status
+~~~~~~
+
+Release 1.4 was built in ``/work/main`` from an empty build folder on one
+machine (run record *Trial 22*): release 1.3's stages rebuilt releases 1.2 and
+1.3 with their released digests, and ``make signoff`` of commit 6ceea04 ran
+release 1.4's stage on them. The stage took 2 spares, touched 7 nets and
+routed them in 183 s with every other wire held. Its sign-off run gave
+``SIGNOFF PASS fde_eco3: 29 passed`` with the lock compared, the ``[frozen]``
+table on release 1.3's hand-off database, ``cells_added``, ``cells_moved``
+and ``cells_resized`` 0 and ``nets_rerouted`` 7, and every own check of its
+database passed. Its release run, ``make release`` on the same build, gave
+``SIGNOFF PASS fde_eco3: 30 passed`` with ``record`` compared. No ``make signoff`` of one commit has run from
+start to end in a fresh clone for release 1.4. Its hand-off DEF and GDS have
+these SHA-256 digests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``6_final.def``
+     - ``7357852bd54a5092cb544abaed8495c73222a8be35277f29566daabde0c1bc61``
+   * - ``6_final.gds``
+     - ``5994fdee08d4381a1f59bf46dfc532bc6eadc61e276f0a44354534290a5520a4``
+
+Compared with release 1.3's GDS layer by layer (``6_final_masks.txt``), the
+shapes of M1 to M6 and V1 to V5 differ, M1 only through the pads of the VIA12
+cells of the rerouted nets. M7, M8, M9, V0, V6 and every layer below M1 are
+unchanged.
 
 Release 1.3
 -----------

@@ -308,6 +308,17 @@ Overflow is the global route's; DRC is sign-off's deck on the GDS. The record of
      - 0
      - drc passes
      - 322.3 x 82.1
+   * - trial 22, release 1.4's metal-only stage on release 1.3, both rebuilt with their digests (trial-22-release-1-4.rst)
+     - 6ceea04
+     - 1
+     - 7 nets routed, none released; SIGNOFF PASS fde_eco3 with the lock compared
+     - 68,669 / 75,017
+     - +15.2 (sign-off, extracted)
+     - 0.0
+     - +8.0 (FF)
+     - 0
+     - drc passes
+     - 322.3 x 82.1
 
 Records of runs that are not flow runs: the ECO's touched-net route on trial 14
 (eco-route-touched.rst), and the four-state check on the hand-off netlists of

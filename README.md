@@ -24,6 +24,7 @@ outlined in magenta and spare flops are magenta dots.
 | 1.1 | 03abcc1 (`make eco`) | `STATUS[7:4]` reads `solve_order`, made as a functional ECO on release 1.0's database | `SIGNOFF PASS fde_eco1: 29 passed` with a `[frozen]` table on release 1.0, release run 30 passed | *Trial 15*, *Trial 16* |
 | 1.2 | b58230c (`make signoff`); 048d952 and d16f9ed build the same files (trials 18 and 21) | release 1.1's function rebuilt from synthesis as a new base, with 1,111 spare gates and 201 spare scan flops, and a build that repeats in any checkout | one `make signoff` of 048d952 in a fresh clone, start to end: `SIGNOFF PASS fde: 28 passed` with the lock compared and every own check; release run `SIGNOFF PASS fde: 29 passed`; rehearsal's metal-only sign-off passed on the same build | *Trial 17*, *Trial 18* |
 | 1.3 | d16f9ed (`make signoff`, which builds release 1.2 and then release 1.3's metal-only stage on it) | `STATUS[3]` `decoder_stalled` and `CONTROL[2]` `stall_clear`, made in metal alone on release 1.2's spare cells (`make eco2`) | one `make signoff` of d16f9ed in a fresh clone, start to end: `SIGNOFF PASS fde_eco2: 29 passed` with the lock compared, a `[frozen]` table on release 1.2's hand-off database and every own check; release run `SIGNOFF PASS fde_eco2: 30 passed`, and release 1.2's `SIGNOFF PASS fde: 29 passed`, on the same build | *Trial 21* |
+| 1.4 | 6ceea04 (`make signoff`, which builds releases 1.2 and 1.3 and then release 1.4's metal-only stage on release 1.3) | the register reset raises the status acknowledge until its synchronizer has settled, so `STATUS` never shows a status from before a register reset; made in metal alone on release 1.3's database (`make eco3`) | `make signoff` on a build begun empty, which rebuilt releases 1.2 and 1.3 with their digests: `SIGNOFF PASS fde_eco3: 29 passed` with the lock compared and a `[frozen]` table on release 1.3, and every own check; release run `SIGNOFF PASS fde_eco3: 30 passed` with `record` compared | *Trial 22* |
 
 Releases 1.0 and 1.1 were built by a synthesis that did not repeat across checkouts, so their commit rebuilds one
 of several netlists of the same function and not their exact databases. From release 1.2 the synthesized netlist is
@@ -61,6 +62,34 @@ have the same digests.
 | coverage, mutants | 90%; 26 of 30, and 14 of 20 in control logic | lines 98.5%, branches 97.1%; 45 of 50 (28 of 30, 17 of 20) | trial 18 sign-off |
 | repeatable build | the same databases in any checkout path | identical digests in three clones at every stage to the hand-off, but the tree stage's `4_1_cts.odb` (the orientation of two to four hold buffers, set back by the next stage) | trials 17 and 18 |
 
+## Release 1.4: status
+
+Release 1.4 corrects the status read back after a register reset. Up to release 1.3, a status transfer that was in
+progress when `rst_reg_n` fell stayed open, and the register side took it once the reset ended, so `STATUS` could
+show a solve still running, or an old count, long after the current status had changed (finding R20 of the design
+review). The register reset now raises the status acknowledge and holds it until the request synchronizer has
+sampled the compute side twice, so the open transfer is dropped and `STATUS` reads 0 until the current status
+arrives (*Resets* in the interface chapter). The change is made in metal alone on release 1.3's hand-off database:
+release 1.3's AND2 before the acknowledge is rewired and two spare gates of group 5 are joined to it. `rtl/`, `tb/`,
+`model/` and `tests/` stay release 1.2's; the patches of `eco/eco2` and then `eco/eco3` are applied to copies, and
+`make eco3` runs the stage after checking release 1.3's digests. The figures are trial 22's (run record *Trial 22*).
+
+![release 1.4, the change's wires red and its two spare cells yellow](runs/trial-22-eco.png)
+
+Release 1.4's hand-off block from `build/fde_eco3/6_final_eco.png`: the change's wires red and its two spare cells
+yellow, by the register port at the west end.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| metal alone | no cell added, moved or resized; base layers, placement, clock tree, ports, pins, pin order and outline kept | `frozen` 7 of 7; cells added, moved, removed, resized 0; mask layers that differ M1 to M6 and V1 to V5 (M1 by via cells alone) | trial 22 sign-off, `6_final_masks.txt` |
+| nets rerouted | the stage's count before routing | 7 of 7; routed in 2 attempts, 183 s, none released, 74,258 held nets unchanged | trial 22 stage and sign-off |
+| equivalence | final netlist against the patched RTL's synthesis | equiv, rtl, structure and crossings pass | trial 22 sign-off |
+| changed path | 15 ps setup at SS, hold at FF, slew 5% under the limit | acknowledge D +4,441.1 ps setup at SS, +37.2 ps hold at FF; worst slew 88.4 of 320 ps | trial 22 stage, `6_2_margins.txt` |
+| whole block | as release 1.2 | setup +15.2 / +158.6 / +224.1 ps at SS / TT / FF, hold +12.6 / +10.1 / +8.0 ps; IR drop 2.85% at 80.1 mW; drc, lvs, routing pass | trial 22 sign-off |
+| bench, coverage, mutants | as release 1.2, with the two new tests | bench and gatesim pass; lines 98.5%, branches 97.1%; mutants 28 of 30 and 17 of 20 | trial 22 sign-off |
+| new tests | fail on release 1.3 | both reset tests fail on release 1.3's RTL; the crossing's unit bench passes six seeds (two with `clk` stopped) and fails on release 1.3's receiver and on one without the settle wait | trial 22, `make eco3-bench-bad crossing-unit crossing-unit-bad` |
+| own checks | scan flush, four-state check, stall nets, clock tree, SLVT, utilization | all pass: margins, and their bad case fails; 16 chains of 675 flush; clock tree 23.8 ps at SS; stall nets +227.3 ps at SS, +14.3 ps hold at FF; SLVT 8.9%; utilization 54.5%; Liberty arcs at SS and FF; four-state check on the patched RTL and on the netlist, 318 unknown samples proved | trial 22 `make check-eco3` |
+
 ## Release 1.3: status
 
 Release 1.3 adds a sticky flag of decoder stalls to release 1.2 in the metal layers alone: `STATUS[3]`
@@ -92,6 +121,15 @@ to the flag by the register port.
 
 ## Open items
 
+- Release 1.4 was built in one folder begun empty, in two makes on the same machine (release 1.3's stages, then
+  `make signoff` of 6ceea04 with those stages current); no `make signoff` of one commit ran from start to end in a
+  fresh clone for it, and the sign-off runs and own checks of releases 1.2 and 1.3 were not repeated on that build
+  (`make signoff-earlier`), though both were rebuilt with their released digests (run record *Trial 22*).
+- The stall flag's clear by a register reset assumes that `clk` runs through that reset (*Resets* in the interface
+  chapter); the status read back does not, and the crossing's unit bench shows it with `clk` stopped.
+- Release 1.4's bench checks a read after a register reset against the statuses of the last 16 `clk_reg` cycles,
+  so a stale status younger than that would pass it; the crossing's unit bench checks the capture time of every
+  status taken instead.
 - Trial 20's runs on the earlier machine (release 1.3's sign-off with the lock compared, its own checks and a fresh
   clone's make) were cut off when that machine was shut down, and their folders went with it; trial 21 ran the whole
   make again on a new machine (run records *Trial 20* and *Trial 21*).
@@ -108,8 +146,9 @@ to the flag by the register port.
   which detailed route 2,469 s, release 1.2's ECO stage 2,736 s, release 1.3's stage 1,861 s, the two sign-off runs
   about 15 minutes each and the own checks of both releases 26 minutes. CI's command took 669 s on the same
   machine, beside the make's first stages.
-- The touched-net route still takes about ten minutes an attempt, since the router's pin access and first passes
-  cover the whole die (2,470 s in the release's ECO, 1,204 s in the rehearsal). Cropping the scratch design to
+- The touched-net route still takes about ten minutes an attempt where the touched nets span the die, since the
+  router's pin access and first passes cover it (2,470 s in the release's ECO, 1,204 s in the rehearsal); release
+  1.4's seven nets by the register port took 183 s in two attempts. Cropping the scratch design to
   windows around the touched nets gained 16% in development (509 s against 604 s, byte-identical DEF), and
   cutting the die to a window crashed the global router, so the crop was not landed.
 - Repeatability: `4_1_cts.odb` is not the same in every checkout. Seven runs of the tree stage from the same
