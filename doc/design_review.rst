@@ -140,4 +140,4 @@ its RTL. Tests are runs of the testbench, named by their ``+test=`` plusarg.
      - A ``CONTROL`` write starts a settings transfer about 12 ``clk_reg`` cycles before a solve ends, and the compute side answers with a status transfer (count 1, solve running). ``rst_reg_n`` falls one cycle after the write's ``reg_ack``, before that transfer is acknowledged, for 30 cycles, and the solve ends during the reset. The compute side keeps the transfer open, the register side takes it once the reset ends, and ``STATUS`` reads count 1 with the solve running some 26 cycles after it ended.
      - high
      - The register reset raises the status acknowledge and holds it until the request synchronizer has sampled the compute side twice, so the compute side drops the open transfer and starts the next one only once the acknowledge has fallen after the reset. Without the wait for the synchronizer, the fix held only while ``clk`` ran through the reset. In the netlist, release 1.3's AND2 before the acknowledge takes ``settled[1]`` through a spare inverter and feeds a spare NAND2 with the synchronizer's QN (release 1.4).
-     - ``+test=register_reset_status`` and ``+test=register_reset_status_random``, which both fail on release 1.3's RTL (``make eco3-bench-bad``); ``fde_eco3``'s equivalence against the patched RTL's synthesis
+     - ``+test=register_reset_status`` and ``+test=register_reset_status_random``, which both fail on release 1.3's RTL (``make eco3-bench-bad``); the crossing's unit bench, which fails on release 1.3's receiver and, with ``clk`` stopped across the reset, on one without the wait for the synchronizer (``make crossing-unit-bad``); ``fde_eco3``'s equivalence against the patched RTL's synthesis

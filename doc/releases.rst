@@ -8,13 +8,13 @@ ECO on its database or a new base built from synthesis.
 Release 1.4
 -----------
 
-Release 1.4 corrects the status read back after a register reset. The status
-receiver is the same in releases 1.0 to 1.3, and in release 1.3 a status
-transfer that was in progress when the register domain entered reset stayed
-open on the compute side, and once the reset ended
-the register side took it, so that ``STATUS`` returned the status from before
-the reset, such as a solve still running or an old count, until the next
-transfer. A register reset now raises the status acknowledge, which drops that
+Release 1.4 corrects the status read back after a register reset. In release
+1.3, a status transfer that was in progress when the register domain entered
+reset stayed open on the compute side, and once the reset ended the register
+side took it, so that ``STATUS`` returned the status from before the reset,
+such as a solve still running or an old count, until the next transfer. The
+status receiver is the same in releases 1.0 to 1.2, which were not simulated
+for it. A register reset now raises the status acknowledge, which drops that
 transfer, and ``STATUS`` reads 0 until the current status arrives (*Jeromite-FDE
 interface*, *Resets*). Nothing else changes at the ports.
 
