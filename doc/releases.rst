@@ -56,9 +56,12 @@ routed them in 183 s with every other wire held. Its sign-off run gave
 table on release 1.3's hand-off database, ``cells_added``, ``cells_moved``
 and ``cells_resized`` 0 and ``nets_rerouted`` 7, and every own check of its
 database passed. Its release run, ``make release`` on the same build, gave
-``SIGNOFF PASS fde_eco3: 30 passed`` with ``record`` compared. No ``make signoff`` of one commit has run from
-start to end in a fresh clone for release 1.4. Its hand-off DEF and GDS have
-these SHA-256 digests.
+``SIGNOFF PASS fde_eco3: 30 passed`` with ``record`` compared. One ``make
+signoff`` of commit 6dde846 in a fresh clone with no build folder then rebuilt
+all three releases with the same digests, and its sign-off run and own checks
+passed with the same figures (run record *Trial 23*), and its release run
+passed again with 30 checks. Its
+hand-off DEF and GDS have these SHA-256 digests.
 
 .. list-table::
    :header-rows: 1

@@ -319,6 +319,17 @@ Overflow is the global route's; DRC is sign-off's deck on the GDS. The record of
      - 0
      - drc passes
      - 322.3 x 82.1
+   * - trial 23, releases 1.2, 1.3 and 1.4 in one make of one commit in a fresh clone (trial-23-one-make.rst)
+     - 6dde846
+     - 1
+     - all three rebuilt with their digests; SIGNOFF PASS fde_eco3 with the lock compared, own checks pass
+     - 68,669 / 75,017
+     - +15.2 (sign-off, extracted)
+     - 0.0
+     - +8.0 (FF)
+     - 0
+     - drc passes
+     - 322.3 x 82.1
 
 Records of runs that are not flow runs: the ECO's touched-net route on trial 14
 (eco-route-touched.rst), and the four-state check on the hand-off netlists of

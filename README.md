@@ -24,7 +24,7 @@ outlined in magenta and spare flops are magenta dots.
 | 1.1 | 03abcc1 (`make eco`) | `STATUS[7:4]` reads `solve_order`, made as a functional ECO on release 1.0's database | `SIGNOFF PASS fde_eco1: 29 passed` with a `[frozen]` table on release 1.0, release run 30 passed | *Trial 15*, *Trial 16* |
 | 1.2 | b58230c (`make signoff`); 048d952 and d16f9ed build the same files (trials 18 and 21) | release 1.1's function rebuilt from synthesis as a new base, with 1,111 spare gates and 201 spare scan flops, and a build that repeats in any checkout | one `make signoff` of 048d952 in a fresh clone, start to end: `SIGNOFF PASS fde: 28 passed` with the lock compared and every own check; release run `SIGNOFF PASS fde: 29 passed`; rehearsal's metal-only sign-off passed on the same build | *Trial 17*, *Trial 18* |
 | 1.3 | d16f9ed (`make signoff`, which builds release 1.2 and then release 1.3's metal-only stage on it) | `STATUS[3]` `decoder_stalled` and `CONTROL[2]` `stall_clear`, made in metal alone on release 1.2's spare cells (`make eco2`) | one `make signoff` of d16f9ed in a fresh clone, start to end: `SIGNOFF PASS fde_eco2: 29 passed` with the lock compared, a `[frozen]` table on release 1.2's hand-off database and every own check; release run `SIGNOFF PASS fde_eco2: 30 passed`, and release 1.2's `SIGNOFF PASS fde: 29 passed`, on the same build | *Trial 21* |
-| 1.4 | 6ceea04 (`make signoff`, which builds releases 1.2 and 1.3 and then release 1.4's metal-only stage on release 1.3) | the register reset raises the status acknowledge until its synchronizer has settled, so `STATUS` never shows a status from before a register reset; made in metal alone on release 1.3's database (`make eco3`) | `make signoff` on a build begun empty, which rebuilt releases 1.2 and 1.3 with their digests: `SIGNOFF PASS fde_eco3: 29 passed` with the lock compared and a `[frozen]` table on release 1.3, and every own check; release run `SIGNOFF PASS fde_eco3: 30 passed` with `record` compared | *Trial 22* |
+| 1.4 | 6dde846 (`make signoff`, which builds releases 1.2 and 1.3 and then release 1.4's metal-only stage on release 1.3); 6ceea04 builds the same files (trial 22) | the register reset raises the status acknowledge until its synchronizer has settled, so `STATUS` never shows a status from before a register reset; made in metal alone on release 1.3's database (`make eco3`) | one `make signoff` of 6dde846 in a fresh clone, start to end, which rebuilt releases 1.2 and 1.3 with their digests: `SIGNOFF PASS fde_eco3: 29 passed` with the lock compared and a `[frozen]` table on release 1.3, and every own check; release run `SIGNOFF PASS fde_eco3: 30 passed` with `record` compared, in trials 22 and 23 | *Trial 22*, *Trial 23* |
 
 Releases 1.0 and 1.1 were built by a synthesis that did not repeat across checkouts, so their commit rebuilds one
 of several netlists of the same function and not their exact databases. From release 1.2 the synthesized netlist is
@@ -72,7 +72,9 @@ sampled the compute side twice, so the open transfer is dropped and `STATUS` rea
 arrives (*Resets* in the interface chapter). The change is made in metal alone on release 1.3's hand-off database:
 release 1.3's AND2 before the acknowledge is rewired and two spare gates of group 5 are joined to it. `rtl/`, `tb/`,
 `model/` and `tests/` stay release 1.2's; the patches of `eco/eco2` and then `eco/eco3` are applied to copies, and
-`make eco3` runs the stage after checking release 1.3's digests. The figures are trial 22's (run record *Trial 22*).
+`make eco3` runs the stage after checking release 1.3's digests. The figures are trial 22's (run record *Trial 22*);
+trial 23 rebuilt the same files in one `make signoff` of commit 6dde846 in a fresh clone and repeated every figure
+(run record *Trial 23*).
 
 ![release 1.4, the change's wires red and its two spare cells yellow](runs/trial-22-eco.png)
 
@@ -121,10 +123,9 @@ to the flag by the register port.
 
 ## Open items
 
-- Release 1.4 was built in one folder begun empty, in two makes on the same machine (release 1.3's stages, then
-  `make signoff` of 6ceea04 with those stages current); no `make signoff` of one commit ran from start to end in a
-  fresh clone for it, and the sign-off runs and own checks of releases 1.2 and 1.3 were not repeated on that build
-  (`make signoff-earlier`), though both were rebuilt with their released digests (run record *Trial 22*).
+- The sign-off runs and own checks of releases 1.2 and 1.3 were not repeated on release 1.4's builds (`make
+  signoff-earlier`), though both releases were rebuilt with their released digests (run records *Trial 22* and
+  *Trial 23*).
 - The stall flag's clear by a register reset assumes that `clk` runs through that reset (*Resets* in the interface
   chapter); the status read back does not, and the crossing's unit bench shows it with `clk` stopped.
 - Release 1.4's bench checks a read after a register reset against the statuses of the last 16 `clk_reg` cycles,
