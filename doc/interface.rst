@@ -355,8 +355,9 @@ The register port is a four-phase request/acknowledge port, synchronous to
    value, so a write to a read-only or unused address returns the unchanged
    contents.
 #. The master drops ``reg_req``.
-#. The equalizer drops ``reg_ack``. The master may raise ``reg_req`` for the
-   next access once ``reg_ack`` is low.
+#. The equalizer drops ``reg_ack`` at the first ``clk_reg`` edge at which
+   ``reg_req`` is low. The master may raise ``reg_req`` for the next access
+   once ``reg_ack`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -489,9 +490,10 @@ gives the bounds below.
 * The compute side always holds the contents of ``CONTROL`` and
   ``NOISE_VARIANCE`` as they were at one moment, never one register from one
   write and the other from an older state.
-* ``STATUS`` shows the compute side's status of at most 16 ``clk_reg`` cycles
-  earlier. A change shorter than that may not be seen, but the latest status
-  is always shown.
+* A read returns ``STATUS`` as it stands at the ``clk_reg`` edge that performs
+  the access, and that is the compute side's status of at most 16 ``clk_reg``
+  cycles before that edge. A change shorter than that may not be seen, but the
+  latest status is always shown.
 * A read of ``STATUS`` in the cycle in which a status transfer arrives returns
   the whole old or the whole new status.
 

@@ -60,14 +60,14 @@ to 2^13, which keeps the recursion well conditioned and keeps 1/P finite for
 an all-zero channel. With (q, e) from the reciprocal unit, R[k] = 2^30 / P is
 stored as the mantissa q - 4096 and the exponent e - 18, which always lies
 between 0 and 15, so that R[k] = q x 2^-(e-18). Word w of ``u_reciprocal``
-holds R[2w] in [15:0] and R[2w+1] in [31:16]. The smallest exponent of the
-pass, e_min, is the common scale of the lag sums.
+holds R[2w] in [15:0] and R[2w+1] in [31:16]. The smallest stored exponent of
+the pass, e_min, is the common scale of the lag sums.
 
 Lag sums
 --------
 
 Each R[k] is aligned to the common scale as a[k] = rhe(q x 2^7 / 2^(e - e_min)),
-a 20-bit unsigned value. The twiddle W^t = exp(-j 2 pi t / 512) is
+with e its stored exponent, a 20-bit unsigned value. The twiddle W^t = exp(-j 2 pi t / 512) is
 (c_t - j s_t) / 32768. It comes from a quarter-wave table of 128 sines,
 sin_i = round(32768 sin(2 pi i / 512)) for i = 0 to 127, with the cosine of
 offset 0 taken as 32768 and the other values found by quadrant symmetry. The

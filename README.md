@@ -38,6 +38,10 @@ Figures of the sign-off run and own checks of trial 18: one `make signoff` of co
 a fresh clone with no build folder (run record *Trial 18*). Every figure equals trial 17's, whose hand-off files
 have the same digests.
 
+The SRAMs have a typical-only Liberty model and an abstract layout, so the IR drop and the power behind it are
+estimates, and so is the timing of every path through an SRAM, which carries a 10% derate at every corner (*Power*
+and *Hand-off views* in the integration notes).
+
 | target | specification | measured | run |
 |---|---|---|---|
 | compute clock at SS, 0.63 V, 100 C | 889 ps, setup uncertainty 27 ps, 5% OCV | WNS +15.2 ps at SS (`u_feedback.partial_tap_2[25]` to `u_feedback.lag_3_select_b_inverted_q[0]`); +190.7 ps at TT, +255.1 ps at FF | trial 18 sign-off |
@@ -54,7 +58,7 @@ have the same digests.
 | spare flops | in the chains, on `clk`, behind the stall gates and on `clk_reg` | 201: 157 on `clk`, 12 behind each of the three stall gates, 8 on `clk_reg`; 16 chains of 675 flops | trial 17 and 18 spare stage and stitcher |
 | outline, starting utilization | die at most 28,218 um2, 52% | 28,218 um2; 52.1% at the floorplan, 54.5% routed without spares and 55.2% with them | trial 18 sign-off and checks |
 | SLVT share | at most 35% of cells | 8.9% (6,666 of 75,017) | trial 18 checks |
-| static IR drop | 3% per rail | 2.85% (19.9 mV) on VDD, 1.99% (13.9 mV) on VSS at 80.1 mW | trial 18 sign-off |
+| static IR drop | 3% per rail | estimate: 2.85% (19.9 mV) on VDD, 1.99% (13.9 mV) on VSS at an estimated 80.1 mW | trial 18 sign-off |
 | routing, DRC, LVS | no overflow, no marker beyond a stock block's | routing, drc and lvs pass; 582,905 um of wire, 782,453 vias | trial 18 sign-off |
 | equivalence, bench on netlists | pass | equiv, rtl and gatesim pass | trial 18 sign-off |
 | scan | 16 chains, shift at 100 MHz | 16 chains of 675 flops, all 10,800 (201 spares) flush on the final netlist | trial 18 checks |
@@ -87,7 +91,7 @@ yellow, by the register port at the west end.
 | nets rerouted | the stage's count before routing | 7 of 7; routed in 2 attempts, 183 s, none released, 74,258 held nets unchanged | trial 22 stage and sign-off |
 | equivalence | final netlist against the patched RTL's synthesis | equiv, rtl, structure and crossings pass | trial 22 sign-off |
 | changed path | 15 ps setup at SS, hold at FF, slew 5% under the limit | acknowledge D +4,441.1 ps setup at SS, +37.2 ps hold at FF; worst slew 88.4 of 320 ps | trial 22 stage, `6_2_margins.txt` |
-| whole block | as release 1.2 | setup +15.2 / +158.6 / +224.1 ps at SS / TT / FF, hold +12.6 / +10.1 / +8.0 ps; IR drop 2.85% at 80.1 mW; drc, lvs, routing pass | trial 22 sign-off |
+| whole block | as release 1.2 | setup +15.2 / +158.6 / +224.1 ps at SS / TT / FF, hold +12.6 / +10.1 / +8.0 ps; IR drop 2.85% at 80.1 mW, both estimates; drc, lvs, routing pass | trial 22 sign-off |
 | bench, coverage, mutants | as release 1.2, with the two new tests | bench and gatesim pass; lines 98.5%, branches 97.1%; mutants 28 of 30 and 17 of 20 | trial 22 sign-off |
 | new tests | fail on release 1.3 | both reset tests fail on release 1.3's RTL; the crossing's unit bench passes six seeds (two with `clk` stopped) and fails on release 1.3's receiver and on one without the settle wait | trial 22, `make eco3-bench-bad crossing-unit crossing-unit-bad` |
 | own checks | scan flush, four-state check, stall nets, clock tree, SLVT, utilization | all pass: margins, and their bad case fails; 16 chains of 675 flush; clock tree 23.8 ps at SS; stall nets +227.3 ps at SS, +14.3 ps hold at FF; SLVT 8.9%; utilization 54.5%; Liberty arcs at SS and FF; four-state check on the patched RTL and on the netlist, 318 unknown samples proved | trial 22 `make check-eco3` |
@@ -117,7 +121,7 @@ to the flag by the register port.
 | nets rerouted | the stage's count before routing | 62 (57 touched nets and the old names of 5 renamed spare nets), `nets_rerouted` 62 of 62; the 57 nets routed in 3 attempts, 1,761 s, none released, 74,206 held nets unchanged | trial 21 stage and sign-off |
 | equivalence | final netlist against the patched RTL's synthesis | equiv, rtl, structure and crossings pass | trial 21 sign-off |
 | new paths | 15 ps setup at SS, hold at FF, slew and capacitance 5% under the limits | set term +46.4 ps at SS, register paths +156.2 ps and more; hold +20.8 ps and more at FF; worst slew 257.7 of 320 ps, capacitance 21.0 of 46.1 fF | trial 21 stage, `6_2_margins.txt` |
-| whole block | as release 1.2 | setup +15.2 / +158.3 / +224.0 ps at SS / TT / FF, hold +12.6 / +10.1 / +8.0 ps; IR drop 2.85% at 80.1 mW; drc, lvs, routing pass | trial 21 sign-off |
+| whole block | as release 1.2 | setup +15.2 / +158.3 / +224.0 ps at SS / TT / FF, hold +12.6 / +10.1 / +8.0 ps; IR drop 2.85% at 80.1 mW, both estimates; drc, lvs, routing pass | trial 21 sign-off |
 | bench, coverage, mutants | as release 1.2, with the eight new tests | bench and gatesim pass; lines 98.5%, branches 97.1%; mutants 28 of 30 and 17 of 20 | trial 21 sign-off |
 | own checks | scan flush, four-state check, stall nets, clock tree, SLVT, utilization | all pass: margins, and their bad case fails; 16 chains of 675 flush with the five spares in use; clock tree 23.8 ps at SS; stall nets +227.3 ps at SS, +14.3 ps hold at FF; SLVT 8.9%; utilization 54.5%; Liberty arcs at SS and FF; four-state check on the patched RTL and on the netlist, 318 unknown samples proved | trial 21 `make check-eco2` |
 
