@@ -332,6 +332,7 @@ Overflow is the global route's; DRC is sign-off's deck on the GDS. The record of
      - 322.3 x 82.1
 
 Records of runs that are not flow runs: the ECO's touched-net route on trial 14
-(eco-route-touched.rst), and the four-state check on the hand-off netlists of
+(eco-route-touched.rst), the four-state check on the hand-off netlists of
 both releases before and after its netlist mode judged runs from four initial
-flop states (xprop-netlist.rst).
+flop states (xprop-netlist.rst), and the sign-off runs and own checks of
+releases 1.2 and 1.3 on trial 22's build (trial-24-earlier-signoff.rst).

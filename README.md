@@ -127,9 +127,10 @@ to the flag by the register port.
 
 ## Open items
 
-- The sign-off runs and own checks of releases 1.2 and 1.3 were not repeated on release 1.4's builds (`make
-  signoff-earlier`), though both releases were rebuilt with their released digests (run records *Trial 22* and
-  *Trial 23*).
+- On release 1.4's builds, the sign-off runs of releases 1.2 and 1.3 were repeated without `--release`: trial 24
+  (`make signoff-earlier` on trial 22's build) gave `SIGNOFF PASS fde: 29 passed` and `SIGNOFF PASS fde_eco2: 30
+  passed` with the lock compared, the recorded figures and every own check of both releases (run record *Trial 24*).
+  Their release runs were not repeated.
 - The stall flag's clear by a register reset assumes that `clk` runs through that reset (*Resets* in the interface
   chapter); the status read back does not, and the crossing's unit bench shows it with `clk` stopped.
 - Release 1.4's bench checks a read after a register reset against the statuses of the last 16 `clk_reg` cycles,
