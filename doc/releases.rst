@@ -63,7 +63,8 @@ passed with the same figures (run record *Trial 23*), and its release run
 passed again with 30 checks. On trial 22's build, ``make signoff-earlier``
 then gave ``SIGNOFF PASS fde: 29 passed`` and ``SIGNOFF PASS fde_eco2: 30
 passed`` with the lock compared and the recorded figures, and every own check
-of releases 1.2 and 1.3 passed (run record *Trial 24*). Release 1.4's
+of releases 1.2 and 1.3 passed; their release runs gave 29 and 30 passed
+(run record *Trial 24*). Release 1.4's
 hand-off DEF and GDS have these SHA-256 digests.
 
 .. list-table::

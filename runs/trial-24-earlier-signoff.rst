@@ -63,4 +63,12 @@ margin check, run on a tightened SDC, which must fail. Release 1.2's figures
 equal those of the README's Release 1.2 table (trial 18), and release 1.3's
 those of trial 21's record.
 
-The release runs (``--release``) of releases 1.2 and 1.3 were not repeated.
+The release runs of both releases then ran on the same build, each with an
+``--out`` folder of its own, from about 04:13 to 04:34 UTC::
+
+    signoff run signoff/fde.toml --release --out build/signoff/fde_release -j 8
+    SIGNOFF PASS fde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/fde_eco2.toml --release --out build/signoff/fde_eco2_release -j 8
+    SIGNOFF PASS fde_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the same figures as the runs above.
