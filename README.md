@@ -78,8 +78,8 @@ release 1.3's AND2 before the acknowledge is rewired and two spare gates of grou
 `model/` and `tests/` stay release 1.2's; the patches of `eco/eco2` and then `eco/eco3` are applied to copies, and
 `make eco3` runs the stage after checking release 1.3's digests. The figures are trial 22's (run record *Trial 22*);
 trial 23 rebuilt the same files in one `make signoff` of commit 6dde846 in a fresh clone and repeated every figure
-(run record *Trial 23*). On trial 22's build, trial 24 ran the sign-off runs, release runs and own checks of releases
-1.2 and 1.3 (`make signoff-earlier`): `SIGNOFF PASS fde: 29 passed` and `SIGNOFF PASS fde_eco2: 30 passed` with the
+(run record *Trial 23*). On trial 22's build, trial 24 ran the sign-off runs and own checks of releases 1.2 and 1.3
+(`make signoff-earlier`) and then their release runs: `SIGNOFF PASS fde: 29 passed` and `SIGNOFF PASS fde_eco2: 30 passed` with the
 lock compared, the recorded figures and every own check (run record *Trial 24*).
 
 ![release 1.4, the change's wires red and its two spare cells yellow](runs/trial-22-eco.png)
